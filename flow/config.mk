@@ -59,6 +59,12 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
+# The first pass clocked the queues' gated branches 3.65 ns before the
+# register tree, and the root ran about 2 mm unbuffered to each of its seven
+# sinks (CTS-0101). Levels are balanced across the clock gates, and long tree
+# wires are buffered every 100 um.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -distance_between_buffers 100
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export TMU_SDC                = constraints/suva_tmu.sdc

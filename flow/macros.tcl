@@ -23,5 +23,24 @@ foreach inst [::tmu::srams] {
     odb::dbBlockage_create [::tmu::block] [::tmu::dbu $x1] [::tmu::dbu $y1] [::tmu::dbu $x2] [::tmu::dbu $y2]
 }
 
+# The part of each gap between two halos stays free of cells as well, so
+# that the placer does not fill the channel and choke its mouth at global
+# routing; the gap carries the write buses and the macros' own pins.
+foreach row [list $::tmu::south_row $::tmu::north_row] {
+    set boxes {}
+    foreach slot $row {
+        lappend boxes [::tmu::halo_box [::tmu::sram $slot]]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        lassign $left - ly1 lx2 ly2
+        lassign $right rx1 ry1 - ry2
+        if {$rx1 > $lx2} {
+            odb::dbBlockage_create [::tmu::block] [::tmu::dbu $lx2] [::tmu::dbu [expr {min($ly1, $ry1)}]] \
+                [::tmu::dbu $rx1] [::tmu::dbu [expr {max($ly2, $ry2)}]]
+        }
+    }
+}
+
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/2_2_floorplan_macro.odb

@@ -11,13 +11,21 @@ namespace eval ::tmu {
     variable utilization  0.42
     variable aspect       2.5
     variable halo         20.0
-    variable macro_gap    40.0
+    # Gaps of 60 um between neighbouring macros: each write bus drops to its
+    # buffer's edge side through the gap beside it (design review R10).
+    variable macro_gap    60.0
     variable west_end     100.0
     variable east_end_min 200.0
     variable band_min     150.0
     # The south and north margins are the channels to the SRAM pins that face
     # the die edge; the tables' port 0 carries lookups as well as AXI access.
-    variable margin_rows  16
+    # The read-port edge of each 32x256 macro should lie just beyond a
+    # global-routing cell edge (6.9 um, grid origin at the die origin), so
+    # that the routing cells along its pins keep most of their capacity. The
+    # die margin, at least 16 rows, is chosen for it (floorplan chapter,
+    # section 1.2). The tables leave port 1 unconnected.
+    variable margin_rows_min 16
+    variable gcell        6.9
     variable margin_sites 47
     variable pin_layer_x  met3
     variable pin_layer_y  met2
@@ -96,14 +104,35 @@ proc ::tmu::sram {slot} {
     return [lindex $found 0]
 }
 
+# Standard cell area, with each flop counted as the scan flop that replaces it
+# at the floorplan, so that the outline is sized for the netlist that enters
+# placement (floorplan chapter, section 1.2).
 proc ::tmu::standard_cell_area {} {
     set area 0.0
+    set master_area [dict create]
     foreach inst [[block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set name [$master getName]
+        if {![dict exists $master_area $name]} {
+            if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9])$} $name -> base]} {
+                set scan [[ord::get_db] findMaster sky130_fd_sc_hd__s$base]
+                if {$scan eq "NULL"} {
+                    error "flop $name has no scan version"
+                }
+                set master $scan
+            }
+            dict set master_area $name [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+        set area [expr {$area + [dict get $master_area $name]}]
     }
     return $area
+}
+
+# Offset of a coordinate above the last global-routing cell edge below it
+proc ::tmu::gcell_offset {value} {
+    variable gcell
+    return [expr {$value - floor($value / $gcell + 1e-9) * $gcell}]
 }
 
 # ----------------------------------------------------------------------------
@@ -131,9 +160,14 @@ proc ::tmu::synth_cell_area {} {
     return [$property getValue]
 }
 
+# Sizes are kept per slot, since each lookup walks every instance.
 proc ::tmu::macro_size {slot} {
-    set master [[sram $slot] getMaster]
-    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+    variable macro_sizes
+    if {![info exists macro_sizes] || ![dict exists $macro_sizes $slot]} {
+        set master [[sram $slot] getMaster]
+        dict set macro_sizes $slot [list [microns [$master getWidth]] [microns [$master getHeight]]]
+    }
+    return [dict get $macro_sizes $slot]
 }
 
 # Outline, macro sites and pin ranges of both revisions, in microns from the
@@ -147,7 +181,8 @@ proc ::tmu::plan {} {
     variable west_end
     variable east_end_min
     variable band_min
-    variable margin_rows
+    variable margin_rows_min
+    variable gcell
     variable margin_sites
     variable south_row
     variable north_row
@@ -184,6 +219,33 @@ proc ::tmu::plan {} {
     set strip [expr {round($strip_share * $free_a / $core_width / $row_height) * $row_height}]
     set height_b [expr {$core_height - $strip}]
 
+    # South and north margin: of the margins from the least number of rows
+    # to twelve more, the one whose read-port edges of the 32x256 macros
+    # (the top edge in the south row, the bottom edge in the north row) lie
+    # nearest beyond a global-routing cell edge
+    set best_rows 0
+    set best_offset 0.0
+    for {set rows $margin_rows_min} {$rows <= $margin_rows_min + 12} {incr rows} {
+        set offset 0.0
+        foreach slot [concat $south_row $north_row] {
+            lassign [macro_size $slot] width height
+            if {$height != [lindex [macro_size [lindex $south_row 0]] 1]} continue
+            if {$slot in $south_row} {
+                set edge_offset [gcell_offset [expr {$rows * $row_height + $height}]]
+            } else {
+                set top [expr {$rows * $row_height + $height_b - $halo}]
+                set y [expr {$rows * $row_height + [snap_down [expr {$top - $height - $rows * $row_height}] $row_height]}]
+                set edge_offset [expr {$gcell - [gcell_offset $y]}]
+            }
+            set offset [expr {max($offset, $edge_offset)}]
+        }
+        if {$best_rows == 0 || $offset < $best_offset - 1e-6} {
+            set best_rows $rows
+            set best_offset $offset
+        }
+    }
+    set margin_rows $best_rows
+
     set margin_x [expr {$margin_sites * $site_width}]
     set margin_y [expr {$margin_rows * $row_height}]
     set core_x1  $margin_x
@@ -202,7 +264,7 @@ proc ::tmu::plan {} {
     set x [snap_up [expr {$core_x1 + $west_end}] $site_width]
     foreach slot $north_row {
         lassign [macro_size $slot] width height
-        set y [snap_down [expr {$north_top - $height}] $row_height]
+        set y [expr {$core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
         dict set sites $slot [list $x $y MX]
         set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
     }

@@ -10,7 +10,7 @@ set utilization   0.42
 set strip_share   0.10
 set tolerance     0.005
 set halo          20.0
-set macro_gap     40.0
+set macro_gap     60.0
 set scan_chains   16
 set routing       {met1 met5}
 set density_limit 0.60
