@@ -20,8 +20,9 @@ edge.
 The outline is computed by ``flow/floorplan.tcl`` from the cell area of the
 synthesized netlist, so every size below follows from the netlist and the
 rules of section 1.2. The figures in this chapter are those of the netlist of
-commit d2a0c45, with 573,095 um2 of standard cells, and change with every
-synthesis.
+the RTL of commit 50edbf3, with 573,131 um2 of standard cells as synthesized
+and 647,490 um2 with every flop counted as its scan flop, and change with
+every synthesis.
 
 1.1 Outline
 -----------
@@ -37,50 +38,66 @@ in um, and the die origin is at its south-west corner.
      - revision A (``tmu_a``)
      - revision B (``tmu_b``)
    * - die
-     - 3,054.86 x 1,292.00
-     - 3,054.86 x 1,245.76
+     - 3,127.54 x 1,381.76
+     - 3,127.54 x 1,332.80
    * - core
-     - 3,011.62 x 1,204.96
-     - 3,011.62 x 1,158.72
+     - 3,084.30 x 1,234.88
+     - 3,084.30 x 1,185.92
    * - core origin
-     - (21.62, 43.52)
-     - (21.62, 43.52)
+     - (21.62, 73.44)
+     - (21.62, 73.44)
    * - macro and halo area in the core
      - 2,263,169 um2
      - 2,263,169 um2
    * - free area
-     - 1,365,713 um2
-     - 1,226,456 um2
+     - 1,545,572 um2
+     - 1,394,564 um2
    * - starting utilization
-     - 42.0%
-     - 46.7%
+     - 41.9%
+     - 46.4%
 
 1.2 Derivation
 --------------
 
-Utilization is the standard cell area of the synthesized netlist over the
-core area minus the macro and halo area. The sizes follow from these rules:
+Utilization is the standard cell area of the netlist that enters placement
+over the core area minus the macro and halo area. That netlist is the
+synthesized one with every flop swapped for its scan flop, which the
+floorplan step does (section 5), so the starting cell area counts each flop
+at its scan flop's area. Sized from the synthesized area alone, as in the
+first passes, revision B started at 59% of its rows once the scan flops
+were in, and its densest bin at global placement reached 62.0%. The sizes
+follow from these rules:
 
-1. The free area of revision A is the synthesized cell area divided by 0.42.
+1. The free area of revision A is the starting cell area divided by 0.42.
 2. The macro and halo area counts each macro with a 20 um halo on every side
    that lies in the core. The south halos lie in the die margin, so the
    south row counts (w + 40) x (h + 20) and the north row (w + 40) x (h + 40)
    for a macro of width w and height h, which gives 2,263,169 um2.
-3. The core of revision A is their sum, 3,627,681 um2, as a rectangle of
+3. The core of revision A is their sum, 3,804,812 um2, as a rectangle of
    aspect ratio 2.5, with its height rounded up to whole rows (2.72 um) and
-   its width to whole sites (0.46 um), which gives 3,628,882 um2. The width
+   its width to whole sites (0.46 um), which gives 3,808,740 um2. The width
    is raised where the macro rows, the 100 um west end and a 200 um east end
    would not fit, which is not the case for the current netlist.
 4. The strip of revision B holds a tenth of revision A's free area,
-   136,571 um2 / 3,011.62 um = 45.3 um, rounded to 17 rows (46.24 um). Its
+   154,557 um2 / 3,084.30 um = 50.1 um, rounded to 18 rows (48.96 um). Its
    free area is 0.9 of revision A's, so its starting utilization is
-   0.42 / 0.9 = 46.7% before rounding.
-5. The die margin is 16 rows (43.52 um) on the south and north edges and 47
-   sites (21.62 um) on the west and east edges. On the south and north edges
-   it holds the halos behind the macro rows and serves as the channel to the
-   macros' edge-side pins. Port 0 of each table carries lookups as well as
-   AXI access, so up to 80 wires run in this channel behind one macro, which
-   is more than a 20 um channel holds on met1 and met3.
+   0.42 / 0.9 = 46.7% before rounding, and 46.4% after it.
+5. The die margin is 47 sites (21.62 um) on the west and east edges, and at
+   least 16 rows (43.52 um) on the south and north edges, where it holds the
+   halos behind the macro rows and serves as the channel to the macros'
+   edge-side pins. Port 0 of each table carries lookups as well as AXI
+   access, so up to 80 wires run in this channel behind one macro. The
+   global router counts capacity in cells of 6.9 um from the die origin, and
+   a routing cell that a macro edge cuts near its far side keeps almost no
+   room for the pins along that edge. Of the margins from 16 to 28 rows, the
+   flow takes the one that puts the read-port edges of the 32x256 macros
+   (top edge in the south row, bottom edge in the north row) nearest beyond
+   a routing cell edge: 27 rows (73.44 um), with the south edges 1.74 um and
+   the north edges 1.32 um into their routing cells. The 8x1024 tables,
+   47 um taller, then have those edges 2.40 um (south) and 1.98 um (north)
+   into theirs; no margin serves both heights.
+
+The die of revision A is 2.26:1 with these margins; its core is 2.50:1.
 
 Scan flops, repair buffers and the clock tree add cells after the outline is
 fixed. The placed utilization of each stage is reported by
@@ -123,8 +140,12 @@ met3 along its south and north edges.
 
 The south row stands flush with the south core edge in R0, so that port 0
 faces the die edge and the read port 1 faces the band. The north row is
-mirrored (MX) for the same reason. Neighbouring macros stand 40 um apart,
-which is two halos, and each row starts 100 um east of the west core edge.
+mirrored (MX) for the same reason. Neighbouring macros stand 60 um apart,
+and each row starts 100 um east of the west core edge. Each gap carries the
+write bus of the buffer beside it down to that buffer's edge-side port
+(design review R10); the 20 um between the two halos of a gap is a
+placement blockage as well, so that the placer leaves the channel and its
+mouth to the wires.
 The north row is placed with its halo below the north core edge of
 revision B, so that no macro or halo lies in the strip, and it keeps this
 place in revision A.
@@ -144,56 +165,56 @@ die origin. They are equal in both revisions.
    * - ``u_buffer[0]``
      - R0
      - 121.90
-     - 43.52
-     - 441.02
+     - 73.44
+     - 470.94
    * - ``u_buffer[1]``
      - R0
-     - 641.70
-     - 43.52
-     - 441.02
+     - 661.94
+     - 73.44
+     - 470.94
    * - ``u_buffer[2]``
      - R0
-     - 1,161.50
-     - 43.52
-     - 441.02
+     - 1,201.98
+     - 73.44
+     - 470.94
    * - ``u_coefficients``
      - R0
-     - 1,681.30
-     - 43.52
-     - 441.02
+     - 1,742.02
+     - 73.44
+     - 470.94
    * - ``u_pid_weights[0]``
      - R0
-     - 2,201.10
-     - 43.52
-     - 489.98
+     - 2,282.06
+     - 73.44
+     - 519.90
    * - ``u_buffer[3]``
      - MX
      - 121.90
-     - 783.36
-     - 1,180.86
+     - 840.48
+     - 1,237.98
    * - ``u_buffer[4]``
      - MX
-     - 641.70
-     - 783.36
-     - 1,180.86
+     - 661.94
+     - 840.48
+     - 1,237.98
    * - ``u_buffer[5]``
      - MX
-     - 1,161.50
-     - 783.36
-     - 1,180.86
+     - 1,201.98
+     - 840.48
+     - 1,237.98
    * - ``u_pid_weights[1]``
      - MX
-     - 1,681.30
-     - 734.40
-     - 1,180.86
+     - 1,742.02
+     - 791.52
+     - 1,237.98
    * - ``u_pid_weights[2]``
      - MX
-     - 2,176.72
-     - 734.40
-     - 1,180.86
+     - 2,257.68
+     - 791.52
+     - 1,237.98
 
-The north edge of revision B's core is at 1,202.24 um, so the halo above the
-north row is 21.38 um.
+The north edge of revision B's core is at 1,259.36 um, so the halo above the
+north row ends 1.38 um below it, the rest of a row.
 
 2.3 Band and ends
 -----------------
@@ -212,23 +233,24 @@ between the halos of the two rows.
      - 80 wide, full height
      - link input registers, event control
    * - band at the buffer columns
-     - 302.3 high
+     - 329.5 high
      - projection, crossbar, z-channels
    * - band at ``u_coefficients`` and ``u_pid_weights[1]``
-     - 253.4 high
+     - 280.6 high
      - track assembly
    * - band at ``u_pid_weights[0]`` and ``u_pid_weights[2]``
-     - 204.4 high
+     - 231.6 high
      - track assembly
    * - east end
-     - 357 to 381 wide, full height
+     - 348.6 to 372.9 wide, full height
      - sorter, trigger, east registers, AXI slave and register file in the
        north-east
    * - strip above the north row (revision A only)
-     - 46.24 high
+     - 48.96 high
      - any logic
 
-The halos are hard placement blockages and hold no cell, tap cells included.
+The halos, and the 20 um between the halos of each gap, are hard placement
+blockages and hold no cell, tap cells included.
 Rows are cut at the halos, so no row shorter than the macro height remains
 beside a macro.
 
@@ -253,23 +275,23 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - west
      - ``link0`` to ``link2``: data, valid, eoe
      - met3
-     - y 56.10 to 610.30
-     - 5.5
+     - y 86.02 to 653.82
+     - 5.6
    * - west
      - ``link3`` to ``link5``: data, valid, eoe
      - met3
-     - y 635.46 to 1,189.66
-     - 5.5
+     - y 678.98 to 1,246.78
+     - 5.6
    * - east
      - ``trg_valid``, ``trg_word``, ``trg_record_valid``, ``trg_record``
      - met3
-     - y 55.42 to 1,190.34
-     - 4.11
+     - y 85.34 to 1,247.46
+     - 4.2
    * - north
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - met2
-     - x 2,663.63 to 3,021.51
-     - 3.01
+     - x 2,744.59 to 3,094.65
+     - 2.9
    * - south
      - ``scan_in[0]`` to ``scan_in[15]``
      - met2
@@ -278,20 +300,20 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - south
      - ``scan_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, ``scan_en``
      - met2
-     - x 1,648.87 to 1,673.71
+     - x 1,699.47 to 1,724.31
      - 5.0
    * - south
      - ``scan_out[0]`` to ``scan_out[15]``
      - met2
-     - x 2,697.21 to 3,012.77
-     - 21.0
+     - x 2,778.17 to 3,085.45
+     - 20.5
 
 Links 0 to 2 enter on the southern half of the west edge and links 3 to 5 on
 the northern half, next to the buffers that they write. The clock and reset
-pins lie below the 40 um gap between ``u_buffer[2]`` and ``u_coefficients``.
+pins lie below the 60 um gap between ``u_buffer[2]`` and ``u_coefficients``.
 The AXI pins lie east of the north macro row, above the AXI slave and
 register file. The north pins have the same x in both revisions and lie on
-each revision's own north edge, 46.24 um lower in revision B.
+each revision's own north edge, 48.96 um lower in revision B.
 ``make check-pins`` compares the two revisions' databases pin by pin.
 
 4 Power grid
@@ -354,9 +376,14 @@ net weights. Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
 the target density in the two ends above 0.7. On the first netlist the
 placement peaked at 55.9% in revision A and 58.8% in revision B, both in the
-east end. On the current netlist it peaks at 58.6% in revision A, in the
-east end beside ``u_pid_weights[2]``, and at 60.8% in revision B, in the
-south-west corner of the west end, which exceeds the limit.
+east end. On the netlist of commit d2a0c45, with the outline sized from the
+synthesized area alone, it peaked at 58.6% in revision A and at 60.8% in
+revision B, in the south-west corner of the west end, over the limit. With
+the outline sized for the scan netlist (section 1.2), the global placement
+of run 004 on the RTL of commit 50edbf3 peaks at 54.9% in revision A, at
+(422, 573) beside the gap between ``u_buffer[0]`` and ``u_buffer[1]``, and
+at 55.6% in revision B, at (222, 473) in the west end, and the placer keeps
+its target of 0.55 in both (``GPL-0023``).
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to

@@ -190,8 +190,15 @@ channel and layer the loop holds:
 
 The bounds of both heads that the next cycle can see (the head kept and the
 head after a walk) are computed and registered every cycle, and the
-registered grant selects between them, so the grant loads about ten
-flip-flops per channel and the adders stay outside the loop. The choice of
+compares run against both at once. The registered grant (whether the
+channel advanced) then selects among the compare results, the hold and
+force terms and the ready of the two heads, so that it loads only the last
+gate of each, and the adders and the bound multiplexers stay outside the
+loop. The losses that depend on the grant (references lost at the flush or
+at a full queue) are registered for both outcomes with the grant itself and
+selected one cycle later, so that no path leaves the loop for the event
+control; the event control takes them one cycle after the cycle they
+count. The choice of
 the best hit per layer and the deflection compare feed no pointer and are
 pipelined after the loop (``tmu_match``). Each channel captures its compared
 window every cycle, and the registered grant selects the walking channel's

@@ -31,6 +31,8 @@ module tmu_event_control
   output logic [1:0]                             walk_tag,
   output logic                                   next_walk_active,
   output logic [1:0]                             next_walk_tag,
+  // A discard and a flush loss arrive one cycle after the cycle they count,
+  // and the discard's tag in that cycle itself
   input  logic                                   reference_discarded,
   input  logic [1:0]                             discarded_tag,
   input  logic                                   flush_lost,
@@ -415,8 +417,9 @@ module tmu_event_control
 
   // A reference can be lost at a full queue before its own walk slot
   // begins, so the flags are kept per tag. The losses come from the end of
-  // the walk loop, so they are registered first and the flags run one cycle
-  // behind the walk. The slot end leaves two edges later as before.
+  // the walk loop, so the z-channels register them and deliver them one
+  // cycle late, and the flags run one cycle behind the walk. The slot end
+  // leaves two edges later as before.
   logic [SLOTS-1:0] lost_flag;
   logic             discarded_late;
   logic [1:0]       discarded_tag_late;
@@ -425,15 +428,14 @@ module tmu_event_control
   logic [1:0]       walk_tag_late;
   logic             slot_lost;
 
+  assign discarded_late  = reference_discarded;
+  assign flush_lost_late = flush_lost;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      discarded_late  <= 1'b0;
-      flush_lost_late <= 1'b0;
-      walk_last_late  <= 1'b0;
+      walk_last_late <= 1'b0;
     end else begin
-      discarded_late  <= reference_discarded;
-      flush_lost_late <= flush_lost;
-      walk_last_late  <= walk_last;
+      walk_last_late <= walk_last;
     end
   end
 

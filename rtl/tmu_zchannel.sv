@@ -36,6 +36,7 @@ module tmu_zchannel
   output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][7:0]       last_pid,
   output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][6:0]       last_deflection,
 
+  // Losses, each one cycle after the cycle it counts
   output logic [3:0]                                             references_lost,
   output logic [OTHER_LAYERS-1:0]                                hits_discarded,
   output logic                                                   reference_discarded,
@@ -99,21 +100,20 @@ module tmu_zchannel
   logic                                advanced;
 
   reference_t                          head;
-  logic                                head_current;
-  logic [OTHER_LAYERS-1:0][14:0]       window_low;
-  logic [OTHER_LAYERS-1:0][14:0]       window_high;
-  logic [OTHER_LAYERS-1:0][14:0]       bound_low;
+  logic [OTHER_LAYERS-1:0][14:0]       stay_bound_low;
+  logic [OTHER_LAYERS-1:0][14:0]       advance_bound_low;
 
   assign head         = advanced ? advance_reference : stay_reference;
-  assign head_current = advanced ? advance_current : stay_current;
   assign head_index   = head.index;
 
-  // Without a current reference the lower bound follows the reference stream
+  // The compares run against both heads at once, and the registered walk
+  // selects among their results, so that it loads only the last gate of
+  // each and not the bounds in front of the compares. Without a current
+  // reference the lower bound follows the reference stream.
   always_comb begin
     for (int k = 0; k < OTHER_LAYERS; k++) begin
-      window_low[k]  = advanced ? advance_low[k] : stay_low[k];
-      window_high[k] = advanced ? advance_high[k] : stay_high[k];
-      bound_low[k]   = head_current ? window_low[k] : stream_low[k];
+      stay_bound_low[k]    = stay_current ? stay_low[k] : stream_low[k];
+      advance_bound_low[k] = advance_current ? advance_low[k] : stream_low[k];
     end
   end
 
@@ -164,7 +164,6 @@ module tmu_zchannel
   assign walked_head         = reference_head + POINTER_WIDTH'(1);
   assign walked_count        = reference_count - COUNT_WIDTH'(1) + COUNT_WIDTH'(reference_valid);
   assign held_count          = reference_count + COUNT_WIDTH'(reference_valid && !reference_full);
-  assign reference_discarded = reference_valid && reference_full && !walk_last && !walk;
 
   always_ff @(posedge queue_clk) begin
     if (reset) begin
@@ -263,11 +262,12 @@ module tmu_zchannel
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][1:0]     window_tag;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][13:0]    window_position;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          below;
-  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          above;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          in_window;
-  logic [OTHER_LAYERS-1:0]                     unfinished;
-  logic [OTHER_LAYERS-1:0]                     holding;
-  logic [OTHER_LAYERS-1:0]                     forcing;
+  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_below;
+  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_above;
+  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_in_window;
+  logic [1:0][OTHER_LAYERS-1:0]                holding;
+  logic [1:0][OTHER_LAYERS-1:0]                forcing;
   logic [OTHER_LAYERS-1:0]                     hit_discarded;
 
   for (genvar k = 0; k < OTHER_LAYERS; k++) begin : g_layer
@@ -291,18 +291,26 @@ module tmu_zchannel
       .discarded       (hit_discarded[k])
     );
 
-    // Unsigned compares against registered bounds, in bank order
+    // Unsigned compares against the registered bounds of both heads, in
+    // bank order; index 0 is the head if the channel did not advance, 1 the
+    // head behind it
     always_comb begin
       for (int bank = 0; bank < DEPTH; bank++) begin
         logic current;
-        logic under;
-        logic over;
-        current            = present[k][bank] && window_tag[k][bank] == walk_tag;
-        under              = less_than(position_level(window_position[k][bank]), bound_low[k]);
-        over               = less_than(window_high[k], position_level(window_position[k][bank]));
-        below[k][bank]     = current && under;
-        above[k][bank]     = present[k][bank] && (window_tag[k][bank] != walk_tag || over);
-        in_window[k][bank] = current && !under && !over;
+        logic [1:0] under;
+        logic [1:0] over;
+        current  = present[k][bank] && window_tag[k][bank] == walk_tag;
+        under[0] = less_than(position_level(window_position[k][bank]), stay_bound_low[k]);
+        under[1] = less_than(position_level(window_position[k][bank]), advance_bound_low[k]);
+        over[0]  = less_than(stay_high[k], position_level(window_position[k][bank]));
+        over[1]  = less_than(advance_high[k], position_level(window_position[k][bank]));
+        for (int h = 0; h < 2; h++) begin
+          head_below[h][k][bank]     = current && under[h];
+          head_above[h][k][bank]     = present[k][bank] && (window_tag[k][bank] != walk_tag || over[h]);
+          head_in_window[h][k][bank] = current && !under[h] && !over[h];
+        end
+        below[k][bank]     = advanced ? head_below[1][k][bank] : head_below[0][k][bank];
+        in_window[k][bank] = advanced ? head_in_window[1][k][bank] : head_in_window[0][k][bank];
       end
     end
 
@@ -313,9 +321,12 @@ module tmu_zchannel
       end
     end
 
-    assign unfinished[k] = layer_current[k] && !less_than(window_high[k], position_level(hit[k].position));
-    assign holding[k]    = unfinished[k] && !(|above[k]);
-    assign forcing[k]    = &in_window[k];
+    assign holding[0][k] = layer_current[k] && !less_than(stay_high[k], position_level(hit[k].position))
+                           && !(|head_above[0][k]);
+    assign holding[1][k] = layer_current[k] && !less_than(advance_high[k], position_level(hit[k].position))
+                           && !(|head_above[1][k]);
+    assign forcing[0][k] = &head_in_window[0][k];
+    assign forcing[1][k] = &head_in_window[1][k];
 
   end
 
@@ -323,7 +334,11 @@ module tmu_zchannel
   // Hold, force and ready
   // ==========================================================================
 
-  assign ready = head_current && ((|forcing) || !(|holding));
+  logic [1:0] head_ready;
+
+  assign head_ready[0] = stay_current && ((|forcing[0]) || !(|holding[0]));
+  assign head_ready[1] = advance_current && ((|forcing[1]) || !(|holding[1]));
+  assign ready         = advanced ? head_ready[1] : head_ready[0];
 
   // ==========================================================================
   // Window for the match selection
@@ -344,22 +359,46 @@ module tmu_zchannel
   // Losses
   // ==========================================================================
 
-  // A reference walked in the last cycle is flushed but not lost
+  // A reference walked in the last cycle is flushed but not lost. The
+  // losses of both outcomes of the walk are registered with the walk itself
+  // and selected one cycle later, so that the grant loads one flop here and
+  // no path from the walk loop reaches the event control. Each loss output
+  // is therefore valid one cycle after the cycle it counts, as the event
+  // control expects (specification, internal interfaces).
   logic [3:0] lost_if_walked;
   logic [3:0] lost_if_held;
+  logic       walked;
+  logic [3:0] lost_walked;
+  logic [3:0] lost_held;
+  logic       discard_unless_walked;
+  logic       flush_lost_walked;
+  logic       flush_lost_held;
 
   assign lost_if_walked = walk_last ? 4'(flushed - COUNT_WIDTH'(1)) : 4'd0;
   assign lost_if_held   = walk_last ? 4'(flushed) : 4'(reference_valid && reference_full);
-  assign flush_lost     = walk_last && (walk ? flushed > COUNT_WIDTH'(1) : flushed != '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      references_lost <= '0;
-      hits_discarded  <= '0;
+      walked                <= 1'b0;
+      lost_walked           <= '0;
+      lost_held             <= '0;
+      discard_unless_walked <= 1'b0;
+      flush_lost_walked     <= 1'b0;
+      flush_lost_held       <= 1'b0;
+      hits_discarded        <= '0;
     end else begin
-      references_lost <= walk ? lost_if_walked : lost_if_held;
-      hits_discarded  <= hit_discarded;
+      walked                <= walk;
+      lost_walked           <= lost_if_walked;
+      lost_held             <= lost_if_held;
+      discard_unless_walked <= reference_valid && reference_full && !walk_last;
+      flush_lost_walked     <= walk_last && flushed > COUNT_WIDTH'(1);
+      flush_lost_held       <= walk_last && flushed != '0;
+      hits_discarded        <= hit_discarded;
     end
   end
+
+  assign references_lost     = walked ? lost_walked : lost_held;
+  assign reference_discarded = discard_unless_walked && !walked;
+  assign flush_lost          = walked ? flush_lost_walked : flush_lost_held;
 
 endmodule
