@@ -20,9 +20,9 @@ edge.
 The outline is computed by ``flow/floorplan.tcl`` from the cell area of the
 synthesized netlist, so every size below follows from the netlist and the
 rules of section 1.2. The figures in this chapter are those of the netlist of
-the RTL of commit 50edbf3, with 573,131 um2 of standard cells as synthesized
-and 647,490 um2 with every flop counted as its scan flop, and change with
-every synthesis.
+the RTL of commit c2e9dea (run 005), with 598,836 um2 of standard cells as
+synthesized and 673,332 um2 with every flop counted as its scan flop, and
+change with every synthesis.
 
 1.1 Outline
 -----------
@@ -38,23 +38,23 @@ in um, and the die origin is at its south-west corner.
      - revision A (``tmu_a``)
      - revision B (``tmu_b``)
    * - die
-     - 3,127.54 x 1,381.76
-     - 3,127.54 x 1,332.80
+     - 3,152.38 x 1,349.12
+     - 3,152.38 x 1,297.44
    * - core
-     - 3,084.30 x 1,234.88
-     - 3,084.30 x 1,185.92
+     - 3,109.14 x 1,245.76
+     - 3,109.14 x 1,194.08
    * - core origin
-     - (21.62, 73.44)
-     - (21.62, 73.44)
+     - (21.62, 51.68)
+     - (21.62, 51.68)
    * - macro and halo area in the core
      - 2,263,169 um2
      - 2,263,169 um2
    * - free area
-     - 1,545,572 um2
-     - 1,394,564 um2
+     - 1,610,073 um2
+     - 1,449,393 um2
    * - starting utilization
-     - 41.9%
-     - 46.4%
+     - 41.8%
+     - 46.5%
 
 1.2 Derivation
 --------------
@@ -73,15 +73,15 @@ follow from these rules:
    that lies in the core. The south halos lie in the die margin, so the
    south row counts (w + 40) x (h + 20) and the north row (w + 40) x (h + 40)
    for a macro of width w and height h, which gives 2,263,169 um2.
-3. The core of revision A is their sum, 3,804,812 um2, as a rectangle of
+3. The core of revision A is their sum, 3,866,340 um2, as a rectangle of
    aspect ratio 2.5, with its height rounded up to whole rows (2.72 um) and
-   its width to whole sites (0.46 um), which gives 3,808,740 um2. The width
+   its width to whole sites (0.46 um), which gives 3,873,242 um2. The width
    is raised where the macro rows, the 100 um west end and a 200 um east end
    would not fit, which is not the case for the current netlist.
 4. The strip of revision B holds a tenth of revision A's free area,
-   154,557 um2 / 3,084.30 um = 50.1 um, rounded to 18 rows (48.96 um). Its
+   161,007 um2 / 3,109.14 um = 51.8 um, rounded to 19 rows (51.68 um). Its
    free area is 0.9 of revision A's, so its starting utilization is
-   0.42 / 0.9 = 46.7% before rounding, and 46.4% after it.
+   0.42 / 0.9 = 46.7% before rounding, and 46.5% after it.
 5. The die margin is 47 sites (21.62 um) on the west and east edges, and at
    least 16 rows (43.52 um) on the south and north edges, where it holds the
    halos behind the macro rows and serves as the channel to the macros'
@@ -92,12 +92,13 @@ follow from these rules:
    room for the pins along that edge. Of the margins from 16 to 28 rows, the
    flow takes the one that puts the read-port edges of the 32x256 macros
    (top edge in the south row, bottom edge in the north row) nearest beyond
-   a routing cell edge: 27 rows (73.44 um), with the south edges 1.74 um and
-   the north edges 1.32 um into their routing cells. The 8x1024 tables,
-   47 um taller, then have those edges 2.40 um (south) and 1.98 um (north)
-   into theirs; no margin serves both heights.
+   a routing cell edge. For the current netlist this is 19 rows (51.68 um),
+   with the south edges 0.68 um and the north edges 1.12 um into their
+   routing cells. The 8x1024 tables, 49 um taller, then have those edges
+   1.34 um (south) and 1.78 um (north) into theirs; no margin serves both
+   heights in every netlist.
 
-The die of revision A is 2.26:1 with these margins; its core is 2.50:1.
+The die of revision A is 2.34:1 with these margins; its core is 2.50:1.
 
 Scan flops, repair buffers and the clock tree add cells after the outline is
 fixed. The placed utilization of each stage is reported by
@@ -165,55 +166,55 @@ die origin. They are equal in both revisions.
    * - ``u_buffer[0]``
      - R0
      - 121.90
-     - 73.44
-     - 470.94
+     - 51.68
+     - 449.18
    * - ``u_buffer[1]``
      - R0
      - 661.94
-     - 73.44
-     - 470.94
+     - 51.68
+     - 449.18
    * - ``u_buffer[2]``
      - R0
      - 1,201.98
-     - 73.44
-     - 470.94
+     - 51.68
+     - 449.18
    * - ``u_coefficients``
      - R0
      - 1,742.02
-     - 73.44
-     - 470.94
+     - 51.68
+     - 449.18
    * - ``u_pid_weights[0]``
      - R0
      - 2,282.06
-     - 73.44
-     - 519.90
+     - 51.68
+     - 498.14
    * - ``u_buffer[3]``
      - MX
      - 121.90
-     - 840.48
-     - 1,237.98
+     - 826.88
+     - 1,224.38
    * - ``u_buffer[4]``
      - MX
      - 661.94
-     - 840.48
-     - 1,237.98
+     - 826.88
+     - 1,224.38
    * - ``u_buffer[5]``
      - MX
      - 1,201.98
-     - 840.48
-     - 1,237.98
+     - 826.88
+     - 1,224.38
    * - ``u_pid_weights[1]``
      - MX
      - 1,742.02
-     - 791.52
-     - 1,237.98
+     - 777.92
+     - 1,224.38
    * - ``u_pid_weights[2]``
      - MX
      - 2,257.68
-     - 791.52
-     - 1,237.98
+     - 777.92
+     - 1,224.38
 
-The north edge of revision B's core is at 1,259.36 um, so the halo above the
+The north edge of revision B's core is at 1,245.76 um, so the halo above the
 north row ends 1.38 um below it, the rest of a row.
 
 2.3 Band and ends
@@ -233,20 +234,20 @@ between the halos of the two rows.
      - 80 wide, full height
      - link input registers, event control
    * - band at the buffer columns
-     - 329.5 high
+     - 337.7 high
      - projection, crossbar, z-channels
    * - band at ``u_coefficients`` and ``u_pid_weights[1]``
-     - 280.6 high
+     - 288.7 high
      - track assembly
    * - band at ``u_pid_weights[0]`` and ``u_pid_weights[2]``
-     - 231.6 high
+     - 239.8 high
      - track assembly
    * - east end
-     - 348.6 to 372.9 wide, full height
+     - 373.4 to 397.8 wide, full height
      - sorter, trigger, east registers, AXI slave and register file in the
        north-east
    * - strip above the north row (revision A only)
-     - 48.96 high
+     - 51.68 high
      - any logic
 
 The halos, and the 20 um between the halos of each gap, are hard placement
@@ -275,23 +276,23 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - west
      - ``link0`` to ``link2``: data, valid, eoe
      - met3
-     - y 86.02 to 653.82
-     - 5.6
+     - y 64.26 to 636.14
+     - 5.7
    * - west
      - ``link3`` to ``link5``: data, valid, eoe
      - met3
-     - y 678.98 to 1,246.78
-     - 5.6
+     - y 661.30 to 1,233.18
+     - 5.7
    * - east
      - ``trg_valid``, ``trg_word``, ``trg_record_valid``, ``trg_record``
      - met3
-     - y 85.34 to 1,247.46
+     - y 63.58 to 1,233.86
      - 4.2
    * - north
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - met2
-     - x 2,744.59 to 3,094.65
-     - 2.9
+     - x 2,745.05 to 3,119.03
+     - 3.1
    * - south
      - ``scan_in[0]`` to ``scan_in[15]``
      - met2
@@ -305,15 +306,15 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - south
      - ``scan_out[0]`` to ``scan_out[15]``
      - met2
-     - x 2,778.17 to 3,085.45
-     - 20.5
+     - x 2,778.63 to 3,109.83
+     - 22.1
 
 Links 0 to 2 enter on the southern half of the west edge and links 3 to 5 on
 the northern half, next to the buffers that they write. The clock and reset
 pins lie below the 60 um gap between ``u_buffer[2]`` and ``u_coefficients``.
 The AXI pins lie east of the north macro row, above the AXI slave and
 register file. The north pins have the same x in both revisions and lie on
-each revision's own north edge, 48.96 um lower in revision B.
+each revision's own north edge, 51.68 um lower in revision B.
 ``make check-pins`` compares the two revisions' databases pin by pin.
 
 4 Power grid

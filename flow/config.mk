@@ -28,6 +28,11 @@ export RCX_RULES      = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky
 
 export SDC_FILE = constraints/suva_tmu.sdc
 
+# The stock per-stage metric reports take about five minutes a stage at this
+# size; the run records come from the project's own timing sessions on each
+# stage's database instead.
+export SKIP_REPORT_METRICS = 1
+
 # ============================================================================
 # Floorplan
 # ============================================================================
@@ -77,6 +82,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met5
+# Overflow left after 15 extra iterations is reported and the stage goes on,
+# so that a congested run can be judged from its routes and congestion
+# report instead of stopping after half an hour of iterations. A run with
+# much overflow is stopped before detailed routing.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR    = 1

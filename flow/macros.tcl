@@ -23,9 +23,13 @@ foreach inst [::tmu::srams] {
     odb::dbBlockage_create [::tmu::block] [::tmu::dbu $x1] [::tmu::dbu $y1] [::tmu::dbu $x2] [::tmu::dbu $y2]
 }
 
-# The part of each gap between two halos stays free of cells as well, so
-# that the placer does not fill the channel and choke its mouth at global
-# routing; the gap carries the write buses and the macros' own pins.
+# The part of each gap between two halos is a soft blockage: the global
+# placer leaves it free, so that logic does not fill the channel and choke its
+# mouth at global routing (the gap carries the write buses and the macros'
+# own pins), while the legalizer may still put the repair buffers of wires
+# that cross the gap there. As a hard blockage, the 60 um column left
+# buffers and the reset synchronizers under the clock pins 30 um and more
+# from any legal site (DPL-0036 in run 004).
 foreach row [list $::tmu::south_row $::tmu::north_row] {
     set boxes {}
     foreach slot $row {
@@ -36,8 +40,9 @@ foreach row [list $::tmu::south_row $::tmu::north_row] {
         lassign $left - ly1 lx2 ly2
         lassign $right rx1 ry1 - ry2
         if {$rx1 > $lx2} {
-            odb::dbBlockage_create [::tmu::block] [::tmu::dbu $lx2] [::tmu::dbu [expr {min($ly1, $ry1)}]] \
-                [::tmu::dbu $rx1] [::tmu::dbu [expr {max($ly2, $ry2)}]]
+            set blockage [odb::dbBlockage_create [::tmu::block] [::tmu::dbu $lx2] [::tmu::dbu [expr {min($ly1, $ry1)}]] \
+                [::tmu::dbu $rx1] [::tmu::dbu [expr {max($ly2, $ry2)}]]]
+            $blockage setSoft
         }
     }
 }

@@ -74,80 +74,81 @@ reason = "scan_mode bypasses both synchronizers, so the tester drives the synchr
 # writes this list from the floorplan database.
 [power]
 sources.VPWR = [
-    ["met4", 62.42, 0.50], ["met4", 62.42, 1381.26], ["met4", 116.82, 1381.26],
-    ["met4", 171.22, 1381.26], ["met4", 225.62, 1381.26], ["met4", 280.02, 1381.26],
-    ["met4", 334.42, 1381.26], ["met4", 388.82, 1381.26], ["met4", 443.22, 1381.26],
-    ["met4", 497.62, 1381.26], ["met4", 552.02, 1381.26], ["met4", 606.42, 1381.26],
-    ["met4", 660.82, 1381.26], ["met4", 715.22, 1381.26], ["met4", 769.62, 1381.26],
-    ["met4", 824.02, 1381.26], ["met4", 878.42, 1381.26], ["met4", 932.82, 1381.26],
-    ["met4", 987.22, 1381.26], ["met4", 1041.62, 1381.26], ["met4", 1096.02, 1381.26],
-    ["met4", 1150.42, 1381.26], ["met4", 1204.82, 1381.26], ["met4", 1259.22, 1381.26],
-    ["met4", 1313.62, 1381.26], ["met4", 1368.02, 1381.26], ["met4", 1422.42, 1381.26],
-    ["met4", 1476.82, 1381.26], ["met4", 1531.22, 1381.26], ["met4", 1585.62, 1381.26],
-    ["met4", 1640.02, 1381.26], ["met4", 1694.42, 1381.26], ["met4", 1748.82, 1381.26],
-    ["met4", 1803.22, 1381.26], ["met4", 1857.62, 1381.26], ["met4", 1912.02, 1381.26],
-    ["met4", 1966.42, 1381.26], ["met4", 2020.82, 1381.26], ["met4", 2075.22, 1381.26],
-    ["met4", 2129.62, 1381.26], ["met4", 2184.02, 1381.26], ["met4", 2238.42, 1381.26],
-    ["met4", 2292.82, 1381.26], ["met4", 2347.22, 1381.26], ["met4", 2401.62, 1381.26],
-    ["met4", 2456.02, 1381.26], ["met4", 2510.42, 1381.26], ["met4", 2564.82, 1381.26],
-    ["met4", 2619.22, 1381.26], ["met4", 2673.62, 1381.26], ["met4", 2728.02, 1381.26],
-    ["met4", 2782.42, 0.50], ["met4", 2782.42, 1381.26], ["met4", 2836.82, 0.50],
-    ["met4", 2836.82, 1381.26], ["met4", 2891.22, 0.50], ["met4", 2891.22, 1381.26],
-    ["met4", 2945.62, 0.50], ["met4", 2945.62, 1381.26], ["met4", 3000.02, 0.50],
-    ["met4", 3000.02, 1381.26], ["met4", 3054.42, 0.50], ["met4", 3054.42, 1381.26],
-    ["met5", 0.50, 114.24], ["met5", 0.50, 168.64], ["met5", 0.50, 223.04],
-    ["met5", 0.50, 277.44], ["met5", 0.50, 331.84], ["met5", 0.50, 386.24],
-    ["met5", 0.50, 440.64], ["met5", 0.50, 495.04], ["met5", 0.50, 549.44],
-    ["met5", 0.50, 603.84], ["met5", 0.50, 658.24], ["met5", 0.50, 712.64],
-    ["met5", 0.50, 767.04], ["met5", 0.50, 821.44], ["met5", 0.50, 875.84],
-    ["met5", 0.50, 930.24], ["met5", 0.50, 984.64], ["met5", 0.50, 1039.04],
-    ["met5", 0.50, 1093.44], ["met5", 0.50, 1147.84], ["met5", 0.50, 1202.24],
-    ["met5", 0.50, 1256.64], ["met5", 3127.04, 114.24], ["met5", 3127.04, 168.64],
-    ["met5", 3127.04, 223.04], ["met5", 3127.04, 277.44], ["met5", 3127.04, 331.84],
-    ["met5", 3127.04, 386.24], ["met5", 3127.04, 440.64], ["met5", 3127.04, 495.04],
-    ["met5", 3127.04, 549.44], ["met5", 3127.04, 603.84], ["met5", 3127.04, 658.24],
-    ["met5", 3127.04, 712.64], ["met5", 3127.04, 767.04], ["met5", 3127.04, 821.44],
-    ["met5", 3127.04, 875.84], ["met5", 3127.04, 930.24], ["met5", 3127.04, 984.64],
-    ["met5", 3127.04, 1039.04], ["met5", 3127.04, 1093.44], ["met5", 3127.04, 1147.84],
-    ["met5", 3127.04, 1202.24], ["met5", 3127.04, 1256.64],
+    ["met4", 62.42, 0.50], ["met4", 62.42, 1348.62], ["met4", 116.82, 1348.62],
+    ["met4", 171.22, 1348.62], ["met4", 225.62, 1348.62], ["met4", 280.02, 1348.62],
+    ["met4", 334.42, 1348.62], ["met4", 388.82, 1348.62], ["met4", 443.22, 1348.62],
+    ["met4", 497.62, 1348.62], ["met4", 552.02, 1348.62], ["met4", 606.42, 1348.62],
+    ["met4", 660.82, 1348.62], ["met4", 715.22, 1348.62], ["met4", 769.62, 1348.62],
+    ["met4", 824.02, 1348.62], ["met4", 878.42, 1348.62], ["met4", 932.82, 1348.62],
+    ["met4", 987.22, 1348.62], ["met4", 1041.62, 1348.62], ["met4", 1096.02, 1348.62],
+    ["met4", 1150.42, 1348.62], ["met4", 1204.82, 1348.62], ["met4", 1259.22, 1348.62],
+    ["met4", 1313.62, 1348.62], ["met4", 1368.02, 1348.62], ["met4", 1422.42, 1348.62],
+    ["met4", 1476.82, 1348.62], ["met4", 1531.22, 1348.62], ["met4", 1585.62, 1348.62],
+    ["met4", 1640.02, 1348.62], ["met4", 1694.42, 1348.62], ["met4", 1748.82, 1348.62],
+    ["met4", 1803.22, 1348.62], ["met4", 1857.62, 1348.62], ["met4", 1912.02, 1348.62],
+    ["met4", 1966.42, 1348.62], ["met4", 2020.82, 1348.62], ["met4", 2075.22, 1348.62],
+    ["met4", 2129.62, 1348.62], ["met4", 2184.02, 1348.62], ["met4", 2238.42, 1348.62],
+    ["met4", 2292.82, 1348.62], ["met4", 2347.22, 1348.62], ["met4", 2401.62, 1348.62],
+    ["met4", 2456.02, 1348.62], ["met4", 2510.42, 1348.62], ["met4", 2564.82, 1348.62],
+    ["met4", 2619.22, 1348.62], ["met4", 2673.62, 1348.62], ["met4", 2728.02, 1348.62],
+    ["met4", 2782.42, 0.50], ["met4", 2782.42, 1348.62], ["met4", 2836.82, 0.50],
+    ["met4", 2836.82, 1348.62], ["met4", 2891.22, 0.50], ["met4", 2891.22, 1348.62],
+    ["met4", 2945.62, 0.50], ["met4", 2945.62, 1348.62], ["met4", 3000.02, 0.50],
+    ["met4", 3000.02, 1348.62], ["met4", 3054.42, 0.50], ["met4", 3054.42, 1348.62],
+    ["met4", 3108.82, 0.50], ["met4", 3108.82, 1348.62], ["met5", 0.50, 92.48],
+    ["met5", 0.50, 146.88], ["met5", 0.50, 201.28], ["met5", 0.50, 255.68],
+    ["met5", 0.50, 310.08], ["met5", 0.50, 364.48], ["met5", 0.50, 418.88],
+    ["met5", 0.50, 473.28], ["met5", 0.50, 527.68], ["met5", 0.50, 582.08],
+    ["met5", 0.50, 636.48], ["met5", 0.50, 690.88], ["met5", 0.50, 745.28],
+    ["met5", 0.50, 799.68], ["met5", 0.50, 854.08], ["met5", 0.50, 908.48],
+    ["met5", 0.50, 962.88], ["met5", 0.50, 1017.28], ["met5", 0.50, 1071.68],
+    ["met5", 0.50, 1126.08], ["met5", 0.50, 1180.48], ["met5", 0.50, 1234.88],
+    ["met5", 0.50, 1289.28], ["met5", 3151.88, 92.48], ["met5", 3151.88, 146.88],
+    ["met5", 3151.88, 201.28], ["met5", 3151.88, 255.68], ["met5", 3151.88, 310.08],
+    ["met5", 3151.88, 364.48], ["met5", 3151.88, 418.88], ["met5", 3151.88, 473.28],
+    ["met5", 3151.88, 527.68], ["met5", 3151.88, 582.08], ["met5", 3151.88, 636.48],
+    ["met5", 3151.88, 690.88], ["met5", 3151.88, 745.28], ["met5", 3151.88, 799.68],
+    ["met5", 3151.88, 854.08], ["met5", 3151.88, 908.48], ["met5", 3151.88, 962.88],
+    ["met5", 3151.88, 1017.28], ["met5", 3151.88, 1071.68], ["met5", 3151.88, 1126.08],
+    ["met5", 3151.88, 1180.48], ["met5", 3151.88, 1234.88], ["met5", 3151.88, 1289.28],
 ]
 sources.VGND = [
-    ["met4", 35.22, 0.50], ["met4", 35.22, 1381.26], ["met4", 89.62, 0.50],
-    ["met4", 89.62, 1381.26], ["met4", 144.02, 1381.26], ["met4", 198.42, 1381.26],
-    ["met4", 252.82, 1381.26], ["met4", 307.22, 1381.26], ["met4", 361.62, 1381.26],
-    ["met4", 416.02, 1381.26], ["met4", 470.42, 1381.26], ["met4", 524.82, 1381.26],
-    ["met4", 579.22, 1381.26], ["met4", 633.62, 0.50], ["met4", 633.62, 1381.26],
-    ["met4", 688.02, 1381.26], ["met4", 742.42, 1381.26], ["met4", 796.82, 1381.26],
-    ["met4", 851.22, 1381.26], ["met4", 905.62, 1381.26], ["met4", 960.02, 1381.26],
-    ["met4", 1014.42, 1381.26], ["met4", 1068.82, 1381.26], ["met4", 1123.22, 1381.26],
-    ["met4", 1177.62, 0.50], ["met4", 1177.62, 1381.26], ["met4", 1232.02, 1381.26],
-    ["met4", 1286.42, 1381.26], ["met4", 1340.82, 1381.26], ["met4", 1395.22, 1381.26],
-    ["met4", 1449.62, 1381.26], ["met4", 1504.02, 1381.26], ["met4", 1558.42, 1381.26],
-    ["met4", 1612.82, 1381.26], ["met4", 1667.22, 1381.26], ["met4", 1721.62, 1381.26],
-    ["met4", 1776.02, 1381.26], ["met4", 1830.42, 1381.26], ["met4", 1884.82, 1381.26],
-    ["met4", 1939.22, 1381.26], ["met4", 1993.62, 1381.26], ["met4", 2048.02, 1381.26],
-    ["met4", 2102.42, 1381.26], ["met4", 2156.82, 1381.26], ["met4", 2211.22, 1381.26],
-    ["met4", 2265.62, 1381.26], ["met4", 2320.02, 1381.26], ["met4", 2374.42, 1381.26],
-    ["met4", 2428.82, 1381.26], ["met4", 2483.22, 1381.26], ["met4", 2537.62, 1381.26],
-    ["met4", 2592.02, 1381.26], ["met4", 2646.42, 1381.26], ["met4", 2700.82, 1381.26],
-    ["met4", 2755.22, 1381.26], ["met4", 2809.62, 0.50], ["met4", 2809.62, 1381.26],
-    ["met4", 2864.02, 0.50], ["met4", 2864.02, 1381.26], ["met4", 2918.42, 0.50],
-    ["met4", 2918.42, 1381.26], ["met4", 2972.82, 0.50], ["met4", 2972.82, 1381.26],
-    ["met4", 3027.22, 0.50], ["met4", 3027.22, 1381.26], ["met4", 3081.62, 0.50],
-    ["met4", 3081.62, 1381.26], ["met5", 0.50, 87.04], ["met5", 0.50, 141.44],
-    ["met5", 0.50, 195.84], ["met5", 0.50, 250.24], ["met5", 0.50, 304.64],
-    ["met5", 0.50, 359.04], ["met5", 0.50, 413.44], ["met5", 0.50, 467.84],
-    ["met5", 0.50, 522.24], ["met5", 0.50, 576.64], ["met5", 0.50, 631.04],
-    ["met5", 0.50, 685.44], ["met5", 0.50, 739.84], ["met5", 0.50, 794.24],
-    ["met5", 0.50, 848.64], ["met5", 0.50, 903.04], ["met5", 0.50, 957.44],
-    ["met5", 0.50, 1011.84], ["met5", 0.50, 1066.24], ["met5", 0.50, 1120.64],
-    ["met5", 0.50, 1175.04], ["met5", 0.50, 1229.44], ["met5", 0.50, 1283.84],
-    ["met5", 3127.04, 87.04], ["met5", 3127.04, 141.44], ["met5", 3127.04, 195.84],
-    ["met5", 3127.04, 250.24], ["met5", 3127.04, 304.64], ["met5", 3127.04, 359.04],
-    ["met5", 3127.04, 413.44], ["met5", 3127.04, 467.84], ["met5", 3127.04, 522.24],
-    ["met5", 3127.04, 576.64], ["met5", 3127.04, 631.04], ["met5", 3127.04, 685.44],
-    ["met5", 3127.04, 739.84], ["met5", 3127.04, 794.24], ["met5", 3127.04, 848.64],
-    ["met5", 3127.04, 903.04], ["met5", 3127.04, 957.44], ["met5", 3127.04, 1011.84],
-    ["met5", 3127.04, 1066.24], ["met5", 3127.04, 1120.64], ["met5", 3127.04, 1175.04],
-    ["met5", 3127.04, 1229.44], ["met5", 3127.04, 1283.84],
+    ["met4", 35.22, 0.50], ["met4", 35.22, 1348.62], ["met4", 89.62, 0.50],
+    ["met4", 89.62, 1348.62], ["met4", 144.02, 1348.62], ["met4", 198.42, 1348.62],
+    ["met4", 252.82, 1348.62], ["met4", 307.22, 1348.62], ["met4", 361.62, 1348.62],
+    ["met4", 416.02, 1348.62], ["met4", 470.42, 1348.62], ["met4", 524.82, 1348.62],
+    ["met4", 579.22, 1348.62], ["met4", 633.62, 0.50], ["met4", 633.62, 1348.62],
+    ["met4", 688.02, 1348.62], ["met4", 742.42, 1348.62], ["met4", 796.82, 1348.62],
+    ["met4", 851.22, 1348.62], ["met4", 905.62, 1348.62], ["met4", 960.02, 1348.62],
+    ["met4", 1014.42, 1348.62], ["met4", 1068.82, 1348.62], ["met4", 1123.22, 1348.62],
+    ["met4", 1177.62, 0.50], ["met4", 1177.62, 1348.62], ["met4", 1232.02, 1348.62],
+    ["met4", 1286.42, 1348.62], ["met4", 1340.82, 1348.62], ["met4", 1395.22, 1348.62],
+    ["met4", 1449.62, 1348.62], ["met4", 1504.02, 1348.62], ["met4", 1558.42, 1348.62],
+    ["met4", 1612.82, 1348.62], ["met4", 1667.22, 1348.62], ["met4", 1721.62, 1348.62],
+    ["met4", 1776.02, 1348.62], ["met4", 1830.42, 1348.62], ["met4", 1884.82, 1348.62],
+    ["met4", 1939.22, 1348.62], ["met4", 1993.62, 1348.62], ["met4", 2048.02, 1348.62],
+    ["met4", 2102.42, 1348.62], ["met4", 2156.82, 1348.62], ["met4", 2211.22, 1348.62],
+    ["met4", 2265.62, 1348.62], ["met4", 2320.02, 1348.62], ["met4", 2374.42, 1348.62],
+    ["met4", 2428.82, 1348.62], ["met4", 2483.22, 1348.62], ["met4", 2537.62, 1348.62],
+    ["met4", 2592.02, 1348.62], ["met4", 2646.42, 1348.62], ["met4", 2700.82, 1348.62],
+    ["met4", 2755.22, 1348.62], ["met4", 2809.62, 0.50], ["met4", 2809.62, 1348.62],
+    ["met4", 2864.02, 0.50], ["met4", 2864.02, 1348.62], ["met4", 2918.42, 0.50],
+    ["met4", 2918.42, 1348.62], ["met4", 2972.82, 0.50], ["met4", 2972.82, 1348.62],
+    ["met4", 3027.22, 0.50], ["met4", 3027.22, 1348.62], ["met4", 3081.62, 0.50],
+    ["met4", 3081.62, 1348.62], ["met5", 0.50, 65.28], ["met5", 0.50, 119.68],
+    ["met5", 0.50, 174.08], ["met5", 0.50, 228.48], ["met5", 0.50, 282.88],
+    ["met5", 0.50, 337.28], ["met5", 0.50, 391.68], ["met5", 0.50, 446.08],
+    ["met5", 0.50, 500.48], ["met5", 0.50, 554.88], ["met5", 0.50, 609.28],
+    ["met5", 0.50, 663.68], ["met5", 0.50, 718.08], ["met5", 0.50, 772.48],
+    ["met5", 0.50, 826.88], ["met5", 0.50, 881.28], ["met5", 0.50, 935.68],
+    ["met5", 0.50, 990.08], ["met5", 0.50, 1044.48], ["met5", 0.50, 1098.88],
+    ["met5", 0.50, 1153.28], ["met5", 0.50, 1207.68], ["met5", 0.50, 1262.08],
+    ["met5", 3151.88, 65.28], ["met5", 3151.88, 119.68], ["met5", 3151.88, 174.08],
+    ["met5", 3151.88, 228.48], ["met5", 3151.88, 282.88], ["met5", 3151.88, 337.28],
+    ["met5", 3151.88, 391.68], ["met5", 3151.88, 446.08], ["met5", 3151.88, 500.48],
+    ["met5", 3151.88, 554.88], ["met5", 3151.88, 609.28], ["met5", 3151.88, 663.68],
+    ["met5", 3151.88, 718.08], ["met5", 3151.88, 772.48], ["met5", 3151.88, 826.88],
+    ["met5", 3151.88, 881.28], ["met5", 3151.88, 935.68], ["met5", 3151.88, 990.08],
+    ["met5", 3151.88, 1044.48], ["met5", 3151.88, 1098.88], ["met5", 3151.88, 1153.28],
+    ["met5", 3151.88, 1207.68], ["met5", 3151.88, 1262.08],
 ]
