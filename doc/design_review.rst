@@ -243,3 +243,53 @@ by cycle and checked with a small model of the walk.
        6.2).
      - bench ``test=registers``, ``test=control``,
        ``test=links``, ``test=core_reset``
+
+4 Mutant survivors
+==================
+
+``signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants``
+on the RTL of commit c2e9dea caught 29 of the 30 mutants drawn over all
+modules (bar 26) and 17 of the 20 drawn in control logic (bar 14). Each
+survivor was read against the RTL; none was proved equivalent by the tool
+within its time limit, so the reasons below are the project's own reading,
+not a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - reading
+   * - 4
+     - ``window_tag != walk_tag`` stuck at 0 in a z-channel's above term
+       (``tmu_zchannel``)
+     - The above term releases a hold only while ``layer_current`` is set,
+       which needs the layer's stream in the walk's own event
+       (``stream_tag == walk_tag``). The stream runs in event order and the
+       slot-end flush removes every entry of the walked event, so an entry
+       of another tag is never in the compared banks while the hold is
+       live. Redundant logic; no input reaches it.
+   * - 93
+     - ``acknowledge`` stuck at 0 in the AXI slave's wait state, in the logic
+       of ``s_axi_rdata`` only (``tmu_axi_slave``)
+     - The state still moves on; only the read-data register differs, and
+       only in a cycle where ``acknowledge`` and ``core_blocked`` are high
+       together: it is cleared there and loaded with the response one aclk
+       cycle later, before ``s_axi_rvalid`` rises. The value differs only
+       while ``s_axi_rvalid`` is low, where the interface leaves the data
+       free, so no test of the interface can tell the two apart.
+   * - 98
+     - ``next_valid[RECORDS-1] || end_valid`` stuck at 1 in the sorter's
+       group-ready term (``tmu_sorter``)
+     - Open: the group-ready term is read only when a slot end and a
+       candidate meet in one cycle with the sorter's last record free; no
+       run in the bench was seen to reach that combination.
+   * - 111
+     - ``append_valid`` stuck at 1 in a layer queue's slot write
+       (``tmu_prefix_queue``)
+     - The slot at the tail is written in every cycle instead of on an
+       append. The tail slot holds no entry until the next append, which
+       overwrites it, and it lies outside the compared banks, so nothing
+       reads the extra writes. A power-saving enable whose extra writes no
+       output sees.

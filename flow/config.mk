@@ -51,7 +51,11 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # from an early, unspread placement; repair follows in the resize step. The
 # routability mode stays off, because it raises the target density in the two
 # ends to 0.7 and more, against the 60% limit of the first placement.
-export PLACE_DENSITY          = 0.55
+# A target density near the average utilization (about 44% in revision A
+# and 49% in B after repair) spreads the logic over the free area: at 0.55,
+# run 005 packed the band's east part, around the tables and the east end,
+# and global routing overflowed there.
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -64,12 +68,11 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
-# The first pass clocked the queues' gated branches 3.65 ns before the
-# register tree, and the root ran about 2 mm unbuffered to each of its seven
-# sinks (CTS-0101). Levels are balanced across the clock gates, and long tree
-# wires are buffered every 100 um.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                                -distance_between_buffers 100
+# Levels are balanced across the clock gates. Run 005 also buffered tree
+# wires every 100 um (-distance_between_buffers 100), which put 20 buffers
+# on a register's clock path instead of 6 and raised the insertion delay to
+# 9.7 ns; that option is gone.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export TMU_SDC                = constraints/suva_tmu.sdc

@@ -72,24 +72,45 @@ names the flow changes that it made.
      - 7e5c585
    * - 003
      - tmu_a
-     - clock tree and repair, global route running
+     - clock tree and repair; global route stopped unfinished
      - -2.20
      - -223
      - +0.01
-     - running
+     - not reported
      -
      - 796,012
      - d2a0c45
    * - 003
      - tmu_b
-     - clock tree and repair, global route running
+     - clock tree and repair; global route stopped unfinished
      - -1.71
      - -223
      - +0.05
-     - running
+     - not reported
      -
      - 793,610
      - d2a0c45
+
+   * - 004
+     - tmu_a
+     - design repair; detailed placement failed (DPL-0036)
+     - -7.05
+     - -1,033
+     - not timed
+     - not run
+     -
+     - not measured
+     - 50edbf3
+   * - 004
+     - tmu_b
+     - design repair, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     -
+     - not measured
+     - 50edbf3
 
 Each run has a record of its own in this folder:
 
@@ -99,3 +120,7 @@ Each run has a record of its own in this folder:
   overflow and the wider macro channels, paths from macro outputs.
 * Run 003, full pass: the first pass of both levels towards GDS on the
   reworked netlist, through the clock tree and its repair.
+* Run 004, placement on the rebuilt floorplan: density under 60% in both
+  revisions with the outline sized for the scan netlist; detailed placement
+  failed in the hard gap blockages; the walk loop's paths that led to the
+  RTL of commit c2e9dea.
