@@ -263,9 +263,12 @@ module tmu_zchannel
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][13:0]    window_position;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          below;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          in_window;
-  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_below;
-  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_above;
-  logic [1:0][OTHER_LAYERS-1:0][DEPTH-1:0]     head_in_window;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          stay_below;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          stay_above;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          stay_in_window;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          advance_below;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          advance_above;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]          advance_in_window;
   logic [1:0][OTHER_LAYERS-1:0]                holding;
   logic [1:0][OTHER_LAYERS-1:0]                forcing;
   logic [OTHER_LAYERS-1:0]                     hit_discarded;
@@ -292,25 +295,28 @@ module tmu_zchannel
     );
 
     // Unsigned compares against the registered bounds of both heads, in
-    // bank order; index 0 is the head if the channel did not advance, 1 the
-    // head behind it
+    // bank order: the head if the channel did not advance (stay) and the
+    // head behind it (advance)
     always_comb begin
       for (int bank = 0; bank < DEPTH; bank++) begin
         logic current;
-        logic [1:0] under;
-        logic [1:0] over;
-        current  = present[k][bank] && window_tag[k][bank] == walk_tag;
-        under[0] = less_than(position_level(window_position[k][bank]), stay_bound_low[k]);
-        under[1] = less_than(position_level(window_position[k][bank]), advance_bound_low[k]);
-        over[0]  = less_than(stay_high[k], position_level(window_position[k][bank]));
-        over[1]  = less_than(advance_high[k], position_level(window_position[k][bank]));
-        for (int h = 0; h < 2; h++) begin
-          head_below[h][k][bank]     = current && under[h];
-          head_above[h][k][bank]     = present[k][bank] && (window_tag[k][bank] != walk_tag || over[h]);
-          head_in_window[h][k][bank] = current && !under[h] && !over[h];
-        end
-        below[k][bank]     = advanced ? head_below[1][k][bank] : head_below[0][k][bank];
-        in_window[k][bank] = advanced ? head_in_window[1][k][bank] : head_in_window[0][k][bank];
+        logic stay_under;
+        logic stay_over;
+        logic advance_under;
+        logic advance_over;
+        current                     = present[k][bank] && window_tag[k][bank] == walk_tag;
+        stay_under                  = less_than(position_level(window_position[k][bank]), stay_bound_low[k]);
+        advance_under               = less_than(position_level(window_position[k][bank]), advance_bound_low[k]);
+        stay_over                   = less_than(stay_high[k], position_level(window_position[k][bank]));
+        advance_over                = less_than(advance_high[k], position_level(window_position[k][bank]));
+        stay_below[k][bank]         = current && stay_under;
+        stay_above[k][bank]         = present[k][bank] && (window_tag[k][bank] != walk_tag || stay_over);
+        stay_in_window[k][bank]     = current && !stay_under && !stay_over;
+        advance_below[k][bank]      = current && advance_under;
+        advance_above[k][bank]      = present[k][bank] && (window_tag[k][bank] != walk_tag || advance_over);
+        advance_in_window[k][bank]  = current && !advance_under && !advance_over;
+        below[k][bank]              = advanced ? advance_below[k][bank] : stay_below[k][bank];
+        in_window[k][bank]          = advanced ? advance_in_window[k][bank] : stay_in_window[k][bank];
       end
     end
 
@@ -322,11 +328,11 @@ module tmu_zchannel
     end
 
     assign holding[0][k] = layer_current[k] && !less_than(stay_high[k], position_level(hit[k].position))
-                           && !(|head_above[0][k]);
+                           && !(|stay_above[k]);
     assign holding[1][k] = layer_current[k] && !less_than(advance_high[k], position_level(hit[k].position))
-                           && !(|head_above[1][k]);
-    assign forcing[0][k] = &head_in_window[0][k];
-    assign forcing[1][k] = &head_in_window[1][k];
+                           && !(|advance_above[k]);
+    assign forcing[0][k] = &stay_in_window[k];
+    assign forcing[1][k] = &advance_in_window[k];
 
   end
 

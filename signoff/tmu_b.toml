@@ -59,11 +59,21 @@ from   = ["rst_n", "aresetn"]
 modes  = ["func"]
 reason = "both resets are asynchronous at the pins and pass a two-stage synchronizer in their own clock domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "aresetn"]
-modes  = ["shift"]
-reason = "scan_mode bypasses both synchronizers, so the tester drives the synchronous resets from the pins and holds them inactive while it shifts"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0 (interface, section 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot"]
+reason = "accesses are whole 32-bit words, so the byte-address bits are ignored, and the protection inputs are ignored (interface, sections 2.1 and 4.1)"
 
 # ============================================================================
 # Power
