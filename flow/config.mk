@@ -92,4 +92,8 @@ export MAX_ROUTING_LAYER      = met5
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
+# Detailed routing stops after 24 iterations with what it has, so that a run
+# that does not converge still leaves a routed database and its violations
+# to read; a clean route converges well before.
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR    = 1
