@@ -88,27 +88,32 @@ of the top-level testbench), and run records are in ``runs/``.
        cells.
      - serious
      - Edge channels carry only the macros' own pins, the band is sized
-       from the netlist, and no region exceeds 60% at the first placement.
-     - run record of the first placement of both revisions (density map,
-       overflow)
+       from the netlist as it enters placement (scan flops counted), and no
+       region exceeds 60% at the first placement.
+     - runs 004, 005 and 006: densest 100 um bin 51.7% to 55.6% in both
+       revisions at global placement (62.0% in revision B before the
+       outline counted the scan flops, run 003)
    * - R10
      - Write buses along a 30 um edge channel exceed its tracks.
      - serious
-     - No bus runs behind a macro row.
-     - run record of the first placement (global-route overflow at the
-       buffer gaps)
+     - No bus runs behind a macro row; the gaps beside the buffers are
+       60 um wide, with the space between the halos kept free of cells.
+     - run 005: the gaps are not among the bins of most overflow; the
+       overflow of the routed pass is in run 006
    * - R11
      - 120 AXI pins above one 40 um gap.
      - serious
      - AXI pins enter the north edge east of the north macro row.
-     - run record of the first placement (pins and overflow at the north
-       edge)
+     - pins: floorplan chapter, section 3; run 005: the north edge is not
+       among the bins of most overflow; run 006 for the routed pass
    * - R12
      - SRAM data after the falling edge leaves about 4 ns, not 5.
      - minor
      - Logic between a macro output and its first register is budgeted at
        4 ns.
-     - run record of the first placement (paths from macro outputs)
+     - runs 002 and 003 (paths from macro outputs); run 005: the AXI read of
+       the coefficient table is revision B's worst path after the tree
+       (-0.58 ns), still open
    * - R13
      - The z-channel estimate is low.
      - minor
