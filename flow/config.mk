@@ -85,15 +85,17 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met5
-# Overflow left after 15 extra iterations is reported and the stage goes on,
-# so that a congested run can be judged from its routes and congestion
-# report instead of stopping after half an hour of iterations. A run with
-# much overflow is stopped before detailed routing.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Overflow left after 5 extra iterations is reported and the stage goes on:
+# in runs 005 and 006 the overflow over the table macros did not fall in
+# later rounds (7,800 after 57 iterations), which took an hour. The
+# incremental repair at global route is skipped for the same reason; the
+# repair after the tree stands, and timing is read at sign-off.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
-# Detailed routing stops after 24 iterations with what it has, so that a run
-# that does not converge still leaves a routed database and its violations
-# to read; a clean route converges well before.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Detailed routing stops after 10 iterations with what it has, so that a
+# congested run still leaves a routed database, a GDS and its violations to
+# read within a working session; a clean route converges about there.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR    = 1

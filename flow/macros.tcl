@@ -47,5 +47,27 @@ foreach row [list $::tmu::south_row $::tmu::north_row] {
     }
 }
 
+# In revision A the strip above the north row holds no logic over the macro
+# columns: cells there reach the band only through the gaps, and in run 006
+# the 7,366 cells that the placer put there drove global-route overflow over
+# the north macros. A soft blockage keeps the global placer out and lets the
+# legalizer still use it for repair buffers. Over the two ends the strip
+# stays free for any logic.
+if {$::tmu::revision eq "A"} {
+    set west Inf
+    set east -Inf
+    set top -Inf
+    foreach slot $::tmu::north_row {
+        lassign [::tmu::halo_box [::tmu::sram $slot]] x1 - x2 y2
+        set west [expr {min($west, $x1)}]
+        set east [expr {max($east, $x2)}]
+        set top  [expr {max($top, $y2)}]
+    }
+    set core [[::tmu::block] getCoreArea]
+    set blockage [odb::dbBlockage_create [::tmu::block] [::tmu::dbu $west] [::tmu::dbu $top] \
+        [::tmu::dbu $east] [$core yMax]]
+    $blockage setSoft
+}
+
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/2_2_floorplan_macro.odb
