@@ -5,6 +5,8 @@
 include        = "signoff/tmu_b.limits.toml"
 design         = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# About 90,000 cells and ten SRAMs: each tool's time-out is tripled.
+patience       = 3
 
 [files]
 synth = "build/synth/suva_tmu.v"
