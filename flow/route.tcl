@@ -16,6 +16,20 @@ if {![grt::have_routes]} {
     set_global_routing_layer_adjustment met3 0.10
     set_global_routing_layer_adjustment met4 0.10
     set_global_routing_layer_adjustment met5 0.10
+
+    # The tree's non-default rule (double spacing) comes off the clock nets.
+    # With overflow left, the global router drops it from a few clock nets
+    # at a time and iterates again: run 006 spent 44 iterations in such
+    # rounds without an end in sight. The clock nets are routed at the
+    # default width and spacing instead.
+    set ndr_nets 0
+    foreach net [[::tmu::block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ndr_nets
+        }
+    }
+    utl::report "Non-default rule taken off $ndr_nets nets"
 } else {
     # Diodes go in on the global routes with a 30% margin on the ratio,
     # because every repair after detailed routing costs another route.
