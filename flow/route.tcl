@@ -7,6 +7,21 @@ source [file join [file dirname [info script]] setup.tcl]
 if {![grt::have_routes]} {
     ::tmu::pad_tie_cells
 
+    # The flow's own incremental routes (after power recovery) leave out
+    # -allow_congestion, so a route that the first pass left with overflow
+    # stops there (GRT-0116 in run 006) instead of reaching detailed routing,
+    # where its violations can be read. Every global_route call of the stage
+    # gets the option.
+    if {[info commands ::tmu::global_route_strict] eq ""} {
+        rename ::global_route ::tmu::global_route_strict
+        proc ::global_route {args} {
+            if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
+                lappend args -allow_congestion
+            }
+            ::tmu::global_route_strict {*}$args
+        }
+    }
+
     # The lower layers carry the cell pins and rails, so global routing keeps
     # spare room on them for detailed routing. These are set here and not at
     # the floorplan, because the placer would read them too and inflate its
