@@ -248,10 +248,16 @@ between the halos of the two rows.
        north-east
    * - strip above the north row (revision A only)
      - 51.68 high
-     - any logic
+     - any logic over the two ends; kept free over the macro columns
 
-The halos, and the 20 um between the halos of each gap, are hard placement
-blockages and hold no cell, tap cells included.
+The halos are hard placement blockages and hold no cell, tap cells
+included. The 20 um between the halos of each gap, and in revision A the
+strip above the north row over the macro columns, are soft blockages: the
+global placer leaves them free, and the legalizer may put repair buffers
+there. In run 006 the placer had put 7,366 cells into that part of the
+strip, whose nets reach the band only through the gaps, and global routing
+overflowed over the north macros; with the blockage, run 007 put 9 cells
+there.
 Rows are cut at the halos, so no row shorter than the macro height remains
 beside a macro.
 
@@ -372,7 +378,7 @@ measured by sign-off on the routed layout.
 
 No region may exceed 60% cell density at the first placement, measured as
 the cell area over the free area of 100 um bins that are at least a quarter
-free. The global placer runs at a target density of 0.55 with timing-driven
+free. The global placer runs at a target density of 0.50 with timing-driven
 net weights. Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
 the target density in the two ends above 0.7. On the first netlist the
@@ -384,7 +390,10 @@ the outline sized for the scan netlist (section 1.2), the global placement
 of run 004 on the RTL of commit 50edbf3 peaks at 54.9% in revision A, at
 (422, 573) beside the gap between ``u_buffer[0]`` and ``u_buffer[1]``, and
 at 55.6% in revision B, at (222, 473) in the west end, and the placer keeps
-its target of 0.55 in both (``GPL-0023``).
+its target of 0.55 in both (``GPL-0023``). On the RTL of commit c2e9dea the
+flow places at a target density of 0.50: the peak is 54.6% in revision A
+(run 007, with the strip blocked, the placer raising the target to 0.55)
+and 55.4% in revision B (run 006, target raised to 0.56).
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to

@@ -103,9 +103,48 @@ The overflow lies over ``u_pid_weights[1]`` and ``u_coefficients``, where
 and every east-west connection between the tracklet path and the east end;
 the router spills over the macros, where only met5 runs horizontally.
 
-ROUTE_RESULTS
+After the first routing, revision B spent 44 extra iterations in rounds in
+which the router dropped the tree's double-spacing rule from a few clock
+nets at a time (``GRT-0273``), without converging. Its route stage was
+restarted twice: with the rule taken off every clock net before global
+routing (commit 8d4ecc6; ``Non-default rule taken off 45 nets``), the first
+routing took 159 s and ended:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            360266        226149           62.77%             6 /  1 / 11571
+   met2            376712        239513           63.58%             1 /  6 / 4963
+   met3            387688        231893           59.81%             7 /  1 / 5926
+   met4            265606        123642           46.55%             1 /  4 / 2883
+   met5             44360         23324           52.58%             2 /  1 / 3507
+   Total          1434632        844521           58.87%            17 / 13 / 28850
+   [INFO GRT-0018] Total wirelength: 7681652 um
+
+The flow's incremental route after power recovery then stopped on the
+overflow (``GRT-0116``), because it does not pass ``-allow_congestion``;
+commit 777773b gives every route of the stage that option, and the route
+stage was started a third time. The final congestion report spreads the
+overflow over the band's east part and the east end (14,889 horizontal and
+7,737 vertical in the report's cells, 9,216 and 7,322 of them in cells of
+zero capacity, at most 1,018 in one 200 um bin).
+
+The third start of revision B's route stage was still in detailed routing
+when this record was written.
+
+.. image:: 006-tmu_b-placement.png
+   :width: 100%
+   :alt: Revision B after the clock tree and repair, run 006
+
+The picture shows revision B's database after the tree and repair
+(``4_cts.odb``), rendered from its DEF by ``scripts/layout_picture.py``.
 
 6 Not reached or not checked
 ============================
 
-NOT_REACHED
+* Revision A was stopped in global routing and continued as run 007.
+* Revision B's detailed routing, GDS, antenna check, IR drop and the
+  sign-off run had not finished when this record was written; the overflow
+  above makes a clean detailed route unlikely.
+* The scan shift of a routed netlist and the hand-off views were not run.

@@ -111,6 +111,56 @@ names the flow changes that it made.
      -
      - not measured
      - 50edbf3
+   * - 005
+     - tmu_a
+     - global route, stopped with overflow
+     - -1.17
+     - -54
+     - +0.05
+     - 7,847, not converged
+     -
+     - 849,786
+     - c2e9dea
+   * - 005
+     - tmu_b
+     - clock tree and repair; stopped in pin access
+     - -0.58
+     - -9
+     - +0.04
+     - not run
+     -
+     - 855,134
+     - c2e9dea
+   * - 006
+     - tmu_a
+     - global route, stopped with overflow
+     - -0.40
+     - -2
+     - +0.05
+     - 28,004 after five extra iterations
+     -
+     - 836,600
+     - c2e9dea
+   * - 006
+     - tmu_b
+     - global route with overflow; detailed route running
+     - -0.38
+     - -13
+     - +0.05
+     - 28,850
+     - running
+     - 827,135
+     - c2e9dea
+   * - 007
+     - tmu_a
+     - global route with overflow; detailed route running
+     - -0.43
+     - -10
+     - +0.05
+     - 29,965
+     - running
+     - 829,592
+     - c2e9dea
 
 Each run has a record of its own in this folder:
 
@@ -124,3 +174,11 @@ Each run has a record of its own in this folder:
   revisions with the outline sized for the scan netlist; detailed placement
   failed in the hard gap blockages; the walk loop's paths that led to the
   RTL of commit c2e9dea.
+* Run 005, second full pass: the 9.7 ns clock tree, repair after it, the
+  global-route overflow in the band's east part, and the sign-off probe
+  that found the SRAM clocks on gated leaves.
+* Run 006, third full pass: the clock tree without buffer spacing (within
+  0.4 ns after repair), the overflow of both revisions, and revision B's
+  route stage.
+* Run 007, revision A with the strip above the north row kept free of
+  logic.

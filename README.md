@@ -13,37 +13,47 @@ slave loads windows, thresholds and tables. It is one flat sky130hd block with
 ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 `tmu_a` (full outline) and `tmu_b` (a strip along the north edge ceded).
 
-![Placement of revision A](runs/003-tmu_a-placement.png)
+![Placement of revision A after the clock tree, run 007](runs/007-tmu_a-placement.png)
 
 **Status: not signed off.** The RTL, reference model and testbench are
-complete and pass; coverage and mutants meet their bars. The layout of both
-revisions reaches the clock tree and global routing; setup timing misses
-by 2.2 ns after repair, on paths from the walk into the event control. See
-"Closed and open" below.
+complete and pass, and the RTL is frozen (below). Both revisions reach the
+clock tree within 0.43 ns of the 12.5 ns period at the slow corner. Global
+routing overflows over and between the table macros in both (about 29,000),
+and detailed routing of either revision had not finished when this was
+written, so there is no GDS and no whole sign-off run yet. See "Closed and
+open" below.
 
 ## Targets and results
 
-Figures come from the RTL of commit d2a0c45 unless a row names another run;
-each row names the run that made it.
+Each row names the run and the RTL commit its figure comes from. Runs 006
+and 007 use the netlist of the RTL of commit c2e9dea; commit 2a11d86 changed
+only the form of one loop for Icarus (same logic, same bench results).
+SRAM timing rests on the macros' typical view only, so every timing figure
+is an estimate.
 
-| target | limit | measured | run | status |
+| target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all eleven runs | met |
-| event period, full events back to back | 64 cycles | 64 | bench `test=workload` | met |
-| tracks fully gathered at full occupancy | stated | 81% | bench `test=workload` | stated |
-| cells | about 38,000 | 82,565 at PREFETCH_DEPTH 4 | runs/001 | not met, listed |
-| core clock, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS -2.20 ns (A), -1.71 ns (B) after the tree and repair, placement parasitics, propagated clocks | runs/003 | not met |
-| hold, ss and ff | slack 0 | +0.01 ns (A), +0.05 ns (B) after repair (2,046 and 2,172 hold buffers), before routing | runs/003 | met before routing |
-| outline A / B (um) | about 2.5:1 | 3,054.9 x 1,292.0 (2.36:1) / 3,054.9 x 1,245.8 | runs/003 | met |
-| starting utilization A / B | 42% / 47% | 42.0% / 46.7% | runs/003 | met |
-| density at first placement | no bin over 60% | 57.8% (A), 62.0% (B, west end), HEAD's netlist in CI | `make ci` | not met in B |
-| west, east, south pins equal in A and B | none moved | 519 equal, 120 north in order | `make check-pins` | met |
-| static IR drop | 3% per rail | not measured | none | open |
-| DRC, LVS, antennas | none | not run | none | open |
-| line and branch coverage | 90% | 100% and 99.4%, HEAD's RTL | signoff `coverage` | met |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 17 of 20, HEAD's RTL | signoff `mutants` | met |
-| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh` | met |
-| scan shift through every chain | 16 chains | 16 chains shift, 11,881 flops, revision A placed netlist | `scripts/scan_shift.sh` | met before routing |
+| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all eleven runs, 2a11d86 | met |
+| event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 2a11d86 | met |
+| tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 2a11d86 | stated |
+| cells | about 38,000 | 88,363 at PREFETCH_DEPTH 4 (598,836 um2) | synthesis, c2e9dea | not met, listed |
+| core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS -0.43 ns (A, run 007), -0.38 ns (B, run 006), TNS -10.4 and -12.9 ns; placement parasitics, propagated clocks, own timing session | run 006, run 007, c2e9dea | within the trial bar of 0.6 ns; not met |
+| core clock, routed | slack 0 | not reached: detailed routing did not finish in the session | run 006, run 007 | open |
+| hold, ss and ff, after the tree | slack 0 | +0.05 ns (A and B), 2,339 and 2,249 hold buffers | run 006, run 007, c2e9dea | met before routing |
+| outline A / B (um) | about 2.5:1 | die 3,152.4 x 1,349.1 (2.34:1) / 3,152.4 x 1,297.4; core 2.50:1 | run 006 | met |
+| starting utilization A / B | 42% / 47% | 41.8% / 46.5% (scan flops counted) | run 006 | met |
+| density at first placement | no bin over 60% | 54.6% (A, run 007), 55.4% (B, run 006) | `make check-floorplan` | met |
+| west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (run 007 A against run 006 B, placed) | `make check-pins` | met |
+| global-route overflow | none | 29,965 (A), 28,850 (B), over and between the table macros | run 007, run 006 | not met |
+| static IR drop | 3% per rail | not measured: no routed netlist with parasitics (hand estimate 1.5%, floorplan chapter, section 4) | none | open |
+| DRC, LVS, antennas | none | not run: no GDS | none | open |
+| line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, c2e9dea | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff `mutants`, c2e9dea | met |
+| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
+| scan shift through every chain | 16 chains | all 16 chains shift on revision A's placed netlist (CI); not run on a routed netlist | `make ci`, step scan | met before routing |
+
+The design is one flat block, so no hierarchical timing applies: every
+timing figure is of the flat netlist.
 
 ## Closed and open
 
@@ -51,28 +61,40 @@ Closed:
 
 - Specification, interface and integration notes (`doc/`), with the plan
   review, a second review and an independent review of the specification
-  answered in `doc/design_review.rst`.
+  answered in `doc/design_review.rst`, and each mutant survivor read there.
 - RTL of every unit at full size, reference model and self-checking
   testbench; `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
-  passes.
+  passes, and `make ci` passes.
 - Constraints by mode, floorplan, pins, power grid, scan swap and stitching,
-  clock tree and repair for both revisions; `signoff run --early` passes on
-  both placed databases, and the pin comparison passes.
+  clock tree and repair for both revisions; density under 60% at the first
+  placement in both; `signoff run --early` passes in CI.
+- RTL freeze: declared at commit 2a11d86. From there on an RTL change needs
+  a reason from a report, a review or a failing test, named in its commit.
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- Setup timing: after the tree and repair the worst path runs from the walk
-  grant into the event control's lost-reference logic (-2.20 ns in A, -1.71
-  ns in B). Commit 50edbf3 registers those losses first; the layout has not
-  been rebuilt with it yet.
-- Density: revision B's densest bin at the first placement holds 62.0% on
-  HEAD's netlist (60.8% on d2a0c45), over the 60% bar, at the link inputs in
-  the west end; the outline is sized before the scan flops add 23% of area.
-- Size: 82,565 cells against about 38,000 at every allowed prefetch depth.
-- Routing, GDS, IR drop, DRC, LVS and the whole sign-off run of both
-  revisions; the scan shift simulation of the routed netlists; the hand-off
-  views (`make handoff`, written but not yet run, since no level has a GDS).
-- RTL freeze has not been declared.
+- Global routing overflows over the table macros in both revisions
+  (runs 005 and 006): the band narrows to 289 and 240 um at the tables and
+  carries the track assembly and every east-west connection there, and the
+  tables' port 0, which faces the die edge, carries their lookups as well
+  as AXI access. The fix needs a floorplan change (tables in the east end,
+  or a taller band at the tables) or lookups on the band-facing port 1;
+  neither is made.
+- Detailed routing, GDS, IR drop, DRC, LVS and the whole sign-off run of
+  both revisions: revision B's route stage (run 006) and revision A's
+  (run 007) were started with the overflow above and had not finished
+  when this was written; the scan shift of a routed netlist and the
+  hand-off views wait for them.
+- Setup timing misses by 0.38 to 0.43 ns after the tree: the walk loop from
+  a layer queue's head pointer through the grant to another channel's
+  reference count, and the AXI read of the coefficient table (design
+  review R12).
+- Size: 88,363 cells against about 38,000 at every allowed prefetch depth.
+- Clock nets are routed without the tree's double-spacing rule (taken off
+  before global routing, `flow/route.tcl`), so clock crosstalk is not
+  guarded.
+- Hand-off views (`make handoff`) were not produced: no level has a signed
+  GDS.
 
 ## Tools
 
