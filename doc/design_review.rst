@@ -98,14 +98,18 @@ of the top-level testbench), and run records are in ``runs/``.
      - serious
      - No bus runs behind a macro row; the gaps beside the buffers are
        60 um wide, with the space between the halos kept free of cells.
-     - run 005: the gaps are not among the bins of most overflow; the
-       overflow of the routed pass is in run 006
+     - runs 006 and 007, first global route: in the full height of the
+       gaps, 0 overflow between ``u_buffer[0]`` and ``u_buffer[1]``, 58 to
+       60 between ``u_buffer[1]`` and ``u_buffer[2]``, and 170 to 242 in the
+       gap beside the tables, against about 29,000 in all, which lie over
+       and between the tables (open, see the run records)
    * - R11
      - 120 AXI pins above one 40 um gap.
      - serious
      - AXI pins enter the north edge east of the north macro row.
-     - pins: floorplan chapter, section 3; run 005: the north edge is not
-       among the bins of most overflow; run 006 for the routed pass
+     - pins: floorplan chapter, section 3; runs 006 and 007, first global
+       route: 0 to 2 overflow within 100 um of the north edge under the
+       AXI pins
    * - R12
      - SRAM data after the falling edge leaves about 4 ns, not 5.
      - minor
