@@ -46,10 +46,11 @@ if {![grt::have_routes]} {
     }
     utl::report "Non-default rule taken off $ndr_nets nets"
 } else {
-    # Diodes go in on the global routes with a 30% margin on the ratio,
-    # because every repair after detailed routing costs another route.
-    repair_antennas -iterations 5 -ratio_margin 30
-    check_placement -verbose
+    # Antenna repair on the global routes put 5,018 diodes into run 006's
+    # revision B, and the congested rows left no legal site for them
+    # (DPL-0036), which stopped the stage. While global routing overflows,
+    # the violations are only reported here, and sign-off's antenna check
+    # counts them on the detailed routes.
     check_antennas -report_file [file join $::env(REPORTS_DIR) grt_antennas.log]
 }
 
