@@ -257,11 +257,13 @@ by cycle and checked with a small model of the walk.
 ==================
 
 ``signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants``
-on the RTL of commit c2e9dea caught 29 of the 30 mutants drawn over all
+on the RTL of commit 2a11d86 caught 29 of the 30 mutants drawn over all
 modules (bar 26) and 17 of the 20 drawn in control logic (bar 14). Each
 survivor was read against the RTL; none was proved equivalent by the tool
 within its time limit, so the reasons below are the project's own reading,
-not a proof.
+not a proof. On the RTL of commit c2e9dea, whose compare loop was written
+differently, the draw held survivor 4 in place of 29; its reading is kept
+below.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +272,16 @@ not a proof.
    * - mutant
      - change
      - reading
-   * - 4
+   * - 29
+     - bit 4 of ``~index`` stuck at 1 in the sorter's rank key
+       (``tmu_sorter``)
+     - The reference index only breaks ties between tracks of equal pid
+       sum in one group of four. The mutant orders two such tracks wrongly
+       when their indices differ in bit 4 and agree above it. Open: no run
+       of the bench was seen to put two tracks of equal pid sum with such
+       indices into one group; a directed case with two equal tracks at
+       references 3 and 19 of one event would catch it.
+   * - 4 (c2e9dea)
      - ``window_tag != walk_tag`` stuck at 0 in a z-channel's above term
        (``tmu_zchannel``)
      - The above term releases a hold only while ``layer_current`` is set,
