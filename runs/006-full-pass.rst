@@ -130,8 +130,13 @@ overflow over the band's east part and the east end (14,889 horizontal and
 7,737 vertical in the report's cells, 9,216 and 7,322 of them in cells of
 zero capacity, at most 1,018 in one 200 um bin).
 
-The third start of revision B's route stage was still in detailed routing
-when this record was written.
+The third start of revision B's route stage ended in the stage's own
+antenna repair (``flow/route.tcl``): it inserted 5,018 diodes on the global
+routes (``GRT-0015``), and the congested rows left no legal site for some
+of them (``DPL-0036`` on ``ANTENNA_*`` cells). Commit 3f480d7 reports the
+antenna violations at global route without repairing them, and the route
+stage was started a fourth time; it had not reached the end of detailed
+routing when this record was written.
 
 .. image:: 006-tmu_b-placement.png
    :width: 100%

@@ -76,8 +76,11 @@ and the east-west traffic through it.
 4 Not reached or not checked
 ============================
 
-* The second start of the route stage was in pin access when this record
-  was written; detailed routing, GDS and the sign-off run were not reached.
+* The second start of the route stage, with ``flow/route.tcl`` as it stood
+  before commit 3f480d7 (antenna repair on the global routes, which placed
+  its 5,018 diodes legally here), was in global routing when this record
+  was written; detailed routing, GDS and the sign-off run were not
+  reached.
 
 .. image:: 007-tmu_a-placement.png
    :width: 100%

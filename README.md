@@ -47,8 +47,8 @@ is an estimate.
 | global-route overflow | none | 29,965 (A), 28,850 (B), over and between the table macros | run 007, run 006 | not met |
 | static IR drop | 3% per rail | not measured: no routed netlist with parasitics (hand estimate 1.5%, floorplan chapter, section 4) | none | open |
 | DRC, LVS, antennas | none | not run: no GDS | none | open |
-| line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, c2e9dea | met |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff `mutants`, c2e9dea | met |
+| line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, 2a11d86 | met |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivors read in the design review, section 4 | signoff `mutants`, 2a11d86 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
 | scan shift through every chain | 16 chains | all 16 chains shift on revision A's placed netlist (CI); not run on a routed netlist | `make ci`, step scan | met before routing |
 
