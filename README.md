@@ -64,7 +64,8 @@ Closed:
   answered in `doc/design_review.rst`, and each mutant survivor read there.
 - RTL of every unit at full size, reference model and self-checking
   testbench; `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
-  passes, and `make ci` passes.
+  passes on the RTL of commit 2a11d86, and `make ci` passed all 13 steps on
+  commit e99ec7e's flow.
 - Constraints by mode, floorplan, pins, power grid, scan swap and stitching,
   clock tree and repair for both revisions; density under 60% at the first
   placement in both; `signoff run --early` passes in CI.
@@ -95,6 +96,18 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   guarded.
 - Hand-off views (`make handoff`) were not produced: no level has a signed
   GDS.
+- Antenna violations on the global routes are reported, not repaired
+  (`flow/route.tcl`), while the route overflows: repair there put 5,018
+  diodes into congested rows and stopped revision B's route stage.
+- Runs 006 and 007 were laid out from the netlist of commit c2e9dea; the
+  frozen RTL (2a11d86) gives the same logic in another form, and its
+  synthesis differs by 48 cells (88,411).
+- Mutant survivors 29 and 98 (sorter tie-break and group-ready term) have no
+  directed test yet; the design review, section 4, names the case for each.
+- Plan deviations, each with its reason in the floorplan chapter: macros
+  60 um apart (plan: 40), the outline sized with scan flops counted, and in
+  revision A the strip above the north row kept free of logic over the
+  macro columns.
 
 ## Tools
 
