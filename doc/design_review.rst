@@ -279,8 +279,9 @@ below.
        sum in one group of four. The mutant orders two such tracks wrongly
        when their indices differ in bit 4 and agree above it. Open: no run
        of the bench was seen to put two tracks of equal pid sum with such
-       indices into one group; a directed case with two equal tracks at
-       references 3 and 19 of one event would catch it.
+       indices into one group; a directed case with two tracks of equal
+       pid sum at references 3 and 19 of one event is the first to try; it
+       was not written or run.
    * - 4 (c2e9dea)
      - ``window_tag != walk_tag`` stuck at 0 in a z-channel's above term
        (``tmu_zchannel``)
@@ -304,7 +305,9 @@ below.
        group-ready term (``tmu_sorter``)
      - Open: the group-ready term is read only when a slot end and a
        candidate meet in one cycle with the sorter's last record free; no
-       run in the bench was seen to reach that combination.
+       run in the bench was seen to reach that combination. A directed case
+       in which a slot's fourth track is walked in the slot's last cycle is
+       the first to try; it was not written or run.
    * - 111
      - ``append_valid`` stuck at 1 in a layer queue's slot write
        (``tmu_prefix_queue``)

@@ -103,7 +103,7 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   frozen RTL (2a11d86) gives the same logic in another form, and its
   synthesis differs by 48 cells (88,411).
 - Mutant survivors 29 and 98 (sorter tie-break and group-ready term) have no
-  directed test yet; the design review, section 4, names the case for each.
+  directed test yet; the design review, section 4, names the case to try for each.
 - Plan deviations, each with its reason in the floorplan chapter: macros
   60 um apart (plan: 40), the outline sized with scan flops counted, and in
   revision A the strip above the north row kept free of logic over the
