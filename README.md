@@ -46,7 +46,7 @@ is an estimate.
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (run 007 A against run 006 B, placed) | `make check-pins` | met |
 | global-route overflow | none | 29,965 (A), 28,850 (B), over and between the table macros | run 007, run 006 | not met |
 | static IR drop | 3% per rail | not measured: no routed netlist with parasitics (hand estimate 1.5%, floorplan chapter, section 4) | none | open |
-| DRC, LVS, antennas | none | not run: no GDS | none | open |
+| DRC, LVS, antennas | none | not run: no GDS; 74,982 routing violations at 70% of the first detailed-routing iteration of B | run 006 | open |
 | line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, 2a11d86 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivors read in the design review, section 4 | signoff `mutants`, 2a11d86 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
