@@ -135,8 +135,21 @@ antenna repair (``flow/route.tcl``): it inserted 5,018 diodes on the global
 routes (``GRT-0015``), and the congested rows left no legal site for some
 of them (``DPL-0036`` on ``ANTENNA_*`` cells). Commit 3f480d7 reports the
 antenna violations at global route without repairing them, and the route
-stage was started a fourth time; it had not reached the end of detailed
-routing when this record was written.
+stage was started a fourth time. Its first detailed-routing iteration, at
+``NUM_CORES=7``, reported:
+
+.. code-block:: text
+
+       Completing 50% with 38151 violations.
+       elapsed time = 00:17:51, memory = 5123.49 (MB).
+       Completing 60% with 74982 violations.
+       elapsed time = 00:19:54, memory = 5375.87 (MB).
+       Completing 70% with 74982 violations.
+       elapsed time = 00:25:58, memory = 5278.89 (MB).
+
+With some 75,000 violations after most of the first iteration, ten
+iterations will not route the design clean: the overflow has to go first.
+The run was still going when this record was written.
 
 .. image:: 006-tmu_b-placement.png
    :width: 100%

@@ -143,12 +143,12 @@ names the flow changes that it made.
      - c2e9dea
    * - 006
      - tmu_b
-     - global route with overflow; detailed route running
+     - detailed route running, first iteration
      - -0.38
      - -13
      - +0.05
      - 28,850
-     - running
+     - 74,982 at 70% of the first iteration
      - 827,135
      - c2e9dea
    * - 007

@@ -84,8 +84,9 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - Detailed routing, GDS, IR drop, DRC, LVS and the whole sign-off run of
   both revisions: revision B's route stage (run 006) and revision A's
   (run 007) were started with the overflow above and had not finished
-  when this was written; the scan shift of a routed netlist and the
-  hand-off views wait for them.
+  when this was written; revision B's first detailed-routing iteration
+  showed 74,982 violations at 70%. The scan shift of a routed netlist and
+  the hand-off views wait for a routed level.
 - Setup timing misses by 0.38 to 0.43 ns after the tree: the walk loop from
   a layer queue's head pointer through the grant to another channel's
   reference count, and the AXI read of the coefficient table (design
