@@ -370,8 +370,10 @@ halfway between the west and east edges. Each rail has 22 met5 straps of
 (60 mW in the macros), each strap carries 4.0 mA, which drops
 4.0 mA x 54 ohm / 8 = 27 mV, or 1.5%, at its middle when it is fed from both
 ends. The met5 straps are kept at 1.6 um, because met5 is the only layer
-that crosses the macro rows west to east. This is an estimate: the drop is
-measured by sign-off on the routed layout.
+that crosses the macro rows west to east. Sign-off measured 1.06% on VPWR
+and 1.03% on VGND in revision A and 1.13% and 1.08% in revision B (run 009,
+169 mW of which 91 mW in the macros), with the worst point near the middle
+of the band, as estimated.
 
 5 Placement and scan
 ====================

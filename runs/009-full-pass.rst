@@ -135,44 +135,85 @@ over the table macros where the band has no room left.
 5 Sign-off
 ==========
 
-No whole ``signoff run`` was made: each GDS arrived 30 minutes before the
-end of the session. These checks ran on the final databases with
-``signoff run signoff/LEVEL.toml --only ...`` into folders of their own:
+Both whole sign-off runs were made later on the final
+databases of this run, side by side with ``signoff run signoff/LEVEL.toml
+-j 6`` (58 minutes each). Neither level is signed off. Each verdict line is
+given below as the command printed it:
 
 .. code-block:: text
 
-   tmu_a  PASS  size         2 of 2 items passed, 18 s
-   tmu_a  FAIL  structure    7 of 8 items passed, 41 s
-           fail pending/*: nothing fails under the pending row tmu_*:structure: remove the row
-   tmu_a  FAIL  grid         7 of 8 items passed, 85 s
-   tmu_a  FAIL  placement    4 of 5 items passed, 85 s
-   tmu_a  FAIL  crossings    3 of 4 items passed, 100 s
-   tmu_a  FAIL  macros       11 of 12 items passed, 242 s
-   tmu_a  OPEN  antenna      0 of 1 items passed, 255 s
-           fail nets: 1397 nets break an antenna rule: net35623 on met3 at scan_out_buffer_1/A (ratio 5142.89, at most 400.00) ...
-   tmu_b  PASS  size         2 of 2 items passed, 22 s
-   tmu_b  FAIL  structure    7 of 8 items passed, 46 s
-   tmu_b  FAIL  grid         7 of 8 items passed, 102 s
-   tmu_b  FAIL  placement    4 of 5 items passed, 107 s
-   tmu_b  FAIL  crossings    3 of 4 items passed, 118 s
-   tmu_b  FAIL  macros       11 of 12 items passed, 260 s
+   SIGNOFF FAIL tmu_a (not signed off): 15 passed; failed: gatesim, equiv, rtl, power, ir,
+     corners, parasitics; open: routing, antenna, drc, lvs, slack, clocks, electrical, record;
+     not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL tmu_b (not signed off): the same lists
 
-   tmu_a  FAIL  exceptions   3 of 4 items passed, 649 s
-   tmu_a  FAIL  constrained  19 of 20 items passed, 650 s
-   tmu_a  FAIL  sdc          21 of 22 items passed, 651 s
-   tmu_a  OPEN  routing      4 of 29 items passed, 622 s
-           fail rules/Short/met1: 6979 ... rules/Metal_Spacing/met1: 8523 ...
-   tmu_b  FAIL  exceptions, constrained, sdc: every item passed but the pending row
-   tmu_b  OPEN  routing      4 of 29 items passed, 659 s
-   tmu_b  OPEN  antenna      0 of 1 items passed, 262 s
-           fail nets: 1442 nets break an antenna rule ...
+The seven failed checks failed only on their rows of ``signoff/pending``,
+which still said "not judged": every item of gatesim, equiv, rtl, power, ir,
+corners and parasitics passed in both levels, and those rows are removed.
+The figures of the passing checks are given in the table below.
 
-Sign-off's routing check counts 35,721 rule violations in revision A
-(16,396 shorts, 16,918 metal spacing, 1,895 cut shorts, 495 cut spacing
-and 17 others), against the router's 159,311, and 36,216 in revision B
-(16,897 shorts, 16,906 metal spacing). Each FAIL above is the pending row that no longer has a failure under it;
-every item of the check itself passed, and the rows are removed. The
-project's own checks on the final databases:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - revision A
+     - revision B
+   * - total power, workload test, func, tt_025C_1v80
+     - 168.9 mW (macros 90.8 mW)
+     - 169.4 mW (macros 90.9 mW)
+   * - static IR drop, VPWR
+     - 1.06% (19.2 mV)
+     - 1.13% (20.3 mV)
+   * - static IR drop, VGND
+     - 1.03% (18.6 mV)
+     - 1.08% (19.4 mV)
+   * - routed wire length
+     - 5,995,853 um
+     - 6,025,276 um
+
+The IR drop is computed from the feed points of the specification and the
+power of the workload test. It rests on the SRAMs' typical view and the
+6 mW per macro of the specification, so it is an estimate.
+
+The open checks, with the tool's own lines (shortened):
+
+.. code-block:: text
+
+   tmu_a  OPEN  routing      4 of 29 items passed    32,903 shorts
+   tmu_a  OPEN  antenna      0 of 1 items passed     1397 nets break an antenna rule
+   tmu_a  OPEN  drc          3 of 32 items passed    21,085 violations; m1.2 9187, m2.2 3592,
+                                                     m3.2 3334, m5.2 2533, m4.2 886
+   tmu_a  OPEN  lvs          8 of 11 items passed    2886 shorts; 2229 and 4694 faults at the
+                                                     edges of the 32x256 and 8x1024 macros
+   tmu_a  OPEN  slack        fail setup/func/ss_100C_1v60: -9.1882 ns,
+                             u_register_file.table_address[0]/Q to u_register_file.settings[277]/D;
+                             1421 of 24267 endpoints miss
+                             fail hold/func/ss_100C_1v60: -1.0361 ns,
+                             u_tracklet_path.u_crossbar.stream[154]/Q to u_register_file.settings[184]/SCD
+   tmu_a  OPEN  clocks       fail port_skew/func/ss_100C_1v60/core_clk: 0.52726 ns (at most 0.5)
+                             fail slew/func/tt_025C_1v80: 892.66 ps (at most 150); 116 of 11908 pins
+   tmu_a  OPEN  electrical   fail slew/func/ss_100C_1v60: 3077 pins over; worst 5.8 ns
+                             fail capacitance/func/ss_100C_1v60: 677 pins over
+   tmu_b  OPEN  routing      35,174 shorts
+   tmu_b  OPEN  antenna      1442 nets
+   tmu_b  OPEN  drc          22,291 violations
+   tmu_b  OPEN  lvs          2899 shorts; 2690 and 5013 faults at the macro edges
+   tmu_b  OPEN  slack        setup -10.218 ns (same path), hold -1.043 ns
+                             (u_tracklet_path.g_projection[3].u_projection.product_high[11]/Q
+                             to u_register_file.settings[258]/SCD)
+   tmu_b  OPEN  clocks       port skew 0.5295 ns; clock slew 747.83 ps on 149 pins
+   tmu_b  OPEN  electrical   slew 3605 pins over, worst 8.1 ns; capacitance 768 pins over
+
+Every open check follows from the unfinished detailed route. The worst
+setup path of revision A crosses nets of 290 to 690 fF, buffered as
+``wire*`` and ``load_slew*`` repeaters, where the routes of the first
+iteration detour around the overflow; after the tree, with placement
+parasitics, the same level missed by 0.45 ns. The hold misses are scan hops
+into the settings registers of the register file, which the settings
+clock gate clocks late. The SRAM edge faults of LVS are router shorts onto
+the macros' pins and obstructions. The project's own checks on the final
+databases:
 
 .. code-block:: text
 
@@ -191,13 +232,11 @@ files; run alone it passed.
 6 Not reached or not checked
 ============================
 
-* A whole sign-off run of either level: gatesim, equiv, rtl, power, ir,
-  drc, lvs, corners, parasitics, slack, clocks, electrical and record were
-  not judged on run 009. Revision A's DRC deck
-  was started and had not ended when this was written.
-* Routed timing: the figures above are after the tree, with placement
-  parasitics. The flow's final report, which would have timed the routed
-  database, stopped on ``PSM-0028``.
+* A clean detailed route: routing, antenna, drc, lvs, slack, clocks and
+  electrical stay open in both levels, each in ``signoff/pending`` with its
+  figure.
+* Routed timing from a clean route: the slack figures above rest on the
+  parasitics of a route with about 33,000 shorts.
 * Antennas are not repaired, and clock nets are routed without the tree's
   double spacing (``flow/route.tcl``).
 * Hand-off views were not built.

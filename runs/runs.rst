@@ -173,22 +173,22 @@ names the flow changes that it made.
      - 2a11d86
    * - 009
      - tmu_a
-     - GDS; sign-off checks run one by one, no whole run
-     - -0.45 after the tree
-     - -34
-     - +0.04
+     - GDS and a whole sign-off run, not signed off
+     - -0.45 after the tree; -9.19 routed
+     - -34 after the tree; -3,082 routed
+     - +0.04 after the tree; -0.39 routed
      - 27,540
-     - 159,311 after the first iteration
+     - 159,311 after the first iteration; 21,085 by the sign-off deck
      - 824,615
      - 2a11d86
    * - 009
      - tmu_b
-     - GDS; sign-off checks run one by one, no whole run
-     - -1.16 after the tree
-     - -212
-     - +0.04
+     - GDS and a whole sign-off run, not signed off
+     - -1.16 after the tree; -10.22 routed
+     - -212 after the tree; -3,781 routed
+     - +0.04 after the tree; -0.36 routed
      - 29,469
-     - 168,506 after the first iteration
+     - 168,506 after the first iteration; 22,291 by the sign-off deck
      - 825,863
      - 2a11d86
 

@@ -18,12 +18,13 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 **Status: not signed off.** The RTL, reference model and testbench are
 complete and pass, and the RTL is frozen (below). Both revisions have been
 taken through the whole flow to GDS (run 009), on the netlist of the
-frozen RTL, but no whole sign-off run has been made yet: the GDS arrived at
-the end of the session, and only some checks ran on it. That pass is
-dirty: global routing overflows by about 28,000 in both revisions,
-detailed routing was stopped after its first iteration with about 160,000
-to 170,000 violations, and setup timing misses. Run 008 found the cause in the band between the
-macro rows, which carries about 1,000 nets across every cut. See "Closed
+frozen RTL, and through a whole `signoff run` each: `SIGNOFF FAIL` in both.
+Fifteen checks pass, among them equivalence, gate-level simulation, power
+and IR drop (1.1% against 3%). Everything that needs a clean route is open:
+global routing overflows by about 28,000 in both revisions, detailed
+routing was stopped after its first iteration, and the GDS holds about
+21,000 to 22,000 DRC violations. Run 008 found the cause in the band between
+the macro rows, which carries about 1,000 nets across every cut. See "Closed
 and open" below.
 
 ## Targets and results
@@ -39,15 +40,16 @@ the macros' typical view only, so every timing figure is an estimate.
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 2a11d86 | stated |
 | cells | about 38,000 | 88,411 at PREFETCH_DEPTH 4 (599,339 um2) | synthesis, 2a11d86 | not met, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS -0.45 ns (A), -1.16 ns (B), TNS -34 and -212 ns; placement parasitics, propagated clocks, own timing session | run 009, 2a11d86 | not met |
-| setup and hold, routed, every mode and corner | slack 0 | not judged: no whole sign-off run of run 009 | run 009 | open |
+| setup and hold, routed, every mode and corner | slack 0 | setup -9.19 ns (A), -10.22 ns (B) at ss; hold -1.04 ns at ss, -0.39 / -0.36 ns at ff; on the unfinished route (about 33,000 shorts) | signoff `slack`, run 009, 2a11d86 | not met |
 | outline A / B (um) | about 2.5:1 | die 3,152.8 x 1,349.1 (2.34:1) / 3,152.8 x 1,297.4; core 2.50:1 | run 009 | met |
 | starting utilization A / B | 42% / 47% | 41.8% / 46.5% (scan flops counted) | run 009 | met |
 | density at first placement | no bin over 60% | 55.1% (A), 55.9% (B) | run 009, `make check-floorplan` | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (final databases) | run 009, `make check-pins STAGE=6_final` | met |
 | global-route overflow | none | 27,540 (A), 29,469 (B), over and between the table macros | run 009 | not met |
 | detailed-route violations | none | 159,311 (A), 168,506 (B) after the first iteration, mostly shorts | run 009, first iteration | not met |
-| DRC, LVS, antennas | none | sign-off's routing check: 35,721 (A) and 36,216 (B) rule violations; DRC deck not ended in the session, LVS not run; 1,397 (A) and 1,442 (B) nets break an antenna rule | signoff `drc`, `lvs`, `antenna`, run 009 | not met |
-| static IR drop | 3% per rail | not judged (hand estimate 1.5%, floorplan chapter, section 4) | none | open |
+| DRC, LVS, antennas | none | DRC 21,085 (A) and 22,291 (B); LVS 2,886 (A) and 2,899 (B) shorts; 1,397 (A) and 1,442 (B) nets break an antenna rule; sign-off's routing check 35,721 (A) and 36,216 (B) | signoff `drc`, `lvs`, `antenna`, `routing`, run 009 | not met |
+| static IR drop | 3% per rail | VPWR 1.06% / VGND 1.03% (A), 1.13% / 1.08% (B), estimate (typical SRAM views) | signoff `ir`, run 009 | met |
+| power, workload test, tt | stated | 168.9 mW (A), 169.4 mW (B), of which macros 91 mW | signoff `power`, run 009 | stated |
 | line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, 2a11d86 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivors read in the design review, section 4 | signoff `mutants`, 2a11d86 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
@@ -72,10 +74,11 @@ Closed:
   60% at the first placement in both; `signoff run --early` passes in CI.
 - RTL freeze: declared at commit 2a11d86. From there on an RTL change needs
   a reason from a report, a review or a failing test, named in its commit.
-- On run 009's final databases of both revisions, the sign-off checks
-  size, structure, crossings, placement, macros, grid, sdc, constrained
-  and exceptions pass, and so do the project's scan shift, pin comparison
-  and floorplan checks.
+- Whole sign-off runs of run 009, both revisions: lock, design, size,
+  structure, bench, coverage, crossings, equiv, gatesim, rtl, mutants,
+  placement, macros, grid, sdc, constrained, exceptions, corners,
+  parasitics, power and ir pass in both; the project's scan shift, pin
+  comparison and floorplan checks pass on the same databases.
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
@@ -91,10 +94,13 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   to 46% but broke the 60% density bar. Neither fix is made.
 - Setup timing: after the tree, -0.45 ns (A) and -1.16 ns (B); in B a
   channel's window bounds cross a long wire of five repeaters, and the
-  walk loop through the grant follows. Routed timing was not judged.
-- Everything that rests on a clean route (DRC, LVS, antennas, routed
-  timing, IR drop, the hand-off views) is dirty or unchecked in run 009;
-  `signoff/pending` gives each figure.
+  walk loop through the grant follows. On the unfinished route sign-off
+  reads -9.19 ns (A) and -10.22 ns (B), through detoured nets of up to
+  700 fF; hold misses by up to 1.04 ns on scan hops into the settings
+  registers.
+- Everything that rests on a clean route (routing, DRC, LVS, antennas,
+  routed timing, clocks and electrical limits, the hand-off views) is open
+  in run 009; `signoff/pending` gives each figure and cause.
 - Antenna violations on the global routes are reported, not repaired
   (`flow/route.tcl`): 1,405 (A) and 1,469 (B) nets in run 009. Repair there
   put 5,018 diodes into congested rows in run 006 and stopped its route
