@@ -127,7 +127,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 	$(ORFS) RUN_SCRIPT=flow/macros.tcl RUN_LOG_NAME_STEM=2_2_floorplan_macro run
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-$(KEYS)/globalplace.key: $(RESULTS)/2_floorplan.odb $(CONFIG) flow/place.tcl flow/scan.tcl flow/fences.tcl FORCE
+$(KEYS)/globalplace.key: $(RESULTS)/2_floorplan.odb $(CONFIG) flow/place.tcl flow/scan.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/globalplace.key

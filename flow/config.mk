@@ -59,10 +59,8 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-# Global placement runs with the z-channel queues fenced by detector layer
-# (flow/fences.tcl); the fences come off before the scan chains are stitched.
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/fences.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/fences.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 
 # ============================================================================

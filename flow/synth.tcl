@@ -82,10 +82,6 @@ tee -q -o [file join $out_dir cells_by_module.rpt] stat -liberty $cell_lib
 # Flat netlist
 # ----------------------------------------------------------------------------
 
-# Mapped cells get public names inside their module, so that after flattening
-# every cell carries its unit's instance path and placement can group cells
-# by unit.
-yosys rename -enumerate -pattern _%_ t:*
 flatten
 opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
