@@ -93,7 +93,9 @@ of the top-level testbench), and run records are in ``runs/``.
      - runs 004, 005, 006 and 009: densest 100 um bin 51.7% to 55.9% in
        both revisions at global placement (62.0% in revision B before the
        outline counted the scan flops, run 003); the band's tracks against
-       the nets that cross it in run 008 (open)
+       the nets that cross it in run 008; queues held by layer in run 010
+       (densest bin 75.7%, overflow 601,945, worse than the free placement)
+       (open)
    * - R10
      - Write buses along a 30 um edge channel exceed its tracks.
      - serious

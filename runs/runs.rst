@@ -191,6 +191,16 @@ names the flow changes that it made.
      - 168,506 after the first iteration; 22,291 by the sign-off deck
      - 825,863
      - 2a11d86
+   * - 010
+     - tmu_b
+     - global placement with the queues held by layer, global route outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - 601,945
+     -
+     - not measured
+     - 2a11d86
 
 Each run has a record of its own in this folder:
 
@@ -217,3 +227,6 @@ Each run has a record of its own in this folder:
   routing.
 * Run 009, first full pass of both revisions to GDS and a whole sign-off
   run, on the netlist of the frozen RTL.
+* Run 010, placement study with the z-channel queues held in one column per
+  detector layer: the placer's fences and held blocks, both worse than the
+  free placement.
