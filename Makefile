@@ -283,20 +283,28 @@ signoff: $(NETLIST) $(VIEWS)
 # the sign-off SDC of each mode, from the final database of LEVEL.
 HANDOFF_DIR     := build/views/$(LEVEL)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES   := func shift
+RCX_DIR         := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_ss_100C_1v60 := max
+RCX_tt_025C_1v80 := nom
+RCX_ff_n40C_1v95 := min
+HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(RESULTS)/6_final.odb \
+                   TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                   HANDOFF_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lef)"
 
 .PHONY: handoff
 handoff: $(RESULTS)/6_final.gds $(VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/suva_tmu.gds
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SDC=constraints/func.sdc TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	  HANDOFF_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lef)" \
-	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
-	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	cp constraints/func.sdc $(HANDOFF_DIR)/suva_tmu_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/suva_tmu_shift.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$(corner) HANDOFF_SDC=constraints/func.sdc \
+	  HANDOFF_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RCX_$(corner)).calibre \
+	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
+	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(corner).log 2>&1;)
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(mode).sdc \
+	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
+	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_$(mode).log 2>&1;)
 
 # ============================================================================
 # Continuous integration

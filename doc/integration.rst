@@ -40,6 +40,14 @@ chapter of the specification.
      - ``suva_tmu_func.sdc``, ``suva_tmu_shift.sdc``
      - block budgets by mode
 
+The constraints of each mode are written on the final layout, with the port
+budgets resolved at ss_100C_1v60 from the built clock tree. The timing models
+are written from the functional constraints without their driving cells,
+because a model would count a port's driving cell into every arc of that
+port; the chip's own drivers take their place. Each corner's parasitics
+come from the PDK's extraction rules of that corner (max at ss, nominal at
+tt, min at ff).
+
 The SRAM macros have typical views only, so every timing figure that rests on
 them, in the timing models too, is an estimate.
 

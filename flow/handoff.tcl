@@ -20,14 +20,24 @@ foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FINAL_ODB)
+
+# The functional constraints are read without their driving cells, because
+# the timing model would count a port's driving cell into every arc of that
+# port. The chip's own drivers take their place at the top.
+rename set_driving_cell sta_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(HANDOFF_SDC)
+rename set_driving_cell {}
+rename sta_set_driving_cell set_driving_cell
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The PDK's extraction rules of the corner: max at ss, nom at tt, min at ff
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 write_spef $out_dir/suva_tmu_$corner.spef
 read_spef $out_dir/suva_tmu_$corner.spef
 
@@ -40,5 +50,4 @@ write_timing_model -library_name suva_tmu_$corner $out_dir/suva_tmu_$corner.lib
 if {$corner eq "tt_025C_1v80"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/suva_tmu.lef
     write_verilog $out_dir/suva_tmu.v
-    write_sdc -no_timestamp $out_dir/suva_tmu_flow.sdc
 }

@@ -72,6 +72,22 @@ and 998 in B). On the global routes the antenna check found 1,405 (A) and
 1,469 (B) nets in violation; they are reported, not repaired
 (``flow/route.tcl``).
 
+In revision B's report, ``scripts/congestion_map.py`` puts 8,571 of the
+horizontal and 8,382 of the vertical overflow in routing cells of zero
+capacity, which lie over the macros, mostly the tables (x 1,800 to
+2,700 um):
+
+.. code-block:: text
+
+   Horizontal overflow  14406, of it   8571 in routing cells of zero capacity
+   Vertical   overflow   8932, of it   8382 in routing cells of zero capacity
+
+A session on the global-route database counted 395 nets in those cells.
+The worst are repeater nets along the band that found no room in it, such
+as ``net34760`` from ``wire34763`` (x 1,489 um) to ``_072688_`` (x 2,584 um),
+and port-0 nets of the tables, whose pins face the die edge
+(``u_coefficients.u_macro/din0[21]``, ``u_pid_weights[1]...addr0[0]``).
+
 4 Detailed route
 ================
 
@@ -229,7 +245,17 @@ The two scan checks share ``build/scan/run``, and the first start of
 revision A's check, side by side with revision B's, failed on the other's
 files; run alone it passed.
 
-6 Not reached or not checked
+6 Hand-off views
+================
+
+The hand-off views of both levels were written from the final databases
+with the commands of ``make handoff``, run by hand so that no stage of the
+build folder was started again: GDS, abstract LEF, netlist, timing model
+and parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (extraction
+rules max, nom and min), and the constraints of both modes. They carry
+every open item of section 5, and are not signed off.
+
+7 Not reached or not checked
 ============================
 
 * A clean detailed route: routing, antenna, drc, lvs, slack, clocks and
@@ -239,4 +265,4 @@ files; run alone it passed.
   parasitics of a route with about 33,000 shorts.
 * Antennas are not repaired, and clock nets are routed without the tree's
   double spacing (``flow/route.tcl``).
-* Hand-off views were not built.
+* The hand-off views were not read back at a chip level.

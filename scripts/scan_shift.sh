@@ -23,9 +23,10 @@ for tool in openroad iverilog vvp; do
   command -v "$tool" > /dev/null || { echo "scan_shift: $tool not found" >&2; exit 1; }
 done
 
-rm -rf "$build/run"
-mkdir -p "$build/run/models"
-run=$build/run
+# One work folder per database, so that levels can be checked side by side
+run=$build/$(echo "$odb" | sed 's#^build/##; s#/results/sky130hd/suva_tmu/base/#_#; s#\.odb$##; s#[^A-Za-z0-9_]#_#g')
+rm -rf "$run"
+mkdir -p "$run/models"
 
 # ----------------------------------------------------------------------------
 # Netlist and chain order from the database

@@ -87,11 +87,22 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   cuts, about as many as it has horizontal tracks (run 008). Global routing
   overflows by about 28,000, and detailed routing leaves about
   160,000 to 170,000 violations after its first iteration, mostly shorts. The
-  outline, the macro rows and the 42% utilization fix the band's height, so
-  the fix lies in the wiring across it: the z-channel to match interface
-  (three channels of 550 bits each) and a placement that follows the data
-  flow. Screening the band at the tables (run 008) cut the overflow by up
-  to 46% but broke the 60% density bar. Neither fix is made.
+  outline, the macro rows and the 42% utilization fix the band's height.
+  In run 009's global route of revision B, 395 nets cross the macros on
+  layers they block, mostly over the tables: long nets that found no room
+  in the band, and nets to the tables' port 0, whose pins face the die
+  edge. The selection
+  of the z-channels' heads in the match unit is already combinational
+  logic that the placer may spread, so a distributed selection in the RTL
+  would not change the netlist's wiring. Screening the band at the tables
+  (run 008) cut the overflow by up to 46% but broke the 60% density bar.
+  Holding each detector layer's queues in one column of the band (run 010)
+  made it far worse (overflow 601,945), and the placer's own fences do not
+  work with the macros in the core. With the flow settings of runs 005 and
+  006, these are three different attempts that missed. What limits them
+  is the netlist's size, 88,411 cells against about 38,000 planned, in a
+  band sized by the 42% utilization. The routing items stay open with
+  run 009's figures, and hand-off goes on from run 009.
 - Setup timing: after the tree, -0.45 ns (A) and -1.16 ns (B); in B a
   channel's window bounds cross a long wire of five repeaters, and the
   walk loop through the grant follows. On the unfinished route sign-off
@@ -112,12 +123,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - Mutant survivor 98 (the sorter's group-ready term) is not visible at the
   ports by the project's reading (design review, section 4), which is not a
   proof; bench `test=sorter` reaches its case and kills survivor 29.
-- Hand-off views (`make handoff`) were not produced: no level has a clean
-  GDS.
-- `scripts/scan_shift.sh` works in `build/scan/run` for every level, so the
-  two levels cannot be checked side by side (`make signoff` runs them one
-  after the other); run 009's first check of revision A failed that way
-  and passed when run alone.
+- Hand-off views of both revisions are built from run 009's routed
+  databases by the recipe of `make handoff` (GDS, abstract LEF, netlist,
+  and timing model and parasitics at the three corners, constraints of
+  both modes). They carry every open item above and are not signed off.
 - Plan deviations, each with its reason in the floorplan chapter: macros
   60 um apart (plan: 40), the outline sized with scan flops counted, and in
   revision A the strip above the north row kept free of logic over the
