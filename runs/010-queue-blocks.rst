@@ -93,19 +93,57 @@ the placer could not bring it next to five fixed blocks in three columns.
 
 .. image:: 010-tmu_b-queue-blocks.png
 
-4 Result
+4 Placer modes
+==============
+
+Two settings of the placer were tried on the same floorplan of revision B,
+each from its own copy of run 009's floorplan database with ORFS's
+``do-3_3_place_gp`` step and the setting on the command line:
+
+* ``GPL_ROUTABILITY_DRIVEN = 1`` with ``-routability_max_density 0.58``,
+  which keeps the routability mode under the 60% bar of the first
+  placement, once with the placer's own congestion estimate and once with
+  ``-routability_use_grt``. In its first routability iteration the mode
+  asked for 145,911 um2 (+19.7%) and 274,171 um2 (+37.0%) of inflation:
+
+  .. code-block:: text
+
+     [INFO GPL-0041] Total routing overflow: 3082.1067
+     [INFO GPL-0042] Number of overflowed tiles: 46267 (53.97%)
+     [INFO GPL-0051] Inflated area:              145911.078 um^2 (+19.71%)
+     [INFO GPL-0079] New target density: 0.66013885
+     [INFO GPL-0053] Target density 0.6601 exceeds the maximum allowed 0.5800.
+     [INFO GPL-0055] Reverting inflation values and target density from the
+                     iteration with minimum observed routing congestion.
+
+     (with -routability_use_grt)
+     [INFO GPL-0051] Inflated area:              274171.469 um^2 (+37.04%)
+     [INFO GPL-0079] New target density: 0.75569886
+
+  Both reverted to the placement without inflation, which is the flow's,
+  and were stopped.
+* ``-timing_driven_nets_percentage 30`` in place of the default 10, so that
+  more of the long nets get the timing weight that shortened the wire
+  length in run 008. The wire length matched run 009's at every report
+  (3,830,923,752 at iteration 435), and the run was stopped.
+
+By the placer's own estimate, the cells need 20% to 37% more room to route
+than the 60% bar of the first placement leaves them.
+
+5 Result
 ========
 
 Neither variant is usable, and commit 5e3c706 takes the blocks out of the
 flow and restores synthesis as it was, so that run 009's databases match
 the flow. With run 005 and 006 (the flow's density, layer adjustments and
 congestion iterations), run 008 (screens over the band and placement
-without timing drive) and this run, three different attempts have missed a
+without timing drive) and this run (queue blocks and the placer's
+routability mode), three different attempts have missed a
 routable placement of the netlist in this outline. The routing items stay
 in ``signoff/pending`` with run 009's figures, and hand-off goes on from
 run 009's routed databases, which are not signed off.
 
-5 Not checked
+6 Not checked
 =============
 
 Revision A was not placed. Neither variant went past global placement, and

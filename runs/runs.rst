@@ -228,5 +228,5 @@ Each run has a record of its own in this folder:
 * Run 009, first full pass of both revisions to GDS and a whole sign-off
   run, on the netlist of the frozen RTL.
 * Run 010, placement study with the z-channel queues held in one column per
-  detector layer: the placer's fences and held blocks, both worse than the
-  free placement.
+  detector layer (the placer's fences and held blocks, both worse than the
+  free placement), and the placer's routability mode under the 60% bar.

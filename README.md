@@ -106,7 +106,9 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   work with the macros in the core. With the flow settings of runs 005 and
   006, these are three different attempts that missed. What limits them
   is the netlist's size, 88,411 cells against about 38,000 planned, in a
-  band sized by the 42% utilization. The routing items stay open with
+  band sized by the 42% utilization: the placer's routability mode asks
+  for 20% to 37% more room for the cells than the 60% density bar allows
+  (run 010). The routing items stay open with
   run 009's figures, and hand-off goes on from run 009.
 - Setup timing: after the tree, -0.45 ns (A) and -1.16 ns (B); in B a
   channel's window bounds cross a long wire of five repeaters, and the
