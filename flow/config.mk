@@ -105,6 +105,11 @@ export DETAILED_ROUTE_END_ITERATION = 0
 # whole detailed route again, and in revision B a diode found no legal site
 # (DPL-0036 on ANTENNA_3505), which ended the stage without a database.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# No antenna repair on the global routes either (the flow's global-route
+# step reads SKIP_ANTENNA_REPAIR). Without it, the rebuild of run 011 put
+# 2,867 diodes into revision A, and in revision B two found no legal site
+# (DPL-0036 on ANTENNA_2337 and ANTENNA_1681), which ended the stage.
+export SKIP_ANTENNA_REPAIR  = 1
 
 # ============================================================================
 # Finish
