@@ -201,6 +201,36 @@ names the flow changes that it made.
      -
      - not measured
      - 2a11d86
+   * - 011
+     - tmu_a
+     - clean rebuild to GDS, as run 009
+     - -0.35 after the tree
+     - -167 after the tree
+     - not timed
+     - 27,540
+     - 159,311 after the first iteration
+     - as run 009
+     - 2a11d86
+   * - 011
+     - tmu_b
+     - clean rebuild to GDS, as run 009
+     - -1.12 after the tree
+     - -186 after the tree
+     - not timed
+     - 29,469
+     - 168,506 after the first iteration
+     - as run 009
+     - 2a11d86
+   * - 011
+     - tmu_a
+     - global placement at 35% and 30% starting utilization (study), global route outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - 14,194 (35%), 10,546 (30%), 4,532 (30%, no adjustment above met2)
+     -
+     - not measured
+     - 2a11d86
 
 Each run has a record of its own in this folder:
 
@@ -230,3 +260,6 @@ Each run has a record of its own in this folder:
 * Run 010, placement study with the z-channel queues held in one column per
   detector layer (the placer's fences and held blocks, both worse than the
   free placement), and the placer's routability mode under the 60% bar.
+* Run 011, clean rebuild of both revisions from committed files, the
+  antenna setting that it found missing, and a study of how much more room
+  in the band the global route would need.
