@@ -94,8 +94,9 @@ of the top-level testbench), and run records are in ``runs/``.
        both revisions at global placement (62.0% in revision B before the
        outline counted the scan flops, run 003); the band's tracks against
        the nets that cross it in run 008; queues held by layer in run 010
-       (densest bin 75.7%, overflow 601,945, worse than the free placement)
-       (open)
+       (densest bin 75.7%, overflow 601,945, worse than the free placement);
+       outlines at 35% and 30% starting utilization as a study in run 011
+       (overflow 14,194 and 10,546, still at the table columns) (open)
    * - R10
      - Write buses along a 30 um edge channel exceed its tracks.
      - serious

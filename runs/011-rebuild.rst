@@ -76,9 +76,45 @@ the global routes, and its detailed routes came out as run 009's:
 
 Run 009 had routed at 7 threads where this build used 6, and the counts
 are the same. The final databases of this build stand in for run 009's,
-which were lost with the old machine's build folder.
+which were lost with the old machine's build folder. The picture below is
+revision B's GDS from this build (``scripts/layout_picture.py``): the
+shorts of the unfinished route fill the band and run over the macros.
 
-4 Room in the band
+.. image:: 011-tmu_b-layout.png
+
+4 Sign-off
+==========
+
+Both whole sign-off runs were made on the rebuilt final databases, side by
+side with ``signoff run signoff/LEVEL.toml -j 7`` (55 minutes). They are
+the first whole runs since the stale pending rows of run 009 were removed,
+and every check that is not open now passes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tmu_a (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack,
+     clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN tmu_b (not signed off): the same lists
+
+The figures of the open checks, power and IR drop are run 009's to the
+last digit, for example:
+
+.. code-block:: text
+
+   tmu_a  fail setup/func/ss_100C_1v60: -9.1882 ns, u_register_file.table_address[0]/Q
+          to u_register_file.settings[277]/D; 1421 of 24267 endpoints miss
+   tmu_a  fail hold/func/ss_100C_1v60: -1.0361 ns
+   tmu_a  fail port_skew/func/ss_100C_1v60/core_clk: 0.52726 ns (at most 0.5)
+   tmu_a  fail nets: 1397 nets break an antenna rule
+   tmu_a  PASS ir: 1.0648 % (at most 3), 19.2 mV; 1.0309 %, 18.6 mV
+   tmu_a  PASS power: 168.9 mW on the run test=workload, mode func, corner tt_025C_1v80
+   tmu_b  fail shorts: 2899 shorts
+   tmu_b  PASS ir: 1.1273 %, 20.3 mV; 1.0777 %, 19.4 mV
+   tmu_b  PASS power: 169.4 mW
+
+so ``signoff/pending`` keeps run 009's figures, which this run confirms.
+
+5 Room in the band
 ==================
 
 The README names the outline's 42% utilization and the band it leaves as
@@ -156,3 +192,14 @@ macro. So the room that more area gives goes mostly to the buffer columns,
 and the band at the table columns stays full: the traffic from the
 z-channels to track assembly crosses the coefficient column, and that
 column is where every variant overflows most.
+
+6 Not checked
+=============
+
+* The study's placements were routed globally only, without repair, tree
+  or detailed routing, and their timing was not read. The 35% and 30%
+  outlines break the 42% target and are not a proposal.
+* The router's count of one met5 track in each routing cell was read from
+  its resource table, not traced in its source.
+* A clean detailed route, and everything that rests on it, is still open
+  (``signoff/pending``).

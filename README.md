@@ -18,12 +18,12 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 **Status: not signed off.** The RTL, reference model and testbench are
 complete and pass, and the RTL is frozen (below). Both revisions have been
 taken through the whole flow to GDS (run 009), on the netlist of the
-frozen RTL, and through a whole `signoff run` each: `SIGNOFF FAIL` in both.
-Fifteen checks pass. Seven more (equivalence, gate-level simulation, rtl,
-power, IR drop at 1.1% against 3%, corners and parasitics) passed every
-item and failed only on their own rows in `signoff/pending`, which said
-"not judged" and are now removed. Everything that needs a clean route is
-open:
+frozen RTL, and rebuilt from committed files on an empty build folder
+(run 011), which repeated run 009 to the last digit. The whole `signoff
+run` of each rebuilt level gives `SIGNOFF OPEN` (not signed off): 22
+checks pass, IR drop at 1.1% against 3% among them, and eight are open,
+each with its row in `signoff/pending`. Everything that needs a clean
+route is open:
 global routing overflows by about 28,000 in both revisions, detailed
 routing was stopped after its first iteration, and the GDS holds about
 21,000 to 22,000 DRC violations. Run 008 found the cause in the band between
@@ -43,16 +43,16 @@ the macros' typical view only, so every timing figure is an estimate.
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 2a11d86 | stated |
 | cells | about 38,000 | 88,411 at PREFETCH_DEPTH 4 (599,339 um2) | synthesis, 2a11d86 | not met, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS -0.45 ns (A), -1.16 ns (B), TNS -34 and -212 ns; placement parasitics, propagated clocks, own timing session | run 009, 2a11d86 | not met |
-| setup and hold, routed, every mode and corner | slack 0 | setup -9.19 ns (A), -10.22 ns (B) at ss; hold -1.04 ns at ss, -0.39 / -0.36 ns at ff; on the unfinished route (about 33,000 shorts) | signoff `slack`, run 009, 2a11d86 | not met |
+| setup and hold, routed, every mode and corner | slack 0 | setup -9.19 ns (A), -10.22 ns (B) at ss; hold -1.04 ns at ss, -0.39 / -0.36 ns at ff; on the unfinished route (about 33,000 shorts) | signoff `slack`, runs 009 and 011, 2a11d86 | not met |
 | outline A / B (um) | about 2.5:1 | die 3,152.8 x 1,349.1 (2.34:1) / 3,152.8 x 1,297.4; core 2.50:1 | run 009 | met |
 | starting utilization A / B | 42% / 47% | 41.8% / 46.5% (scan flops counted) | run 009 | met |
 | density at first placement | no bin over 60% | 55.1% (A), 55.9% (B) | run 009, `make check-floorplan` | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (final databases) | run 009, `make check-pins STAGE=6_final` | met |
-| global-route overflow | none | 27,540 (A), 29,469 (B), over and between the table macros | run 009 | not met |
+| global-route overflow | none | 27,540 (A), 29,469 (B), over and between the table macros | runs 009 and 011 | not met |
 | detailed-route violations | none | 159,311 (A), 168,506 (B) after the first iteration, mostly shorts | run 009, first iteration | not met |
-| DRC, LVS, antennas | none | DRC 21,085 (A) and 22,291 (B); LVS 2,886 (A) and 2,899 (B) shorts; 1,397 (A) and 1,442 (B) nets break an antenna rule; sign-off's routing check 35,721 (A) and 36,216 (B) | signoff `drc`, `lvs`, `antenna`, `routing`, run 009 | not met |
-| static IR drop | 3% per rail | VPWR 1.06% / VGND 1.03% (A), 1.13% / 1.08% (B), estimate (typical SRAM views) | signoff `ir`, run 009 | met |
-| power, workload test, tt | stated | 168.9 mW (A), 169.4 mW (B), of which macros 91 mW | signoff `power`, run 009 | stated |
+| DRC, LVS, antennas | none | DRC 21,085 (A) and 22,291 (B); LVS 2,886 (A) and 2,899 (B) shorts; 1,397 (A) and 1,442 (B) nets break an antenna rule; sign-off's routing check 35,721 (A) and 36,216 (B) | signoff `drc`, `lvs`, `antenna`, `routing`, runs 009 and 011 | not met |
+| static IR drop | 3% per rail | VPWR 1.06% / VGND 1.03% (A), 1.13% / 1.08% (B), estimate (typical SRAM views) | signoff `ir`, runs 009 and 011 | met |
+| power, workload test, tt | stated | 168.9 mW (A), 169.4 mW (B), of which macros 91 mW | signoff `power`, runs 009 and 011 | stated |
 | line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, 2a11d86 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivors read in the design review, section 4 | signoff `mutants`, 2a11d86 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
@@ -77,13 +77,12 @@ Closed:
   60% at the first placement in both; `signoff run --early` passes in CI.
 - RTL freeze: declared at commit 2a11d86. From there on an RTL change needs
   a reason from a report, a review or a failing test, named in its commit.
-- Whole sign-off runs of run 009, both revisions: lock, design, size,
-  structure, bench, coverage, crossings, mutants, placement, macros, grid,
-  sdc, constrained, exceptions and goals pass in both, and every item of
-  equiv, gatesim, rtl, power, ir, corners and parasitics passed (those
-  seven failed only on their removed pending rows, so their pass is to be
-  confirmed by the next whole run); the project's scan shift, pin
-  comparison and floorplan checks pass on the same databases.
+- Whole sign-off runs on the databases of run 011 (run 009 rebuilt),
+  both revisions: lock, design, size, structure, bench, coverage,
+  crossings, equiv, gatesim, rtl, mutants, placement, macros, grid, sdc,
+  constrained, exceptions, power, ir, corners, parasitics and goals pass
+  in both; the project's scan shift, pin comparison and floorplan checks
+  pass on the final databases of run 009.
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
@@ -108,8 +107,12 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   is the netlist's size, 88,411 cells against about 38,000 planned, in a
   band sized by the 42% utilization: the placer's routability mode asks
   for 20% to 37% more room for the cells than the 60% density bar allows
-  (run 010). The routing items stay open with
-  run 009's figures, and hand-off goes on from run 009.
+  (run 010). As a study, run 011 placed revision A at 35% and 30%
+  starting utilization: global routing still overflows by 14,194 and
+  10,546, and by 4,532 at 30% with no layer adjustment above met2, most of
+  it at the table columns, so more area alone does not route this netlist.
+  The routing items stay open with run 009's figures, and hand-off goes on
+  from run 009's databases, which run 011 rebuilt.
 - Setup timing: after the tree, -0.45 ns (A) and -1.16 ns (B); in B a
   channel's window bounds cross a long wire of five repeaters, and the
   walk loop through the grant follows. On the unfinished route sign-off
