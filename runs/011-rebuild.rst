@@ -113,6 +113,17 @@ last digit, for example:
    tmu_b  PASS power: 169.4 mW
 
 so ``signoff/pending`` keeps run 009's figures, which this run confirms.
+The project's own checks on the same databases:
+
+.. code-block:: text
+
+   make check-floorplan STAGE=6_final   every item PASS in both levels
+   make check-pins STAGE=6_final        PASS  west_east_south 519 pins at identical coordinates
+                                        PASS  north  120 pins in the same order and x, moved 51.68 um
+   make check-scan LEVEL=tmu_a          scan_shift: PASS, 11908 scan flops in 16 chains
+   make check-scan LEVEL=tmu_b          scan_shift: PASS, 11908 scan flops in 16 chains
+
+The two scan checks ran side by side, each in its own work folder.
 
 5 Room in the band
 ==================

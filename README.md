@@ -47,7 +47,7 @@ the macros' typical view only, so every timing figure is an estimate.
 | outline A / B (um) | about 2.5:1 | die 3,152.8 x 1,349.1 (2.34:1) / 3,152.8 x 1,297.4; core 2.50:1 | run 009 | met |
 | starting utilization A / B | 42% / 47% | 41.8% / 46.5% (scan flops counted) | run 009 | met |
 | density at first placement | no bin over 60% | 55.1% (A), 55.9% (B) | run 009, `make check-floorplan` | met |
-| west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (final databases) | run 009, `make check-pins STAGE=6_final` | met |
+| west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 51.68 um with the edge (final databases) | runs 009 and 011, `make check-pins STAGE=6_final` | met |
 | global-route overflow | none | 27,540 (A), 29,469 (B), over and between the table macros | runs 009 and 011 | not met |
 | detailed-route violations | none | 159,311 (A), 168,506 (B) after the first iteration, mostly shorts | run 009, first iteration | not met |
 | DRC, LVS, antennas | none | DRC 21,085 (A) and 22,291 (B); LVS 2,886 (A) and 2,899 (B) shorts; 1,397 (A) and 1,442 (B) nets break an antenna rule; sign-off's routing check 35,721 (A) and 36,216 (B) | signoff `drc`, `lvs`, `antenna`, `routing`, runs 009 and 011 | not met |
@@ -56,7 +56,7 @@ the macros' typical view only, so every timing figure is an estimate.
 | line and branch coverage | 90% | 100% and 99.4% | signoff `coverage`, 2a11d86 | met |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivors read in the design review, section 4 | signoff `mutants`, 2a11d86 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2a11d86 | met |
-| scan shift through every chain | 16 chains | all 16 chains shift on both final netlists (11,908 scan flops) | `make check-scan`, run 009 | met |
+| scan shift through every chain | 16 chains | all 16 chains shift on both final netlists (11,908 scan flops) | `make check-scan`, runs 009 and 011 | met |
 
 The design is one flat block, so no hierarchical timing applies: every
 timing figure is of the flat netlist.
@@ -82,7 +82,7 @@ Closed:
   crossings, equiv, gatesim, rtl, mutants, placement, macros, grid, sdc,
   constrained, exceptions, power, ir, corners, parasitics and goals pass
   in both; the project's scan shift, pin comparison and floorplan checks
-  pass on the final databases of run 009.
+  pass on the same final databases.
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
