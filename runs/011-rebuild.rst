@@ -125,6 +125,17 @@ The project's own checks on the same databases:
 
 The two scan checks ran side by side, each in its own work folder.
 
+Hand-off views
+--------------
+
+``make handoff`` then built the views of both levels from these databases
+(2 to 9 minutes a level after the sign-off runs) without starting any stage
+of the build again. Each corner's timing model is written in an OpenROAD
+session of its own, so a fast view cannot take the slow corner's delays.
+The rise delay of ``trg_word[0]`` at the smallest load reads 1.287 ns at
+ss_100C_1v60, 0.640 ns at tt_025C_1v80 and 0.398 ns at ff_n40C_1v95 in
+revision A's models.
+
 5 Room in the band
 ==================
 

@@ -133,10 +133,12 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - Mutant survivor 98 (the sorter's group-ready term) is not visible at the
   ports by the project's reading (design review, section 4), which is not a
   proof; bench `test=sorter` reaches its case and kills survivor 29.
-- Hand-off views of both revisions are built from run 009's routed
-  databases by the recipe of `make handoff` (GDS, abstract LEF, netlist,
-  and timing model and parasitics at the three corners, constraints of
-  both modes). They carry every open item above and are not signed off.
+- Hand-off views of both revisions are built by `make handoff` from the
+  final databases of run 011 (run 009 rebuilt): GDS, abstract LEF,
+  netlist, and timing model and parasitics at the three corners, each
+  corner in an OpenROAD session of its own, and constraints of both modes.
+  They carry every open item above and are not signed off, and they have
+  not been read back at a chip level.
 - Plan deviations, each with its reason in the floorplan chapter: macros
   60 um apart (plan: 40), the outline sized with scan flops counted, and in
   revision A the strip above the north row kept free of logic over the
