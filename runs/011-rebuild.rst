@@ -129,7 +129,7 @@ Hand-off views
 --------------
 
 ``make handoff`` then built the views of both levels from these databases
-(2 to 9 minutes a level after the sign-off runs) without starting any stage
+(8 minutes, both levels side by side) without starting any stage
 of the build again. Each corner's timing model is written in an OpenROAD
 session of its own, so a fast view cannot take the slow corner's delays.
 The rise delay of ``trg_word[0]`` at the smallest load reads 1.287 ns at
