@@ -96,8 +96,9 @@ and every check that is not open now passes:
      clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF OPEN tmu_b (not signed off): the same lists
 
-The figures of the open checks, power and IR drop are run 009's to the
-last digit, for example:
+The figures read from the open checks, power and IR drop (setup, hold,
+port skew, antennas, shorts, macro-edge faults, DRC totals of 21,085 and
+22,291, drop and power) are run 009's to the last digit, for example:
 
 .. code-block:: text
 
@@ -225,3 +226,8 @@ column is where every variant overflows most.
   its resource table, not traced in its source.
 * A clean detailed route, and everything that rests on it, is still open
   (``signoff/pending``).
+* Sign-off's drc check ran without the kit's density rules, which the
+  configuration does not ask for, and says so ("density was not checked").
+  Metal density after fill is therefore unchecked, as in run 009. The SRAM
+  macros are black boxes to drc and lvs.
+* The hand-off views were not read back at a chip level.

@@ -126,6 +126,9 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   (`flow/route.tcl`): 1,405 (A) and 1,469 (B) nets in run 009. Repair there
   put 5,018 diodes into congested rows in run 006 and stopped its route
   stage.
+- Sign-off's drc check runs without the kit's density rules, which the
+  sign-off configuration does not ask for, so metal density after fill is
+  not checked (its own note, runs 009 and 011).
 - Clock nets are routed without the tree's double-spacing rule (taken off
   before global routing, `flow/route.tcl`), so clock crosstalk is not
   guarded.
