@@ -104,13 +104,16 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   made it far worse (overflow 601,945), and the placer's own fences do not
   work with the macros in the core. With the flow settings of runs 005 and
   006, these are three different attempts that missed. What limits them
-  is the netlist's size, 88,411 cells against about 38,000 planned, in a
-  band sized by the 42% utilization: the placer's routability mode asks
+  is the netlist: 88,411 cells against about 38,000 planned, in a band
+  sized by the 42% utilization, where the placer's routability mode asks
   for 20% to 37% more room for the cells than the 60% density bar allows
-  (run 010). As a study, run 011 placed revision A at 35% and 30%
-  starting utilization: global routing still overflows by 14,194 and
-  10,546, and by 4,532 at 30% with no layer adjustment above met2, most of
-  it at the table columns, so more area alone does not route this netlist.
+  (run 010), and the wiring from the z-channels to track assembly, which
+  crosses the table columns. As a study, run 011 placed revision A at 35%
+  and 30% starting utilization: global routing still overflows by 14,194
+  and 10,546, and by 4,532 at 30% with no layer adjustment above met2,
+  most of it at the table columns, so more area alone does not route this
+  netlist. A fix has to take wiring out of those columns, in the RTL's
+  structure or in the macro arrangement.
   The routing items stay open with run 009's figures, and hand-off goes on
   from run 009's databases, which run 011 rebuilt.
 - Setup timing: after the tree, -0.45 ns (A) and -1.16 ns (B); in B a
