@@ -39,7 +39,7 @@ foreach row [list $::tmu::south_row $::tmu::north_row] {
     foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
         lassign $left - ly1 lx2 ly2
         lassign $right rx1 ry1 - ry2
-        if {$rx1 > $lx2} {
+        if {$rx1 > $lx2 && $rx1 - $lx2 < $::tmu::macro_gap} {
             set blockage [odb::dbBlockage_create [::tmu::block] [::tmu::dbu $lx2] [::tmu::dbu [expr {min($ly1, $ry1)}]] \
                 [::tmu::dbu $rx1] [::tmu::dbu [expr {max($ly2, $ry2)}]]]
             $blockage setSoft
@@ -50,23 +50,27 @@ foreach row [list $::tmu::south_row $::tmu::north_row] {
 # In revision A the strip above the north row holds no logic over the macro
 # columns: cells there reach the band only through the gaps, and in run 006
 # the 7,366 cells that the placer put there drove global-route overflow over
-# the north macros. A soft blockage keeps the global placer out and lets the
-# legalizer still use it for repair buffers. Over the two ends the strip
-# stays free for any logic.
+# the north macros. A soft blockage over each group of columns keeps the
+# global placer out and lets the legalizer still use it for repair buffers.
+# Over the west end and the middle the strip stays free for any logic.
 if {$::tmu::revision eq "A"} {
-    set west Inf
-    set east -Inf
-    set top -Inf
-    foreach slot $::tmu::north_row {
-        lassign [::tmu::halo_box [::tmu::sram $slot]] x1 - x2 y2
-        set west [expr {min($west, $x1)}]
-        set east [expr {max($east, $x2)}]
-        set top  [expr {max($top, $y2)}]
-    }
     set core [[::tmu::block] getCoreArea]
-    set blockage [odb::dbBlockage_create [::tmu::block] [::tmu::dbu $west] [::tmu::dbu $top] \
-        [::tmu::dbu $east] [$core yMax]]
-    $blockage setSoft
+    set buffer_slots [lrange $::tmu::north_row 0 [expr {$::tmu::buffer_columns - 1}]]
+    set table_slots [lrange $::tmu::north_row $::tmu::buffer_columns end]
+    foreach group [list $buffer_slots $table_slots] {
+        set west Inf
+        set east -Inf
+        set top -Inf
+        foreach slot $group {
+            lassign [::tmu::halo_box [::tmu::sram $slot]] x1 - x2 y2
+            set west [expr {min($west, $x1)}]
+            set east [expr {max($east, $x2)}]
+            set top  [expr {max($top, $y2)}]
+        }
+        set blockage [odb::dbBlockage_create [::tmu::block] [::tmu::dbu $west] [::tmu::dbu $top] \
+            [::tmu::dbu $east] [$core yMax]]
+        $blockage setSoft
+    }
 }
 
 report_design_area

@@ -72,17 +72,33 @@ foreach link {3 4 5} {
 ::tmu::place_edge [::tmu::bus_list $north_links] west [expr {$middle + $clearance}] [expr {$core_top_b - $clearance}]
 
 # ----------------------------------------------------------------------------
-# East: trigger word and records
+# East: trigger word and records, in the band between the table rows
 # ----------------------------------------------------------------------------
 
+# The tables stand against the east core edge, so the pins take the band's
+# height there. The north table sits at the same place in both revisions.
+set band_y1 -Inf
+set band_y2 Inf
+dict for {slot site} [dict get $plan sites] {
+    if {[string first u_buffer $slot] == 0} continue
+    lassign $site - y orientation
+    lassign [::tmu::macro_size $slot] - height
+    if {$orientation eq "R0"} {
+        set band_y1 [expr {max($band_y1, $y + $height + $::tmu::halo)}]
+    } else {
+        set band_y2 [expr {min($band_y2, $y - $::tmu::halo)}]
+    }
+}
 set results [::tmu::bus_list {trg_valid trg_word trg_record_valid trg_record}]
-::tmu::place_edge $results east [expr {$core_y1 + $clearance}] [expr {$core_top_b - $clearance}]
+::tmu::place_edge $results east [expr {$band_y1 + $clearance}] [expr {$band_y2 - $clearance}]
 
 # ----------------------------------------------------------------------------
-# North: AXI4-Lite, east of the north macro row
+# North: AXI4-Lite, over the middle between the buffer and table columns
 # ----------------------------------------------------------------------------
 
 # The pins keep their x positions in both revisions and move with the edge.
+set middle_x1 [expr {[dict get $plan buffers_east] + $::tmu::halo}]
+set middle_x2 [expr {[dict get $plan tables_west] - $::tmu::halo}]
 set axi [::tmu::bus_list {
     s_axi_awaddr s_axi_awprot s_axi_awvalid s_axi_awready
     s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
@@ -90,21 +106,18 @@ set axi [::tmu::bus_list {
     s_axi_araddr s_axi_arprot s_axi_arvalid s_axi_arready
     s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
 }]
-::tmu::place_edge $axi north [expr {[dict get $plan north_east] + $::tmu::halo + $clearance}] [expr {$core_x2 - $clearance}]
+::tmu::place_edge $axi north [expr {$middle_x1 + $clearance}] [expr {$middle_x2 - $clearance}]
 
 # ----------------------------------------------------------------------------
-# South: clocks and resets in the gap east of u_buffer[2], scan at the ends
+# South: clocks and resets in the middle, scan at its east side and the west end
 # ----------------------------------------------------------------------------
 
-set buffer_x [lindex [dict get [dict get $plan sites] {u_buffer[2]}] 0]
-set buffer_width [lindex [::tmu::macro_size {u_buffer[2]}] 0]
-set table_x [lindex [dict get [dict get $plan sites] u_coefficients] 0]
-set gap_center [expr {($buffer_x + $buffer_width + $table_x) / 2}]
+set gap_center [expr {($middle_x1 + $middle_x2) / 2}]
 ::tmu::place_edge {scan_mode rst_n clk aclk aresetn scan_en} south [expr {$gap_center - 15.0}] [expr {$gap_center + 15.0}]
 
 set first_x [lindex [dict get [dict get $plan sites] {u_buffer[0]}] 0]
 ::tmu::place_edge [::tmu::port_bits scan_in] south [expr {$core_x1 + $clearance}] [expr {$first_x - $::tmu::halo - $clearance}]
-::tmu::place_edge [::tmu::port_bits scan_out] south [expr {[dict get $plan south_east] + $::tmu::halo + $clearance}] [expr {$core_x2 - $clearance}]
+::tmu::place_edge [::tmu::port_bits scan_out] south [expr {$gap_center + 15.0 + $clearance}] [expr {$middle_x2 - $clearance}]
 
 # ----------------------------------------------------------------------------
 # Every port placed

@@ -15,7 +15,7 @@ namespace eval ::tmu {
     # buffer's edge side through the gap beside it (design review R10).
     variable macro_gap    60.0
     variable west_end     100.0
-    variable east_end_min 200.0
+    variable middle_min   200.0
     variable band_min     150.0
     # The south and north margins are the channels to the SRAM pins that face
     # the die edge; the tables' port 0 carries lookups as well as AXI access.
@@ -32,8 +32,12 @@ namespace eval ::tmu {
     variable strip_share  0.10
     variable revision     $::env(TMU_REVISION)
 
+    # Buffers stand at the west end of each row and the tables at the east
+    # end, so the z-channels, the grant and the match unit get the full core
+    # height between them (floorplan chapter, section 2.2).
     variable south_row {u_buffer[0] u_buffer[1] u_buffer[2] u_coefficients u_pid_weights[0]}
     variable north_row {u_buffer[3] u_buffer[4] u_buffer[5] u_pid_weights[1] u_pid_weights[2]}
+    variable buffer_columns 3
     variable sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 
     variable power_net  VPWR
@@ -179,13 +183,14 @@ proc ::tmu::plan {} {
     variable halo
     variable macro_gap
     variable west_end
-    variable east_end_min
+    variable middle_min
     variable band_min
     variable margin_rows_min
     variable gcell
     variable margin_sites
     variable south_row
     variable north_row
+    variable buffer_columns
     variable strip_share
     variable revision
 
@@ -210,7 +215,7 @@ proc ::tmu::plan {} {
     # Revision A core, widened where the macro rows and the east end need it
     set free_a      [expr {$cell_area / $utilization}]
     set core_area   [expr {$blocked + $free_a}]
-    set row_length  [expr {$west_end + max($south_width, $north_width) + $halo + $east_end_min}]
+    set row_length  [expr {$west_end + max($south_width, $north_width) + $middle_min + $halo}]
     set core_width  [snap_up [expr {max(sqrt($core_area * $aspect), $row_length)}] $site_width]
     set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
     set free_a      [expr {$core_width * $core_height - $blocked}]
@@ -251,24 +256,44 @@ proc ::tmu::plan {} {
     set core_x1  $margin_x
     set core_y1  $margin_y
 
-    # Macro sites
+    set core_x2 [expr {$core_x1 + $core_width}]
+
+    # Macro sites: buffer columns from the west end, table columns back from
+    # the east core edge with a halo of rows east of them
     set sites {}
-    set x [snap_up [expr {$core_x1 + $west_end}] $site_width]
-    foreach slot $south_row {
-        lassign [macro_size $slot] width height
-        dict set sites $slot [list $x $core_y1 R0]
-        set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
-    }
-    set south_east [expr {$x - $macro_gap}]
     set north_top [expr {$core_y1 + $height_b - $halo}]
-    set x [snap_up [expr {$core_x1 + $west_end}] $site_width]
-    foreach slot $north_row {
-        lassign [macro_size $slot] width height
-        set y [expr {$core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
-        dict set sites $slot [list $x $y MX]
-        set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
+    foreach row [list $south_row $north_row] orientation {R0 MX} {
+        set x [snap_up [expr {$core_x1 + $west_end}] $site_width]
+        foreach slot [lrange $row 0 [expr {$buffer_columns - 1}]] {
+            lassign [macro_size $slot] width height
+            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
+            dict set sites $slot [list $x $y $orientation]
+            set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
+        }
+        set x [expr {$core_x2 - $halo + $macro_gap}]
+        foreach slot [lreverse [lrange $row $buffer_columns end]] {
+            lassign [macro_size $slot] width height
+            set x [snap_down [expr {$x - $macro_gap - $width}] $site_width]
+            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
+            dict set sites $slot [list $x $y $orientation]
+        }
     }
-    set north_east [expr {$x - $macro_gap}]
+
+    # Middle between the buffer and the table columns, at full core height
+    set buffers_east -Inf
+    set tables_west Inf
+    foreach row [list $south_row $north_row] {
+        foreach slot [lrange $row 0 [expr {$buffer_columns - 1}]] {
+            set buffers_east [expr {max($buffers_east, [lindex [dict get $sites $slot] 0] + [lindex [macro_size $slot] 0])}]
+        }
+        foreach slot [lrange $row $buffer_columns end] {
+            set tables_west [expr {min($tables_west, [lindex [dict get $sites $slot] 0])}]
+        }
+    }
+    set middle [expr {$tables_west - $buffers_east - 2 * $halo}]
+    if {$middle < $middle_min} {
+        error [format "middle %.1f um is below %.1f um: the outline is too narrow for the macro rows" $middle $middle_min]
+    }
 
     # Band between the rows, at every column
     set band {}
@@ -277,12 +302,6 @@ proc ::tmu::plan {} {
         lassign [macro_size $south] - south_height
         lassign [dict get $sites $north] - north_y
         lappend band [expr {$north_y - $halo - ($south_y + $south_height + $halo)}]
-    }
-
-    set core_x2 [expr {$core_x1 + $core_width}]
-    set east_end [expr {$core_x2 - max($south_east, $north_east) - $halo}]
-    if {$east_end < $east_end_min} {
-        error [format "east end %.1f um is below %.1f um: the outline is too narrow for the macro rows" $east_end $east_end_min]
     }
     if {[tcl::mathfunc::min {*}$band] < $band_min} {
         error [format "band %.1f um is below %.1f um" [tcl::mathfunc::min {*}$band] $band_min]
@@ -304,8 +323,9 @@ proc ::tmu::plan {} {
         die           [list 0.0 0.0 [expr {$core_x2 + $margin_x}] [expr {$core_y1 + $core_height_level + $margin_y}]] \
         die_top_b     [expr {$core_y1 + $height_b + $margin_y}] \
         sites         $sites \
-        south_east    $south_east \
-        north_east    $north_east \
+        buffers_east  $buffers_east \
+        tables_west   $tables_west \
+        middle        $middle \
         band          $band]
 }
 

@@ -384,11 +384,13 @@ if {$buffer ne "" && $table ne ""} {
         }
     }
 }
-set north_x2 [tcl::mathfunc::max {*}[lmap slot $north_row {lindex [box_um [[lindex [slot_sram $slot] 0] getBBox]] 2}]]
+set buffers_x2 [tcl::mathfunc::max {*}[lmap slot {{u_buffer[3]} {u_buffer[4]} {u_buffer[5]}} {lindex [box_um [[lindex [slot_sram $slot] 0] getBBox]] 2}]]
+set tables_x1 [tcl::mathfunc::min {*}[lmap slot {{u_pid_weights[1]} {u_pid_weights[2]}} {lindex [box_um [[lindex [slot_sram $slot] 0] getBBox]] 0}]]
 foreach bterm [$block getBTerms] {
     set name [plain [$bterm getName]]
-    if {[string match s_axi_* $name] && [lindex [pin_box $bterm] 0] < $north_x2 + $halo} {
-        lappend wrong "$name is not east of the north macro row"
+    set box [pin_box $bterm]
+    if {[string match s_axi_* $name] && ([lindex $box 0] < $buffers_x2 + $halo || [lindex $box 2] > $tables_x1 - $halo)} {
+        lappend wrong "$name is not between the north buffer and table columns"
     }
 }
 if {[llength $unplaced]} {
