@@ -231,6 +231,16 @@ names the flow changes that it made.
      -
      - not measured
      - 2a11d86
+   * - 012
+     - both
+     - global placement with the tables at the east core edge, global route outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - 10,302 (A), 10,318 (B)
+     -
+     - 665,980 (placed)
+     - 2a11d86
 
 Each run has a record of its own in this folder:
 
@@ -263,3 +273,5 @@ Each run has a record of its own in this folder:
 * Run 011, clean rebuild of both revisions from committed files, the
   antenna setting that it found missing, and a study of how much more room
   in the band the global route would need.
+* Run 012, the table columns moved to the east core edge: the overflow of
+  the frozen netlist halved, and what is left lies in the buffer band.
