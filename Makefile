@@ -281,7 +281,8 @@ signoff: $(NETLIST) $(VIEWS)
 
 # GDS, abstract, timing model and parasitics per corner, final netlist and
 # the sign-off SDC of each mode, from the final database of LEVEL.
-HANDOFF_DIR     := build/views/$(LEVEL)
+HANDOFF_ROOT    ?= build/views
+HANDOFF_DIR     := $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 RCX_DIR         := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -305,6 +306,15 @@ handoff: $(RESULTS)/6_final.gds $(VIEWS)
 	  $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(mode).sdc \
 	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_$(mode).log 2>&1;)
+	$(MAKE) --no-print-directory handoff-record
+
+# The levels are placed and repaired apart, so their final netlists differ in
+# buffers. Each view folder records instead the hash of the synthesized
+# netlist that its level's floorplan took.
+.PHONY: handoff-record
+handoff-record: $(RESULTS)/1_2_yosys.v
+	@mkdir -p $(HANDOFF_DIR)
+	sha256sum $< > $(HANDOFF_DIR)/synthesis.sha256
 
 # ============================================================================
 # Continuous integration
