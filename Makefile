@@ -25,6 +25,7 @@ help:
 	@echo "make check-scan LEVEL=tmu_a      shift through every scan chain of the final netlist"
 	@echo "make signoff                     both levels to GDS, sign-off and own checks"
 	@echo "make handoff LEVEL=tmu_a         hand-off views of a finished level"
+	@echo "make check-views LEVEL=tmu_a     read the hand-off views back as the chip owner does"
 	@echo "make ci                         every CI step, counted, in build/ci"
 
 FORCE:
@@ -315,6 +316,28 @@ handoff: $(RESULTS)/6_final.gds $(VIEWS)
 handoff-record: $(RESULTS)/1_2_yosys.v
 	@mkdir -p $(HANDOFF_DIR)
 	sha256sum $< > $(HANDOFF_DIR)/synthesis.sha256
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+
+OTHER_LEVEL = $(filter-out $(LEVEL),$(LEVELS))
+VIEWS_ENV   = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_OTHER=$(HANDOFF_ROOT)/$(OTHER_LEVEL) \
+              VIEWS_WORK=$(WORK_ROOT)/check_views/$(LEVEL) VIEWS_CORNERS="$(HANDOFF_CORNERS)" \
+              VIEWS_SDC=constraints/func.sdc TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# One session for the abstract, the netlist and the records, then one per
+# corner, so that no session holds two corners' timing models.
+.PHONY: check-views
+check-views:
+	@status=0; \
+	$(VIEWS_ENV) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib \
+	  $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration
