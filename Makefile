@@ -26,6 +26,7 @@ help:
 	@echo "make signoff                     both levels to GDS, sign-off and own checks"
 	@echo "make handoff LEVEL=tmu_a         hand-off views of a finished level"
 	@echo "make check-views LEVEL=tmu_a     read the hand-off views back as the chip owner does"
+	@echo "make check-views-case            the view check fails on a broken copy of the views"
 	@echo "make ci                         every CI step, counted, in build/ci"
 
 FORCE:
@@ -329,7 +330,7 @@ VIEWS_ENV   = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_OTHER=$(HANDOFF_ROOT)/$(OTHER_LEVEL
 
 # One session for the abstract, the netlist and the records, then one per
 # corner, so that no session holds two corners' timing models.
-.PHONY: check-views
+.PHONY: check-views check-views-case
 check-views:
 	@status=0; \
 	$(VIEWS_ENV) $(OPENROAD) scripts/check_views.tcl || status=1; \
@@ -338,6 +339,19 @@ check-views:
 	  $(OPENROAD) scripts/check_views.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Revision A's views with one pin on the wrong edge of the abstract and the
+# ff timing model missing. The check must fail and name both.
+check-views-case:
+	rm -rf $(CASES)/views
+	@mkdir -p $(CASES)/views
+	VIEWS_SOURCE=$(HANDOFF_ROOT)/tmu_a VIEWS_BROKEN=$(CASES)/views/tmu_a VIEWS_MOVED_PIN=link4_valid VIEWS_DROPPED_CORNER=ff_n40C_1v95 \
+	$(OPENROAD) tests/cases/views_broken.tcl > $(CASES)/views_broken.log 2>&1
+	ln -s $(abspath $(HANDOFF_ROOT)/tmu_b) $(CASES)/views/tmu_b
+	! $(MAKE) --no-print-directory check-views LEVEL=tmu_a HANDOFF_ROOT=$(CASES)/views > $(CASES)/check_views.log 2>&1
+	grep -q "^FAIL  pin_edges .*link4_valid" $(CASES)/check_views.log || { echo "check_views missed the moved pin"; exit 1; }
+	grep -q "^FAIL  liberty .*ff_n40C_1v95" $(CASES)/check_views.log || { echo "check_views missed the missing corner"; exit 1; }
+	@echo "check_views names the moved pin and the missing corner"
 
 # ============================================================================
 # Continuous integration
