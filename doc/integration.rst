@@ -39,6 +39,9 @@ chapter of the specification.
    * - constraints
      - ``suva_tmu_func.sdc``, ``suva_tmu_shift.sdc``
      - block budgets by mode
+   * - synthesis record
+     - ``synthesis.sha256``
+     - the synthesized netlist that the level was built from
 
 The constraints of each mode are written on the final layout, with the port
 budgets resolved at ss_100C_1v60 from the built clock tree. The timing models
@@ -50,6 +53,62 @@ tt, min at ff).
 
 The SRAM macros have typical views only, so every timing figure that rests on
 them, in the timing models too, is an estimate.
+
+1.1 Read-back check
+-------------------
+
+``make check-views LEVEL=tmu_a`` (or ``tmu_b``) reads the views of one level
+in fresh OpenROAD sessions with the platform's technology and cell LEF, as
+the chip owner will. The abstract and the netlist are read in one session,
+and each corner's timing model in a session of its own, because with several
+corners loaded the fast model can take the slow delays. For the timing items
+a top netlist instantiates the block once, with every port on a top-level
+port of the same name, under the functional constraints of the repository
+rather than the view's own. The check prints one line per item in the table
+below and fails on any miss. A missing file or corner is a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - passes when
+   * - ``files``
+     - every view of the table above exists and is not empty, at each of
+       the three corners
+   * - ``lef_ports``
+     - every port of the netlist view is a pin of the abstract, and the
+       abstract has no other signal pin
+   * - ``pin_edges``
+     - every pin lies on the edge and layer that the floorplan chapter
+       gives (links west and results east on met3, AXI north and clocks,
+       resets and scan south on met2)
+   * - ``synthesis``
+     - the records of both levels name the same synthesized netlist
+   * - ``liberty``
+     - the corner's model holds the cell ``suva_tmu`` with exactly the pins
+       of the abstract
+   * - ``sdc``
+     - the constraints apply at the top with ``core_clk`` at 12.5 ns and
+       ``axi_clk`` at 25 ns
+   * - ``timing``
+     - every link, result and AXI port has a finite setup and hold slack at
+       the corner, with the worst of each group printed
+
+The two levels are placed and repaired apart, so their final netlists differ
+in buffers and cannot be compared with each other. ``make handoff`` therefore
+writes into each view folder the hash of the synthesized netlist that the
+level's floorplan took, and the check compares these records.
+
+The check does not judge the sign of the slack. In sign-off the port budgets
+are counted from the mean clock arrival of the block's own tree, and at the
+top from the clock pin, so the printed slack is no sign-off figure. The
+protection inputs, address bits 1 and 0 and bit 0 of both responses have no
+arcs in the model and are counted apart. The GDS is not compared with the
+abstract, and neither the parasitics nor the view's own constraints are
+read. ``make check-views-case`` runs the check on a copy of revision A's
+views with ``link4_valid`` moved to the east edge of the abstract and the
+ff_n40C_1v95 model left out, and passes only when the check names both.
 
 2 Clocks
 ========
