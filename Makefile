@@ -22,6 +22,7 @@ help:
 	@echo "make check-floorplan LEVEL=...  floorplan and scan targets on the placed database"
 	@echo "make check-pins                 west, east and south pins equal in both levels"
 	@echo "make check-cases                each check fails on its bad input"
+	@echo "make pins-doc                   doc/pins.rst from both levels' final databases"
 	@echo "make check-scan LEVEL=tmu_a      shift through every scan chain of the final netlist"
 	@echo "make signoff                     both levels to GDS, sign-off and own checks"
 	@echo "make handoff LEVEL=tmu_a         hand-off views of a finished level"
@@ -215,6 +216,12 @@ check-floorplan: $(VIEWS)
 
 check-pins:
 	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) $(OPENROAD) scripts/compare_pins.tcl
+
+# The pin table for the chip owner comes from the final databases.
+.PHONY: pins-doc
+pins-doc: STAGE = 6_final
+pins-doc:
+	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) TMU_PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
 
 # Each check runs once on a copy of a placed database with planted faults,
 # and must name every one of them.

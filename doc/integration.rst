@@ -11,8 +11,9 @@ Suva-TMU integration notes
 
 Each revision is delivered as the views in the table below, built by
 ``make handoff LEVEL=tmu_a`` or ``LEVEL=tmu_b`` from the same synthesized
-netlist. The pin placement of both revisions is given in the floorplan
-chapter of the specification.
+netlist. The pin placement of both revisions is derived in the floorplan
+chapter of the specification, and the Suva-TMU pin table lists every pin
+with its layer and coordinates in both revisions.
 
 .. list-table::
    :header-rows: 1
