@@ -52,6 +52,11 @@ port; the chip's own drivers take their place. Each corner's parasitics
 come from the PDK's extraction rules of that corner (max at ss, nominal at
 tt, min at ff).
 
+The timing models hold the block's clock latency in clock tree path arcs,
+which count only on propagated clocks, so the chip must time them with
+propagated clocks. With ideal clocks every output of the model arrives 3.9 to
+6.0 ns too early at ss_100C_1v60.
+
 The SRAM macros have typical views only, so every timing figure that rests on
 them, in the timing models too, is an estimate.
 
