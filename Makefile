@@ -22,9 +22,12 @@ help:
 	@echo "make check-floorplan LEVEL=...  floorplan and scan targets on the placed database"
 	@echo "make check-pins                 west, east and south pins equal in both levels"
 	@echo "make check-cases                each check fails on its bad input"
+	@echo "make pins-doc                   doc/pins.rst from both levels' final databases"
 	@echo "make check-scan LEVEL=tmu_a      shift through every scan chain of the final netlist"
 	@echo "make signoff                     both levels to GDS, sign-off and own checks"
 	@echo "make handoff LEVEL=tmu_a         hand-off views of a finished level"
+	@echo "make check-views LEVEL=tmu_a     read the hand-off views back as the chip owner does"
+	@echo "make check-views-case            the view check fails on a broken copy of the views"
 	@echo "make ci                         every CI step, counted, in build/ci"
 
 FORCE:
@@ -214,6 +217,12 @@ check-floorplan: $(VIEWS)
 check-pins:
 	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) $(OPENROAD) scripts/compare_pins.tcl
 
+# The pin table for the chip owner comes from the final databases.
+.PHONY: pins-doc
+pins-doc: STAGE = 6_final
+pins-doc:
+	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) TMU_PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
+
 # Each check runs once on a copy of a placed database with planted faults,
 # and must name every one of them.
 check-cases: $(VIEWS)
@@ -281,7 +290,8 @@ signoff: $(NETLIST) $(VIEWS)
 
 # GDS, abstract, timing model and parasitics per corner, final netlist and
 # the sign-off SDC of each mode, from the final database of LEVEL.
-HANDOFF_DIR     := build/views/$(LEVEL)
+HANDOFF_ROOT    ?= build/views
+HANDOFF_DIR     := $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 RCX_DIR         := $(PDK_ROOT)/sky130A/libs.tech/openlane
@@ -305,6 +315,50 @@ handoff: $(RESULTS)/6_final.gds $(VIEWS)
 	  $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(mode).sdc \
 	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_$(mode).log 2>&1;)
+	$(MAKE) --no-print-directory handoff-record
+
+# The levels are placed and repaired apart, so their final netlists differ in
+# buffers. Each view folder records instead the hash of the synthesized
+# netlist that its level's floorplan took.
+.PHONY: handoff-record
+handoff-record: $(RESULTS)/1_2_yosys.v
+	@mkdir -p $(HANDOFF_DIR)
+	sha256sum $< > $(HANDOFF_DIR)/synthesis.sha256
+
+# ----------------------------------------------------------------------------
+# Read-back of the views
+# ----------------------------------------------------------------------------
+
+OTHER_LEVEL = $(filter-out $(LEVEL),$(LEVELS))
+VIEWS_ENV   = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_OTHER=$(HANDOFF_ROOT)/$(OTHER_LEVEL) \
+              VIEWS_WORK=$(WORK_ROOT)/check_views/$(LEVEL) VIEWS_CORNERS="$(HANDOFF_CORNERS)" \
+              VIEWS_SDC=constraints/func.sdc TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+              CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# One session for the abstract, the netlist and the records, then one per
+# corner, so that no session holds two corners' timing models.
+.PHONY: check-views check-views-case
+check-views:
+	@status=0; \
+	$(VIEWS_ENV) $(OPENROAD) scripts/check_views.tcl || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib \
+	  $(OPENROAD) scripts/check_views.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Revision A's views with one pin on the wrong edge of the abstract and the
+# ff timing model missing. The check must fail and name both.
+check-views-case:
+	rm -rf $(CASES)/views
+	@mkdir -p $(CASES)/views
+	VIEWS_SOURCE=$(HANDOFF_ROOT)/tmu_a VIEWS_BROKEN=$(CASES)/views/tmu_a VIEWS_MOVED_PIN=link4_valid VIEWS_DROPPED_CORNER=ff_n40C_1v95 \
+	$(OPENROAD) tests/cases/views_broken.tcl > $(CASES)/views_broken.log 2>&1
+	ln -s $(abspath $(HANDOFF_ROOT)/tmu_b) $(CASES)/views/tmu_b
+	! $(MAKE) --no-print-directory check-views LEVEL=tmu_a HANDOFF_ROOT=$(CASES)/views > $(CASES)/check_views.log 2>&1
+	grep -q "^FAIL  pin_edges .*link4_valid" $(CASES)/check_views.log || { echo "check_views missed the moved pin"; exit 1; }
+	grep -q "^FAIL  liberty .*ff_n40C_1v95" $(CASES)/check_views.log || { echo "check_views missed the missing corner"; exit 1; }
+	@echo "check_views names the moved pin and the missing corner"
 
 # ============================================================================
 # Continuous integration
