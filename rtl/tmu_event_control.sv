@@ -419,7 +419,8 @@ module tmu_event_control
   // begins, so the flags are kept per tag. The losses come from the end of
   // the walk loop, so the z-channels register them and deliver them one
   // cycle late, and the flags run one cycle behind the walk. The slot end
-  // leaves two edges later as before.
+  // leaves three edges after the flags, with the candidate of the slot's
+  // last walk cycle, which passes the head selection register.
   logic [SLOTS-1:0] lost_flag;
   logic             discarded_late;
   logic [1:0]       discarded_tag_late;
@@ -460,9 +461,10 @@ module tmu_event_control
     end
   end
 
-  logic [2:1]        end_valid;
+  logic [3:1]        end_valid;
   logic [7:0]        end_event;
   slot_end_t         end_stage;
+  slot_end_t         end_held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -471,7 +473,8 @@ module tmu_event_control
     end else begin
       end_valid[1]   <= walk_last;
       end_valid[2]   <= end_valid[1];
-      slot_end_valid <= end_valid[2];
+      end_valid[3]   <= end_valid[2];
+      slot_end_valid <= end_valid[3];
     end
   end
 
@@ -479,7 +482,8 @@ module tmu_event_control
     end_event                 <= line_event[WALK_DELAY];
     end_stage.event_number    <= end_event;
     end_stage.references_lost <= slot_lost;
-    slot_end                  <= end_valid[2] ? end_stage : '0;
+    end_held                  <= end_stage;
+    slot_end                  <= end_valid[3] ? end_held : '0;
   end
 
   // ==========================================================================

@@ -7,18 +7,15 @@ module tmu_match
 #(
   parameter int PREFETCH_DEPTH = 4
 ) (
-  input  logic                                                              clk,
-  input  logic                                                              reset,
-  input  logic [CHANNELS-1:0]                                               walk,
-  input  walked_reference_t [CHANNELS-1:0]                                  last_reference,
-  input  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][$clog2(PREFETCH_DEPTH)-1:0] last_first,
-  input  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0]         last_in_window,
-  input  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][10:0]   last_position,
-  input  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][7:0]    last_pid,
-  input  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][6:0]    last_deflection,
-  input  logic [OTHER_LAYERS-1:0][6:0]                                      deflection_window,
-  output logic                                                              candidate_valid,
-  output candidate_t                                                        candidate
+  input  logic                                                 clk,
+  input  logic                                                 reset,
+  input  logic [CHANNELS-1:0]                                  walk,
+  input  walked_reference_t                                    window_reference,
+  input  logic [OTHER_LAYERS-1:0][$clog2(PREFETCH_DEPTH)-1:0]  window_first,
+  input  window_hit_t [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0]   window_hits,
+  input  logic [OTHER_LAYERS-1:0][6:0]                         deflection_window,
+  output logic                                                 candidate_valid,
+  output candidate_t                                           candidate
 );
 
   localparam int DEPTH      = PREFETCH_DEPTH;
@@ -37,49 +34,48 @@ module tmu_match
   endfunction
 
   // ==========================================================================
-  // Walking channel
+  // Head selection register
   // ==========================================================================
 
-  // Every channel keeps the window of its last cycle, and the registered
-  // grant picks the walking one in the cycle after the walk. The windows are
-  // in bank order, with first naming the bank of the queue's first entry.
+  // The channels merge the walked window on its way here in the cycle after
+  // the walk, and it is registered once on arrival. The windows are in bank
+  // order, with first naming the bank of the queue's first entry. Channel
+  // and valid follow the registered grant.
   logic [CHANNELS-1:0] walked;
-  logic                walked_any;
+  logic                window_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      walked <= '0;
+      walked       <= '0;
+      window_valid <= 1'b0;
     end else begin
-      walked <= walk;
+      walked       <= walk;
+      window_valid <= |walked;
     end
   end
-
-  assign walked_any = |walked;
 
   walked_reference_t                          reference;
   logic [1:0]                                 channel;
   logic [OTHER_LAYERS-1:0][BANK_WIDTH-1:0]    first;
+  window_hit_t [OTHER_LAYERS-1:0][DEPTH-1:0]  hits;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]         in_window;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][10:0]   hit_position;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][7:0]    hit_pid;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][6:0]    hit_deflection;
 
-  assign channel = {walked[2], walked[1]};
+  always_ff @(posedge clk) begin
+    channel   <= {walked[2], walked[1]};
+    reference <= window_reference;
+    first     <= window_first;
+    hits      <= window_hits;
+  end
 
-  always_comb begin
-    reference      = '0;
-    first          = '0;
-    in_window      = '0;
-    hit_position   = '0;
-    hit_pid        = '0;
-    hit_deflection = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      reference      = reference | ({$bits(reference){walked[c]}} & last_reference[c]);
-      first          = first | ({$bits(first){walked[c]}} & last_first[c]);
-      in_window      = in_window | ({$bits(in_window){walked[c]}} & last_in_window[c]);
-      hit_position   = hit_position | ({$bits(hit_position){walked[c]}} & last_position[c]);
-      hit_pid        = hit_pid | ({$bits(hit_pid){walked[c]}} & last_pid[c]);
-      hit_deflection = hit_deflection | ({$bits(hit_deflection){walked[c]}} & last_deflection[c]);
+  for (genvar k = 0; k < OTHER_LAYERS; k++) begin : g_hit_layer
+    for (genvar bank = 0; bank < DEPTH; bank++) begin : g_hit_bank
+      assign in_window[k][bank]      = hits[k][bank].in_window;
+      assign hit_position[k][bank]   = hits[k][bank].position;
+      assign hit_pid[k][bank]        = hits[k][bank].pid;
+      assign hit_deflection[k][bank] = hits[k][bank].deflection;
     end
   end
 
@@ -125,7 +121,7 @@ module tmu_match
     if (reset) begin
       match_valid <= 1'b0;
     end else begin
-      match_valid <= walked_any;
+      match_valid <= window_valid;
     end
   end
 

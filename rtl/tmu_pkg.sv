@@ -89,6 +89,14 @@ package tmu_pkg;
     logic [13:0] position;
   } walked_reference_t;
 
+  // Compared queue entry of a walked reference
+  typedef struct packed {
+    logic        in_window;
+    logic [10:0] position;
+    logic [7:0]  pid;
+    logic [6:0]  deflection;
+  } window_hit_t;
+
   // ==========================================================================
   // Configuration from the register file
   // ==========================================================================

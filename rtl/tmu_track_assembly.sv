@@ -55,7 +55,7 @@ module tmu_track_assembly import tmu_pkg::*; (
 );
 
   localparam int WEIGHT_TABLES = LAYERS / 2;
-  localparam int ALIGN_STAGES  = 4;
+  localparam int ALIGN_STAGES  = 3;
 
   typedef struct packed {
     logic [5:0]  index;

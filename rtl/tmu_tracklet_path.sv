@@ -235,12 +235,14 @@ module tmu_tracklet_path
   logic [CHANNELS-1:0]                                             channel_flush_lost;
   logic [CHANNELS-1:0][3:0]                                        channel_references_lost;
   logic [CHANNELS-1:0][OTHER_LAYERS-1:0]                           channel_hits_discarded;
-  walked_reference_t [CHANNELS-1:0]                                last_reference;
-  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][$clog2(DEPTH)-1:0]        last_first;
-  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][DEPTH-1:0]                last_in_window;
-  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][DEPTH-1:0][10:0]          last_position;
-  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][DEPTH-1:0][7:0]           last_pid;
-  logic [CHANNELS-1:0][OTHER_LAYERS-1:0][DEPTH-1:0][6:0]           last_deflection;
+  walked_reference_t [CHANNELS:0]                                  chain_reference;
+  logic [CHANNELS:0][OTHER_LAYERS-1:0][$clog2(DEPTH)-1:0]          chain_first;
+  window_hit_t [CHANNELS:0][OTHER_LAYERS-1:0][DEPTH-1:0]           chain_hits;
+
+  // The walked window passes channel 0, 1 and 2 in turn to the match unit
+  assign chain_reference[0] = '0;
+  assign chain_first[0]     = '0;
+  assign chain_hits[0]      = '0;
 
   tmu_walk_grant u_walk_grant (
     .ready (ready),
@@ -279,12 +281,12 @@ module tmu_tracklet_path
       .ready               (ready[c]),
       .head_index          (head_index[c]),
       .walk                (grant[c]),
-      .last_reference      (last_reference[c]),
-      .last_first          (last_first[c]),
-      .last_in_window      (last_in_window[c]),
-      .last_position       (last_position[c]),
-      .last_pid            (last_pid[c]),
-      .last_deflection     (last_deflection[c]),
+      .upstream_reference  (chain_reference[c]),
+      .upstream_first      (chain_first[c]),
+      .upstream_hits       (chain_hits[c]),
+      .selected_reference  (chain_reference[c + 1]),
+      .selected_first      (chain_first[c + 1]),
+      .selected_hits       (chain_hits[c + 1]),
       .references_lost     (channel_references_lost[c]),
       .hits_discarded      (channel_hits_discarded[c]),
       .reference_discarded (channel_discarded[c]),
@@ -306,12 +308,9 @@ module tmu_tracklet_path
     .clk               (clk),
     .reset             (reset),
     .walk              (grant),
-    .last_reference    (last_reference),
-    .last_first        (last_first),
-    .last_in_window    (last_in_window),
-    .last_position     (last_position),
-    .last_pid          (last_pid),
-    .last_deflection   (last_deflection),
+    .window_reference  (chain_reference[CHANNELS]),
+    .window_first      (chain_first[CHANNELS]),
+    .window_hits       (chain_hits[CHANNELS]),
     .deflection_window (deflection_window),
     .candidate_valid   (candidate_valid),
     .candidate         (candidate)

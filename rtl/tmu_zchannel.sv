@@ -29,12 +29,13 @@ module tmu_zchannel
   output logic [5:0]                                             head_index,
   input  logic                                                   walk,
 
-  output walked_reference_t                                      last_reference,
-  output logic [OTHER_LAYERS-1:0][$clog2(PREFETCH_DEPTH)-1:0]    last_first,
-  output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0]            last_in_window,
-  output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][10:0]      last_position,
-  output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][7:0]       last_pid,
-  output logic [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0][6:0]       last_deflection,
+  // Walked window of the channels before this one, and with this one
+  input  walked_reference_t                                      upstream_reference,
+  input  logic [OTHER_LAYERS-1:0][$clog2(PREFETCH_DEPTH)-1:0]    upstream_first,
+  input  window_hit_t [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0]     upstream_hits,
+  output walked_reference_t                                      selected_reference,
+  output logic [OTHER_LAYERS-1:0][$clog2(PREFETCH_DEPTH)-1:0]    selected_first,
+  output window_hit_t [OTHER_LAYERS-1:0][PREFETCH_DEPTH-1:0]     selected_hits,
 
   // Losses, each one cycle after the cycle it counts
   output logic [3:0]                                             references_lost,
@@ -272,6 +273,10 @@ module tmu_zchannel
   logic [1:0][OTHER_LAYERS-1:0]                holding;
   logic [1:0][OTHER_LAYERS-1:0]                forcing;
   logic [OTHER_LAYERS-1:0]                     hit_discarded;
+  logic [OTHER_LAYERS-1:0][$clog2(DEPTH)-1:0]  last_first;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0][10:0]    last_position;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0][7:0]     last_pid;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0][6:0]     last_deflection;
 
   for (genvar k = 0; k < OTHER_LAYERS; k++) begin : g_layer
 
@@ -352,6 +357,9 @@ module tmu_zchannel
 
   // Taken in every cycle, so that neither ready nor the grant loads it. Pid
   // and deflection are read from the queue slots in the next cycle instead.
+  walked_reference_t                    last_reference;
+  logic [OTHER_LAYERS-1:0][DEPTH-1:0]   last_in_window;
+
   always_ff @(posedge queue_clk) begin
     last_reference.index      <= head.index;
     last_reference.zrow       <= head.zrow;
@@ -360,6 +368,25 @@ module tmu_zchannel
     last_reference.position   <= head.position;
     last_in_window            <= in_window;
   end
+
+  // Head selection. The registered walk passes this channel's window on,
+  // merged into the window arriving from the channel before it, so one
+  // window travels from channel to channel to the match unit.
+  logic                                        walked;
+  window_hit_t [OTHER_LAYERS-1:0][DEPTH-1:0]   own_hits;
+
+  for (genvar k = 0; k < OTHER_LAYERS; k++) begin : g_own_layer
+    for (genvar bank = 0; bank < DEPTH; bank++) begin : g_own_bank
+      assign own_hits[k][bank].in_window  = last_in_window[k][bank];
+      assign own_hits[k][bank].position   = last_position[k][bank];
+      assign own_hits[k][bank].pid        = last_pid[k][bank];
+      assign own_hits[k][bank].deflection = last_deflection[k][bank];
+    end
+  end
+
+  assign selected_reference = upstream_reference | ({$bits(selected_reference){walked}} & last_reference);
+  assign selected_first     = upstream_first | ({$bits(selected_first){walked}} & last_first);
+  assign selected_hits      = upstream_hits | ({$bits(selected_hits){walked}} & own_hits);
 
   // ==========================================================================
   // Losses
@@ -373,7 +400,6 @@ module tmu_zchannel
   // control expects (specification, internal interfaces).
   logic [3:0] lost_if_walked;
   logic [3:0] lost_if_held;
-  logic       walked;
   logic [3:0] lost_walked;
   logic [3:0] lost_held;
   logic       discard_unless_walked;
