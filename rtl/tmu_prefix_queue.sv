@@ -9,6 +9,7 @@ module tmu_prefix_queue
 ) (
   input  logic                             clk,
   input  logic                             reset,
+  input  logic                             scan_en,
   input  logic [1:0]                       current_tag,
   input  logic                             flush,
   input  logic [DEPTH-1:0]                 below,
@@ -248,12 +249,23 @@ module tmu_prefix_queue
     last_head <= head;
   end
 
+  // Slots, one clock gate each
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     for (genvar bank = 0; bank < DEPTH; bank++) begin : g_bank
-      always_ff @(posedge clk) begin
-        if (append_valid && tail.row == row_t'(row) && tail.bank == bank_t'(bank)) begin
-          slot[row][bank] <= append_entry;
-        end
+      logic slot_write;
+      logic slot_clk;
+
+      assign slot_write = append_valid && tail.row == row_t'(row) && tail.bank == bank_t'(bank);
+
+      tmu_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_write),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot[row][bank] <= append_entry;
       end
     end
   end

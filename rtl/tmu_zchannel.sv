@@ -135,11 +135,21 @@ module tmu_zchannel
   assign reference_tail = reference_head + POINTER_WIDTH'(reference_count);
   assign reference_full = reference_count == COUNT_WIDTH'(REFERENCE_DEPTH);
 
-  always_ff @(posedge queue_clk) begin
-    for (int p = 0; p < REFERENCE_DEPTH; p++) begin
-      if (reference_valid && reference_tail == POINTER_WIDTH'(p)) begin
-        references[p] <= reference_entry;
-      end
+  for (genvar p = 0; p < REFERENCE_DEPTH; p++) begin : g_reference_slot
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = reference_valid && reference_tail == POINTER_WIDTH'(p);
+
+    tmu_clock_gate u_slot_gate (
+      .clk         (queue_clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      references[p] <= reference_entry;
     end
   end
 
@@ -285,6 +295,7 @@ module tmu_zchannel
     ) u_queue (
       .clk             (queue_clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .current_tag     (walk_tag),
       .flush           (walk_last),
       .below           (below[k]),
