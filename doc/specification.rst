@@ -124,15 +124,18 @@ in 22 register stages besides the 64 of the walk slot, within the limit of 24.
    * - walk slot (cycles n + 9 to n + 72, hits of the last walk registered)
      - 64
      - n + 10 to n + 73
+   * - head selection register
+     - 1
+     - n + 74
    * - match selection and candidate register
      - 2
-     - n + 74, n + 75
+     - n + 75, n + 76
    * - track assembly (lookup, read, products, partial sums, fit, flags)
      - 6
-     - n + 76 to n + 81
+     - n + 77 to n + 82
    * - track alignment
-     - 4
-     - n + 82 to n + 85
+     - 3
+     - n + 83 to n + 85
    * - sorter (group of four, merge into the best four)
      - 2
      - n + 86, n + 87
@@ -144,7 +147,9 @@ The walk slot of every walked event ends in cycle n + 72, whatever its
 start, so the stages after the walk have a fixed latency. The spare cycles
 are spent on the narrow track stream ahead of the sorter rather than on the
 wide records after it, and the trigger bits are formed on the way into the
-east-edge register. An event whose read
+east-edge register. One of them is given to the head selection register,
+which lets the walked window cross the band between the macro rows in a
+cycle of its own (section 4). An event whose read
 slot was delayed by an earlier event only has a shorter walk slot. The
 trigger unit also carries every accepted event's close, delayed by 87
 cycles, to send the words of overrun and dropped events and to check that
@@ -200,11 +205,20 @@ selected one cycle later, so that no path leaves the loop for the event
 control; the event control takes them one cycle after the cycle they
 count. The choice of
 the best hit per layer and the deflection compare feed no pointer and are
-pipelined after the loop (``tmu_match``). Each channel captures its compared
-window every cycle, and the registered grant selects the walking channel's
-copy into one shared match pipeline. At the slow corner the loop is budgeted
-at 8 ns of the 12.5 ns period. An ABC map of the three channels and the grant
-without wires gives about 25 cells and 6.6 ns.
+pipelined after the loop (``tmu_match``). At the slow corner the loop is
+budgeted at 8 ns of the 12.5 ns period. An ABC map of the three channels and
+the grant without wires gives about 25 cells and 6.6 ns.
+
+Each channel captures its compared window every cycle. In the cycle after a
+walk, each channel gates its window with its own registered grant and merges
+it into the window arriving from the channel before it, so the walked
+window passes channels 0, 1 and 2 in turn and reaches the match unit as one
+window (section 8.3). The match unit registers it on arrival (head selection
+register), and takes the channel number and valid from its own copy of the
+registered grant. The gating uses the registered grant, so it adds no load
+to the grant itself. Pid and deflection of the compared entries are read
+from the queue slots in the cycle after the walk, because the compared
+window still stands in its slots then.
 
 The reference queue has eight entries. A reference that arrives at a full
 reference queue is lost. Each layer queue holds PREFETCH_DEPTH + 3 entries in
@@ -227,11 +241,12 @@ three tags are present in a queue at once, so two bits tell them apart.
 ---------------------------
 
 The cell counts of the tracklet path at each prefetch depth are given in the
-table below (flat synthesis with the hierarchy kept, the flow's ABC script,
-ss_100C_1v60). Depth 3 needs nine queue slots in three banks and is no
-smaller than depth 4, so depth 4, the plan's value, is the one nearest the
-planned size. The whole design's count is in the run record of the
-synthesis.
+table below (``make synth`` with the hierarchy kept, the flow's ABC script,
+ss_100C_1v60). Queues and z-channels are counted with their clock gates.
+Depth 3 needs nine queue slots in three banks, and the whole design comes
+out about as large as at depth 4, within the few hundred cells by which the
+mapping of an unchanged module varies between runs. It gathers fewer
+tracks, so depth 4, the plan's value, is kept.
 
 .. list-table::
    :header-rows: 1
@@ -242,29 +257,33 @@ synthesis.
      - depth 4
      - depth 6
    * - layer queues (15)
-     - 25,935
-     - 19,680
-     - 31,560
+     - 16,125
+     - 10,830
+     - 17,610
    * - z-channels (3, besides their queues)
-     - 21,600
-     - 23,241
-     - 27,021
+     - 24,960
+     - 28,440
+     - 35,511
    * - match
-     - 7,610
-     - 10,305
-     - 16,614
+     - 6,059
+     - 7,929
+     - 12,841
    * - projections (6)
      - 6,720
      - 6,720
-     - 6,705
+     - 6,726
    * - event control
-     - 2,376
-     - 2,385
-     - 2,425
+     - 2,392
+     - 2,392
+     - 2,398
    * - link inputs (6)
      - 2,298
-     - 2,305
      - 2,298
+     - 2,324
+   * - whole design
+     - 75,951
+     - 76,013
+     - 94,910
    * - share of tracks fully gathered (workload)
      - 73%
      - 81%
@@ -386,6 +405,12 @@ Clock gates are ``tmu_clock_gate`` wrappers around
 the register file, the prefetch queues of each channel, the sorter and the
 east record registers.
 
+Below each channel's queue gate, every queue slot has a gate of its own,
+which is enabled in the cycle the slot is written and replaces a load
+multiplexer on each of its flip-flops. The slots are the eight entries of
+the reference queue and the eight slots of each layer queue, 144 slot
+gates in the three channels at PREFETCH_DEPTH = 4.
+
 6.5 Modes
 ---------
 
@@ -436,13 +461,13 @@ domain and are registered at their source.
      - meaning
    * - ``candidate_valid``
      - 1 bit
-     - a reference was walked in cycle w, loaded at edge w + 3
+     - a reference was walked in cycle w, loaded at edge w + 4
    * - ``candidate``
      - ``candidate_t``
      - the reference and its chosen hits
    * - ``slot_end_valid``
      - 1 bit
-     - the walk slot whose last cycle was w has ended, loaded at edge w + 3
+     - the walk slot whose last cycle was w has ended, loaded at edge w + 4
    * - ``slot_end``
      - ``slot_end_t``
      - its event number and references-lost flag
@@ -475,6 +500,41 @@ slot end are loaded on the same edge, and the candidate belongs to that slot.
 ``settings`` (``config_t``) holds the register fields. ``run`` is ``CTRL.run``
 and ``run_write`` pulses for one cycle when ``CTRL`` is written, with
 ``run`` already updated. The tracklet path computes the boundary event.
+
+8.3 Z-channels to match unit
+----------------------------
+
+Each z-channel has the window inputs ``upstream_*`` and the outputs
+``selected_*`` listed below, which carry 589 bits at PREFETCH_DEPTH = 4.
+Channel c + 1 takes the outputs of channel c, channel 0 takes zero, and the
+outputs of channel 2 are the match unit's inputs ``window_reference``,
+``window_first`` and ``window_hits``. In cycle w + 1 for a walk in cycle w,
+a channel's outputs are its inputs ORed with its own window when it walked
+in cycle w, and equal to its inputs otherwise. The window is not
+registered at its source, and the path from the channels' window registers
+and queue slots to the head selection register is combinational.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - signal
+     - type
+     - meaning
+   * - ``selected_reference``
+     - ``walked_reference_t``
+     - index, z row, pid, deflection and position of the walked reference
+   * - ``selected_first``
+     - 2 bits per other layer
+     - bank of each layer queue's first compared entry
+   * - ``selected_hits``
+     - ``window_hit_t``, PREFETCH_DEPTH per other layer
+     - window flag, low 11 position bits, pid and deflection of each
+       compared entry, in bank order
+
+``walk`` (one bit per channel) is the grant of the walk loop. The window
+gating in the channels and the match unit's channel number and valid use
+registered copies of it, never the grant itself.
 
 9 Verification
 ==============

@@ -41,7 +41,7 @@ the macros' typical view only, so every timing figure is an estimate.
 | latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 2a11d86 | met |
 | event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 2a11d86 | met |
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 2a11d86 | stated |
-| cells | about 38,000 | 88,411 at PREFETCH_DEPTH 4 (599,339 um2) | synthesis, 2a11d86 | not met, listed |
+| cells | about 38,000 | 76,013 at PREFETCH_DEPTH 4 (562,701 um2) | synthesis, 1309738 | not met, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS -0.45 ns (A), -1.16 ns (B), TNS -34 and -212 ns; placement parasitics, propagated clocks, own timing session | run 009, 2a11d86 | not met |
 | setup and hold, routed, every mode and corner | slack 0 | setup -9.19 ns (A), -10.22 ns (B) at ss; hold -1.04 ns at ss, -0.39 / -0.36 ns at ff; on the unfinished route (about 33,000 shorts) | signoff `slack`, runs 009 and 011, 2a11d86 | not met |
 | outline A / B (um) | about 2.5:1 | die 3,152.8 x 1,349.1 (2.34:1) / 3,152.8 x 1,297.4; core 2.50:1 | run 009 | met |
@@ -95,10 +95,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   In run 009's global route of revision B, 395 nets cross the macros on
   layers they block, mostly over the tables: long nets that found no room
   in the band, and nets to the tables' port 0, whose pins face the die
-  edge. The selection
-  of the z-channels' heads in the match unit is already combinational
-  logic that the placer may spread, so a distributed selection in the RTL
-  would not change the netlist's wiring. Screening the band at the tables
+  edge. The z-channels now pass one walked window from channel to channel
+  to a register at the match unit instead of handing three windows to it
+  (Suva-TMU specification, section 4). That RTL has not been placed or
+  routed, and its effect on the band is not measured. Screening the band at the tables
   (run 008) cut the overflow by up to 46% but broke the 60% density bar.
   Holding each detector layer's queues in one column of the band (run 010)
   made it far worse (overflow 601,945), and the placer's own fences do not
@@ -135,7 +135,8 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - Clock nets are routed without the tree's double-spacing rule (taken off
   before global routing, `flow/route.tcl`), so clock crosstalk is not
   guarded.
-- Size: 88,411 cells against about 38,000 at every allowed prefetch depth.
+- Size: 76,013 cells against about 38,000, and no allowed prefetch depth is
+  much smaller (Suva-TMU specification, section 4.1).
 - Mutant survivor 98 (the sorter's group-ready term) is not visible at the
   ports by the project's reading (design review, section 4), which is not a
   proof; bench `test=sorter` reaches its case and kills survivor 29.
