@@ -90,21 +90,25 @@ package tmu_pkg;
   } walked_reference_t;
 
   // ==========================================================================
-  // Configuration from the register file
+  // Settings bus from the register file
   // ==========================================================================
 
+  // Word index of each setting register in the register page
+  localparam int PROJECTION_WORD = 8;
+  localparam int WINDOW_WORD     = 16;
+  localparam int ZMASK_WORD      = 24;
+  localparam int TRACK_WORD      = 28;
+  localparam int ELECTRON_WORD   = 29;
+  localparam int JET_WORD        = 30;
+
+  // One half of a register word per cycle, the low half first
   typedef struct packed {
-    logic [LAYERS-1:0][7:0]    projection;
-    logic [LAYERS-1:0][9:0]    position_window;
-    logic [LAYERS-1:0][6:0]    deflection_window;
-    logic [CHANNELS-1:0][15:0] reference_rows;
-    logic [CHANNELS-1:0][15:0] hit_rows;
-    logic [2:0]                minimum_layers;
-    logic [10:0]               electron_pid;
-    logic [6:0]                electron_momentum;
-    logic [6:0]                jet_momentum;
-    logic [5:0]                jet_count;
-  } config_t;
+    logic        write;
+    logic [4:0]  word;
+    logic        high;
+    logic [1:0]  strobe;
+    logic [15:0] data;
+  } settings_bus_t;
 
   // ==========================================================================
   // Candidate from the z-channels to track assembly

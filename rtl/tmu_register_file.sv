@@ -6,7 +6,6 @@ module tmu_register_file import tmu_pkg::*; (
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       reset_pending,
-  input  logic                       scan_en,
 
   // Request from the AXI slave
   input  logic                       request,
@@ -32,8 +31,9 @@ module tmu_register_file import tmu_pkg::*; (
   input  logic [4:0]                 references_lost,
   input  logic [3:0]                 hits_lost,
 
-  // Settings
-  output config_t                    settings,
+  // Settings bus and the read words of its units
+  output settings_bus_t              settings,
+  input  logic [15:0]                settings_read,
   output logic                       run,
   output logic                       run_write,
 
@@ -58,15 +58,11 @@ module tmu_register_file import tmu_pkg::*; (
   localparam int DROP_COUNT           = 4;
   localparam int REFERENCE_LOST_COUNT = 5;
   localparam int HIT_LOST_COUNT       = 6;
-  localparam int PROJECTION           = 8;
-  localparam int WINDOW               = 16;
-  localparam int ZMASK                = 24;
-  localparam int TRACK                = 28;
-  localparam int ELECTRON             = 29;
-  localparam int JET                  = 30;
 
-  // Mapped words of the register page
-  localparam logic [31:0] MAPPED = 32'h773F_3F7F;
+  // Mapped words of the register page, and the setting registers among them
+  // that are held at their units
+  localparam logic [31:0] MAPPED   = 32'h773F_3F7F;
+  localparam logic [31:0] SETTINGS = 32'h773F_3F00;
 
   localparam logic [3:0] REGISTER_PAGE    = 4'h0;
   localparam logic [3:0] COEFFICIENT_PAGE = 4'h1;
@@ -114,58 +110,76 @@ module tmu_register_file import tmu_pkg::*; (
 
   logic [3:0]               page;
   logic [9:0]               word;
-  logic [31:0]              byte_mask;
   logic                     idle;
   logic                     register_hit;
+  logic                     settings_hit;
   logic                     coefficient_hit;
   logic [WEIGHT_TABLES-1:0] weight_hit;
   logic                     table_hit;
   logic                     access_error;
-  logic                     register_write;
-  logic [31:0]              register_written;
+  logic                     control_write;
 
-  assign page      = access_address[13:10];
-  assign word      = access_address[9:0];
-  assign byte_mask = {{8{access_strobe[3]}}, {8{access_strobe[2]}}, {8{access_strobe[1]}}, {8{access_strobe[0]}}};
-  assign idle      = !run && path_idle && !words_pending;
+  assign page = access_address[13:10];
+  assign word = access_address[9:0];
+  assign idle = !run && path_idle && !words_pending;
 
   assign register_hit    = page == REGISTER_PAGE && word[9:5] == '0 && MAPPED[word[4:0]];
+  assign settings_hit    = register_hit && SETTINGS[word[4:0]];
   assign coefficient_hit = page == COEFFICIENT_PAGE && word[9:8] == '0;
 
   for (genvar table_index = 0; table_index < WEIGHT_TABLES; table_index++) begin : g_weight_hit
     assign weight_hit[table_index] = page == WEIGHT_PAGE + 4'(table_index);
   end
 
-  assign table_hit      = coefficient_hit || weight_hit != '0;
-  assign access_error   = !(register_hit || table_hit) || (table_hit && !idle);
-  assign register_write = access && access_write && register_hit;
+  assign table_hit     = coefficient_hit || weight_hit != '0;
+  assign access_error  = !(register_hit || table_hit) || (table_hit && !idle);
+  assign control_write = access && access_write && register_hit && word[4:0] == 5'(CTRL);
 
-  always_comb begin
-    register_written            = '0;
-    register_written[word[4:0]] = register_write;
+  // ==========================================================================
+  // Settings bus
+  // ==========================================================================
+
+  // The bus is loaded from the request at the take, one cycle ahead of the
+  // access registers, so that the low half of a setting is written at the
+  // same edge as CTRL. The high half follows one cycle later.
+  logic settings_request;
+  logic settings_take;
+
+  assign settings_request = request_address[13:10] == REGISTER_PAGE && request_address[9:5] == '0
+                         && SETTINGS[request_address[4:0]];
+  assign settings_take    = take && settings_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settings.write <= 1'b0;
+    end else begin
+      settings.write <= (settings_take && request_write) || (access && access_write && settings_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (settings_take) begin
+      settings.word   <= request_address[4:0];
+      settings.high   <= 1'b0;
+      settings.strobe <= request_strobe[1:0];
+      settings.data   <= request_data[15:0];
+    end else if (access && settings_hit) begin
+      settings.high   <= 1'b1;
+      settings.strobe <= access_strobe[3:2];
+      settings.data   <= access_data[31:16];
+    end
   end
 
   // ==========================================================================
-  // Register images
+  // Control and status
   // ==========================================================================
 
-  logic [LAYERS-1:0][7:0]         projection;
-  logic [OTHER_LAYERS-1:0][9:0]   position_window;
-  logic [OTHER_LAYERS-1:0][6:0]   deflection_window;
-  logic [CHANNELS-1:0][15:0]      reference_rows;
-  logic [CHANNELS-1:0][15:0]      hit_rows;
-  logic [2:0]                     minimum_layers;
-  logic [10:0]                    electron_pid;
-  logic [6:0]                     electron_momentum;
-  logic [6:0]                     jet_momentum;
-  logic [5:0]                     jet_count;
-  logic [15:0]                    event_count;
-  logic [15:0]                    overrun_count;
-  logic [15:0]                    drop_count;
-  logic [15:0]                    reference_lost_count;
-  logic [15:0]                    hit_lost_count;
-  logic [31:0][31:0]              image;
-  logic [31:0]                    merged;
+  logic [15:0]       event_count;
+  logic [15:0]       overrun_count;
+  logic [15:0]       drop_count;
+  logic [15:0]       reference_lost_count;
+  logic [15:0]       hit_lost_count;
+  logic [31:0][31:0] image;
 
   always_comb begin
     image                       = '0;
@@ -176,103 +190,18 @@ module tmu_register_file import tmu_pkg::*; (
     image[DROP_COUNT]           = {16'd0, drop_count};
     image[REFERENCE_LOST_COUNT] = {16'd0, reference_lost_count};
     image[HIT_LOST_COUNT]       = {16'd0, hit_lost_count};
-    for (int layer = 0; layer < LAYERS; layer++) begin
-      image[PROJECTION + layer] = {24'd0, projection[layer]};
-    end
-    for (int other = 0; other < OTHER_LAYERS; other++) begin
-      image[WINDOW + other_layer(other)] = {9'd0, deflection_window[other], 6'd0, position_window[other]};
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      image[ZMASK + channel] = {hit_rows[channel], reference_rows[channel]};
-    end
-    image[TRACK]    = {29'd0, minimum_layers};
-    image[ELECTRON] = {9'd0, electron_momentum, 5'd0, electron_pid};
-    image[JET]      = {18'd0, jet_count, 1'b0, jet_momentum};
-  end
-
-  assign merged = (image[word[4:0]] & ~byte_mask) | (access_data & byte_mask);
-
-  // ==========================================================================
-  // Settings
-  // ==========================================================================
-
-  logic settings_clock;
-
-  tmu_clock_gate u_settings_gate (
-    .clk         (clk),
-    .enable      (register_write || reset),
-    .test_enable (scan_en),
-    .gated_clk   (settings_clock)
-  );
-
-  always_ff @(posedge settings_clock) begin
-    if (reset) begin
-      run               <= 1'b0;
-      projection        <= {LAYERS{8'd128}};
-      position_window   <= '0;
-      deflection_window <= '0;
-      reference_rows    <= {16'hF800, 16'h07C0, 16'h003F};
-      hit_rows          <= {16'hFC00, 16'h0FE0, 16'h007F};
-      minimum_layers    <= 3'd4;
-      electron_pid      <= '0;
-      electron_momentum <= '0;
-      jet_momentum      <= '0;
-      jet_count         <= '0;
-    end else begin
-      if (register_written[CTRL]) begin
-        run <= merged[0];
-      end
-      for (int layer = 0; layer < LAYERS; layer++) begin
-        if (register_written[PROJECTION + layer]) begin
-          projection[layer] <= merged[7:0];
-        end
-      end
-      for (int other = 0; other < OTHER_LAYERS; other++) begin
-        if (register_written[WINDOW + other_layer(other)]) begin
-          position_window[other]   <= merged[9:0];
-          deflection_window[other] <= merged[22:16];
-        end
-      end
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (register_written[ZMASK + channel]) begin
-          reference_rows[channel] <= merged[15:0];
-          hit_rows[channel]       <= merged[31:16];
-        end
-      end
-      if (register_written[TRACK]) begin
-        minimum_layers <= merged[2:0];
-      end
-      if (register_written[ELECTRON]) begin
-        electron_pid      <= merged[10:0];
-        electron_momentum <= merged[22:16];
-      end
-      if (register_written[JET]) begin
-        jet_momentum <= merged[6:0];
-        jet_count    <= merged[13:8];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      run       <= 1'b0;
       run_write <= 1'b0;
     end else begin
-      run_write <= register_written[CTRL];
+      if (control_write && access_strobe[0]) begin
+        run <= access_data[0];
+      end
+      run_write <= control_write;
     end
-  end
-
-  // The reference layer has no window
-  always_comb begin
-    settings.projection        = projection;
-    settings.position_window   = {position_window[4:2], 10'd0, position_window[1:0]};
-    settings.deflection_window = {deflection_window[4:2], 7'd0, deflection_window[1:0]};
-    settings.reference_rows    = reference_rows;
-    settings.hit_rows          = hit_rows;
-    settings.minimum_layers    = minimum_layers;
-    settings.electron_pid      = electron_pid;
-    settings.electron_momentum = electron_momentum;
-    settings.jet_momentum      = jet_momentum;
-    settings.jet_count         = jet_count;
   end
 
   // ==========================================================================
@@ -319,14 +248,18 @@ module tmu_register_file import tmu_pkg::*; (
   // ==========================================================================
 
   logic                     table_read;
+  logic                     settings_high_read;
   logic [WEIGHT_TABLES:0]   table_read_select;
   logic [31:0]              table_read_data;
+  logic [31:0]              register_read_data;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      table_read <= 1'b0;
+      table_read         <= 1'b0;
+      settings_high_read <= 1'b0;
     end else begin
-      table_read <= access && !access_write && table_hit && idle;
+      table_read         <= access && !access_write && table_hit && idle;
+      settings_high_read <= access && !access_write && settings_hit;
     end
   end
 
@@ -345,14 +278,19 @@ module tmu_register_file import tmu_pkg::*; (
     end
   end
 
-  // Register reads are answered one cycle after the take and table reads two
-  // cycles after it, before the AXI slave collects the response.
+  assign register_read_data = settings_hit ? {16'd0, settings_read} : image[word[4:0]];
+
+  // Register reads and the low half of a setting are answered one cycle after
+  // the take, and table reads and the high half of a setting two cycles after
+  // it, before the AXI slave collects the response.
   always_ff @(posedge clk) begin
     if (access) begin
       response_error <= access_error;
-      response_data  <= (register_hit && !access_write) ? image[word[4:0]] : '0;
+      response_data  <= (register_hit && !access_write) ? register_read_data : '0;
     end else if (table_read) begin
       response_data <= table_read_data;
+    end else if (settings_high_read) begin
+      response_data[31:16] <= settings_read;
     end
   end
 
