@@ -15,6 +15,7 @@
     "rtl/tmu_walk_grant.sv",
     "rtl/tmu_zchannel.sv",
     "rtl/tmu_match.sv",
+    "rtl/tmu_window_settings.sv",
     "rtl/tmu_tracklet_path.sv",
     "rtl/tmu_track_assembly.sv",
     "rtl/tmu_sorter.sv",

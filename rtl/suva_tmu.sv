@@ -137,7 +137,11 @@ module suva_tmu import tmu_pkg::*; #(
     .response_error     (response_error)
   );
 
-  config_t                        settings;
+  settings_bus_t                  settings;
+  logic [15:0]                    settings_read;
+  logic [15:0]                    path_settings_read;
+  logic [15:0]                    assembly_settings_read;
+  logic [15:0]                    trigger_settings_read;
   logic                           run;
   logic                           run_write;
   logic [3:0]                     table_select;
@@ -155,11 +159,13 @@ module suva_tmu import tmu_pkg::*; #(
   logic [31:0]                    coefficient_port0_data;
   logic [WEIGHT_TABLES-1:0][7:0]  weight_port0_data;
 
+  // Each unit returns 0 unless one of its own settings is addressed
+  assign settings_read = path_settings_read | assembly_settings_read | trigger_settings_read;
+
   tmu_register_file u_register_file (
     .clk                (clk),
     .reset              (core_reset),
     .reset_pending      (core_reset_pending),
-    .scan_en            (scan_en),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -179,6 +185,7 @@ module suva_tmu import tmu_pkg::*; #(
     .references_lost    (references_lost),
     .hits_lost          (hits_lost),
     .settings           (settings),
+    .settings_read      (settings_read),
     .run                (run),
     .run_write          (run_write),
     .table_select       (table_select),
@@ -230,6 +237,7 @@ module suva_tmu import tmu_pkg::*; #(
     .buffer_read_address   (buffer_read_address),
     .buffer_read_data      (buffer_read_data),
     .settings              (settings),
+    .settings_read         (path_settings_read),
     .run                   (run),
     .run_write             (run_write),
     .candidate_valid       (candidate_valid),
@@ -323,10 +331,8 @@ module suva_tmu import tmu_pkg::*; #(
   tmu_track_assembly u_track_assembly (
     .clk                        (clk),
     .reset                      (core_reset),
-    .minimum_layers             (settings.minimum_layers),
-    .electron_pid               (settings.electron_pid),
-    .electron_momentum          (settings.electron_momentum),
-    .jet_momentum               (settings.jet_momentum),
+    .settings                   (settings),
+    .settings_read              (assembly_settings_read),
     .candidate_valid            (candidate_valid),
     .candidate                  (candidate),
     .slot_end_valid             (slot_end_valid),
@@ -390,7 +396,8 @@ module suva_tmu import tmu_pkg::*; #(
     .clk                  (clk),
     .reset                (core_reset),
     .scan_en              (scan_en),
-    .jet_count            (settings.jet_count),
+    .settings             (settings),
+    .settings_read        (trigger_settings_read),
     .close_valid          (close_valid),
     .close                (close),
     .list_done            (list_done),

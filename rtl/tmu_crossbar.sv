@@ -7,12 +7,70 @@ module tmu_crossbar
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  settings_bus_t                      settings,
+  output logic [15:0]                        settings_read,
   input  projected_t [LAYERS-1:0]            stream_in,
-  input  logic [CHANNELS-1:0][15:0]          reference_rows,
-  input  logic [CHANNELS-1:0][15:0]          hit_rows,
   output projected_t [LAYERS-1:0]            stream,
   output logic [CHANNELS-1:0][LAYERS-1:0]    steer
 );
+
+  // ==========================================================================
+  // Z masks
+  // ==========================================================================
+
+  // Reference rows 0 to 5, 6 to 10 and 11 to 15, hit rows 0 to 6, 5 to 11
+  // and 10 to 15
+  localparam logic [16*CHANNELS-1:0] REFERENCE_RESET = {16'hF800, 16'h07C0, 16'h003F};
+  localparam logic [16*CHANNELS-1:0] HIT_RESET       = {16'hFC00, 16'h0FE0, 16'h007F};
+
+  logic [CHANNELS-1:0][15:0] reference_rows;
+  logic [CHANNELS-1:0][15:0] hit_rows;
+  logic [CHANNELS-1:0]       mask_addressed;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_mask
+
+    logic reference_write;
+    logic hit_write;
+
+    assign mask_addressed[c] = settings.word == 5'(ZMASK_WORD + c);
+    assign reference_write   = settings.write && mask_addressed[c] && !settings.high;
+    assign hit_write         = settings.write && mask_addressed[c] && settings.high;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reference_rows[c] <= REFERENCE_RESET[16*c +: 16];
+        hit_rows[c]       <= HIT_RESET[16*c +: 16];
+      end else begin
+        if (reference_write && settings.strobe[0]) begin
+          reference_rows[c][7:0] <= settings.data[7:0];
+        end
+        if (reference_write && settings.strobe[1]) begin
+          reference_rows[c][15:8] <= settings.data[15:8];
+        end
+        if (hit_write && settings.strobe[0]) begin
+          hit_rows[c][7:0] <= settings.data[7:0];
+        end
+        if (hit_write && settings.strobe[1]) begin
+          hit_rows[c][15:8] <= settings.data[15:8];
+        end
+      end
+    end
+
+  end
+
+  // Read word
+  always_comb begin
+    settings_read = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mask_addressed[c]) begin
+        settings_read = settings.high ? hit_rows[c] : reference_rows[c];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Steering
+  // ==========================================================================
 
   // Every channel receives the same registered stream and its own valid
   // bits, so the data is registered once for all three channels.

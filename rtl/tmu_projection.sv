@@ -4,14 +4,38 @@
 
 module tmu_projection
   import tmu_pkg::*;
-(
-  input  logic        clk,
-  input  logic        reset,
-  input  logic [31:0] read_data,
-  input  logic        live,
-  input  logic [7:0]  factor,
-  output projected_t  projected
+#(
+  parameter int LAYER = 0
+) (
+  input  logic          clk,
+  input  logic          reset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  settings_bus_t settings,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]   settings_read,
+  input  logic [31:0]   read_data,
+  input  logic          live,
+  output projected_t    projected
 );
+
+  // ==========================================================================
+  // Projection factor
+  // ==========================================================================
+
+  logic [7:0] factor;
+  logic       factor_addressed;
+
+  assign factor_addressed = settings.word == 5'(PROJECTION_WORD + LAYER) && !settings.high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      factor <= 8'd128;
+    end else if (settings.write && factor_addressed && settings.strobe[0]) begin
+      factor <= settings.data[7:0];
+    end
+  end
+
+  assign settings_read = factor_addressed ? {8'd0, factor} : 16'd0;
 
   // ==========================================================================
   // Read data register

@@ -6,11 +6,11 @@ module tmu_track_assembly import tmu_pkg::*; (
   input  logic                           clk,
   input  logic                           reset,
 
-  // Thresholds
-  input  logic [2:0]                     minimum_layers,
-  input  logic [10:0]                    electron_pid,
-  input  logic [6:0]                     electron_momentum,
-  input  logic [6:0]                     jet_momentum,
+  // Settings bus
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  settings_bus_t                  settings,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]                    settings_read,
 
   // Candidates and slot ends from the tracklet path
   input  logic                           candidate_valid,
@@ -71,6 +71,68 @@ module tmu_track_assembly import tmu_pkg::*; (
     logic [2:0] event_number;
     logic       references_lost;
   } end_fields_t;
+
+  // ==========================================================================
+  // Thresholds
+  // ==========================================================================
+
+  logic [2:0]  minimum_layers;
+  logic [10:0] electron_pid;
+  logic [6:0]  electron_momentum;
+  logic [6:0]  jet_momentum;
+  logic        track_addressed;
+  logic        electron_addressed;
+  logic        jet_addressed;
+  logic        low_write;
+  logic        high_write;
+
+  assign track_addressed    = settings.word == 5'(TRACK_WORD);
+  assign electron_addressed = settings.word == 5'(ELECTRON_WORD);
+  assign jet_addressed      = settings.word == 5'(JET_WORD);
+  assign low_write          = settings.write && !settings.high;
+  assign high_write         = settings.write && settings.high;
+
+  // The track count threshold of JET is held by the trigger
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      minimum_layers    <= 3'd4;
+      electron_pid      <= '0;
+      electron_momentum <= '0;
+      jet_momentum      <= '0;
+    end else begin
+      if (low_write && track_addressed && settings.strobe[0]) begin
+        minimum_layers <= settings.data[2:0];
+      end
+      if (low_write && electron_addressed && settings.strobe[0]) begin
+        electron_pid[7:0] <= settings.data[7:0];
+      end
+      if (low_write && electron_addressed && settings.strobe[1]) begin
+        electron_pid[10:8] <= settings.data[10:8];
+      end
+      if (high_write && electron_addressed && settings.strobe[0]) begin
+        electron_momentum <= settings.data[6:0];
+      end
+      if (low_write && jet_addressed && settings.strobe[0]) begin
+        jet_momentum <= settings.data[6:0];
+      end
+    end
+  end
+
+  always_comb begin
+    settings_read = '0;
+    if (!settings.high && track_addressed) begin
+      settings_read = {13'd0, minimum_layers};
+    end
+    if (!settings.high && electron_addressed) begin
+      settings_read = {5'd0, electron_pid};
+    end
+    if (settings.high && electron_addressed) begin
+      settings_read = {9'd0, electron_momentum};
+    end
+    if (!settings.high && jet_addressed) begin
+      settings_read = {9'd0, jet_momentum};
+    end
+  end
 
   // ==========================================================================
   // Lookup

@@ -19,9 +19,8 @@ module tmu_tracklet_path
   output logic [5:0]          buffer_read_select_n,
   output logic [5:0][7:0]     buffer_read_address,
   input  logic [5:0][31:0]    buffer_read_data,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  config_t             settings,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  settings_bus_t       settings,
+  output logic [15:0]         settings_read,
   input  logic                run,
   input  logic                run_write,
   output logic                candidate_valid,
@@ -134,26 +133,31 @@ module tmu_tracklet_path
   projected_t [LAYERS-1:0]              projected;
   projected_t [LAYERS-1:0]              stream;
   logic [CHANNELS-1:0][LAYERS-1:0]      steer;
+  logic [LAYERS-1:0][15:0]              projection_settings_read;
+  logic [15:0]                          crossbar_settings_read;
 
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_projection
-    tmu_projection u_projection (
-      .clk       (clk),
-      .reset     (reset),
-      .read_data (buffer_read_data[layer]),
-      .live      (read_live[layer]),
-      .factor    (settings.projection[layer]),
-      .projected (projected[layer])
+    tmu_projection #(
+      .LAYER (layer)
+    ) u_projection (
+      .clk           (clk),
+      .reset         (reset),
+      .settings      (settings),
+      .settings_read (projection_settings_read[layer]),
+      .read_data     (buffer_read_data[layer]),
+      .live          (read_live[layer]),
+      .projected     (projected[layer])
     );
   end
 
   tmu_crossbar u_crossbar (
-    .clk            (clk),
-    .reset          (reset),
-    .stream_in      (projected),
-    .reference_rows (settings.reference_rows),
-    .hit_rows       (settings.hit_rows),
-    .stream         (stream),
-    .steer          (steer)
+    .clk           (clk),
+    .reset         (reset),
+    .settings      (settings),
+    .settings_read (crossbar_settings_read),
+    .stream_in     (projected),
+    .stream        (stream),
+    .steer         (steer)
   );
 
   // ==========================================================================
@@ -164,15 +168,31 @@ module tmu_tracklet_path
   reference_t                         reference_entry;
   logic [OTHER_LAYERS-1:0][9:0]       position_window;
   logic [OTHER_LAYERS-1:0][6:0]       deflection_window;
+  logic [15:0]                        window_settings_read;
   logic [OTHER_LAYERS-1:0]            layer_current;
+
+  tmu_window_settings u_window_settings (
+    .clk               (clk),
+    .reset             (reset),
+    .settings          (settings),
+    .settings_read     (window_settings_read),
+    .position_window   (position_window),
+    .deflection_window (deflection_window)
+  );
+
+  // Only the addressed unit returns a word that is not 0
+  always_comb begin
+    settings_read = crossbar_settings_read | window_settings_read;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      settings_read = settings_read | projection_settings_read[layer];
+    end
+  end
 
   for (genvar k = 0; k < OTHER_LAYERS; k++) begin : g_layer
     assign hit[k].tag           = stream_tag;
     assign hit[k].pid           = stream[other_layer(k)].pid;
     assign hit[k].deflection    = stream[other_layer(k)].deflection;
     assign hit[k].position      = stream[other_layer(k)].position;
-    assign position_window[k]   = settings.position_window[other_layer(k)];
-    assign deflection_window[k] = settings.deflection_window[other_layer(k)];
     assign layer_current[k]     = walk_active && stream[other_layer(k)].live && stream_tag == walk_tag;
   end
 

@@ -6,7 +6,12 @@ module tmu_trigger import tmu_pkg::*; (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   scan_en,
-  input  logic [5:0]             jet_count,
+
+  // Settings bus
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  settings_bus_t          settings,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [15:0]            settings_read,
 
   // Event closes from the tracklet path
   input  logic                   close_valid,
@@ -33,6 +38,26 @@ module tmu_trigger import tmu_pkg::*; (
 
   // The close is loaded at edge n + 1 and the word at n + 88
   localparam int CLOSE_DELAY = 86;
+
+  // ==========================================================================
+  // Jet track count
+  // ==========================================================================
+
+  // The inverse momentum threshold of JET is held by track assembly
+  logic [5:0] jet_count;
+  logic       jet_addressed;
+
+  assign jet_addressed = settings.word == 5'(JET_WORD) && !settings.high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      jet_count <= '0;
+    end else if (settings.write && jet_addressed && settings.strobe[1]) begin
+      jet_count <= settings.data[13:8];
+    end
+  end
+
+  assign settings_read = jet_addressed ? {2'd0, jet_count, 8'd0} : 16'd0;
 
   // ==========================================================================
   // Close delay
