@@ -105,3 +105,10 @@ max    = 88
 [[goal]]
 figure = "bench_min_latency_cycles"
 min    = 88
+
+# Outline at RTL freeze: 42% starting utilization on the frozen netlist
+# (3,152.8 x 1,349.1 um); the die may shrink with the cell area, never grow
+
+[[goal]]
+figure = "die_area_um2"
+max    = 4254000
