@@ -55,19 +55,24 @@ counts are kept in the run records.
      - 800
    * - projection (6)
      - ``tmu_projection``
-     - position times factor, two stages
+     - position times factor, two stages, ``PROJECTION`` register
      - 3,600
    * - crossbar
      - ``tmu_crossbar``
-     - z-row steering to the channels
+     - z-row steering to the channels, ``ZMASK`` registers
      - 1,500
+   * - window settings
+     - ``tmu_window_settings``
+     - ``WINDOW`` registers of the five other layers
+     - (in control)
    * - z-channel (3)
      - ``tmu_zchannel``, ``tmu_prefix_queue``, ``tmu_walk_grant``, ``tmu_match``
      - queues, window walk, match selection
      - 16,500
    * - track assembly
      - ``tmu_track_assembly``
-     - table lookups, fit, pid sum
+     - table lookups, fit, pid sum, ``TRACK``, ``ELECTRON`` and ``JET``
+       momentum registers
      - 5,000
    * - sorter
      - ``tmu_sorter``
@@ -75,17 +80,24 @@ counts are kept in the run records.
      - 2,500
    * - trigger
      - ``tmu_trigger``
-     - trigger bits, records, word timing, east register
+     - trigger bits, records, word timing, east register, ``JET`` count
+       register
      - 2,000
    * - control
      - ``tmu_axi_slave``, ``tmu_register_file``, ``tmu_reset_control``
-     - AXI4-Lite slave, registers, table access, resets
+     - AXI4-Lite slave, control and status registers, counters, settings
+       bus, table access, resets
      - 3,000
 
 The wrappers ``tmu_sram_32x256``, ``tmu_sram_8x1024``, ``tmu_clock_gate`` and
 ``tmu_reset_sync`` hold every SRAM macro, clock gate cell and reset
 synchronizer. ``tmu_tracklet_path`` groups the units from the link inputs to
 the match selection. The top module is ``suva_tmu``.
+
+Each setting register is held by the unit that uses it and is written and
+read over the settings bus from the register file (section 8.2), so that
+the bus and not every setting bit runs along the band between the macro
+rows. The estimates of the plan count the setting registers in control.
 
 3 Pipeline
 ==========
@@ -351,10 +363,45 @@ the 25 MHz tester clock.
 The AXI slave passes each accepted access to the register file through a
 request register in the AXI domain and an acknowledge register in the core
 domain, in a four-phase handshake. The core copies the address, data and
-strobes into its own registers when it takes the request, and performs the
-access in the same cycle. Both handshake registers are reset synchronously
-from their own domain's synchronized reset, so they change only at a clock
-edge and both sides return to idle whichever is reset.
+strobes into its own registers when it takes the request, and loads a
+setting access onto the settings bus at the same edge. Both handshake
+registers are reset synchronously from their own domain's synchronized
+reset, so they change only at a clock edge and both sides return to idle
+whichever is reset.
+
+The response is loaded by the core before the slave collects it, as the
+table below shows for a request that the slave raises at the ``aclk`` edge
+a. Edges are counted in ``clk`` edges from a. The core takes the request in
+the cycle that begins at a.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - ``clk`` edge
+   * - acknowledge raised by the core
+     - a + 1
+   * - acknowledge seen by the slave, request dropped
+     - a + 2
+   * - response of a register read, and error flag of every access
+     - a + 2
+   * - response of a table read
+     - a + 3
+   * - low half of a setting read
+     - a + 2
+   * - high half of a setting read
+     - a + 3
+   * - response collected by the slave
+     - a + 4
+
+A setting read has its high half one cycle later than the other register
+reads because the settings bus carries one half per cycle. It is complete at
+edge a + 3, like a table read, one edge before the slave collects it, so the
+extra cycle changes neither the outcome nor the timing of any access at the
+AXI ports. The take always falls in the cycle that begins at a, because the
+slave raises a request only while acknowledge is low, and a request that
+meets a pending core reset is not taken at all.
 
 6.3 Resets
 ----------
@@ -371,11 +418,14 @@ its next edge, drops its ready outputs there, answers an access that the core
 has not yet acknowledged with SLVERR and withdraws its request. The core
 logic enters reset four ``clk`` cycles after the pending register is set,
 which is after at least one ``aclk`` edge. The core stops taking requests as
-soon as the reset is pending, and acknowledges a write in the cycle it
-performs it, so no access is both performed and answered with SLVERR. On the
-release the core leaves reset first, and the slave sees the core as ready
-only from the cycle after that, so that no transfer is accepted while the
-logic behind it is in reset. The core's handshake register is reset by the
+soon as the reset is pending and completes every request that it has
+acknowledged, so no access is both performed and answered with SLVERR. A
+setting write taken in the last cycle before the pending register is set
+writes its high half two cycles before the core enters reset, and the
+reset then clears it with every other setting. On the release the core
+leaves reset first, and the slave sees the core as ready only from the
+cycle after that, so that no transfer is accepted while the logic behind
+it is in reset. The core's handshake register is reset by the
 sequenced core reset.
 
 6.4 Clock gating
@@ -383,8 +433,9 @@ sequenced core reset.
 
 Clock gates are ``tmu_clock_gate`` wrappers around
 ``sky130_fd_sc_hd__sdlclkp``, with ``scan_en`` as the test enable. They gate
-the register file, the prefetch queues of each channel, the sorter and the
-east record registers.
+the prefetch queues of each channel, the sorter and the east record
+registers. The setting registers are spread over the units that use them,
+at most 96 flip-flops in one unit, and are loaded through enables.
 
 6.5 Modes
 ---------
@@ -422,7 +473,8 @@ the sustained workload and 6 mW per SRAM macro.
 =====================
 
 The types are defined in ``tmu_pkg``. All signals below are in the core
-domain and are registered at their source.
+domain and are registered at their source, except ``settings_read``
+(section 8.2).
 
 8.1 Tracklet path to track assembly
 -----------------------------------
@@ -469,12 +521,91 @@ domain and are registered at their source.
 When a slot's last walk cycle also walks a reference, its candidate and its
 slot end are loaded on the same edge, and the candidate belongs to that slot.
 
-8.2 Register file to tracklet path
-----------------------------------
+8.2 Register file to the units
+------------------------------
 
-``settings`` (``config_t``) holds the register fields. ``run`` is ``CTRL.run``
-and ``run_write`` pulses for one cycle when ``CTRL`` is written, with
-``run`` already updated. The tracklet path computes the boundary event.
+The register file holds ``CTRL``, ``STATUS`` and the counters. ``run`` is
+``CTRL.run`` and ``run_write`` pulses for one cycle when ``CTRL`` is
+written, with ``run`` already updated. The tracklet path computes the
+boundary event.
+
+Every other register of the interface document, section 4.3, is held by
+the unit that uses it. The register file writes and reads these registers
+over the settings bus (``settings``, of type ``settings_bus_t``), which
+carries one 16-bit half of a register word per cycle. The signals are
+given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - signal
+     - type
+     - meaning
+   * - ``settings.write``
+     - 1 bit
+     - the addressed half is written
+   * - ``settings.word``
+     - 5 bits
+     - word index of the register, byte address bits 6:2
+   * - ``settings.high``
+     - 1 bit
+     - 0 for register bits 15:0, 1 for bits 31:16
+   * - ``settings.strobe``
+     - 2 bits
+     - write strobes of the two bytes of the half
+   * - ``settings.data``
+     - 16 bits
+     - write data of the half
+   * - ``settings_read``
+     - 16 bits
+     - the addressed half, returned to the register file
+
+The registers are held as given in the table below. Each unit decodes its
+own words, applies the byte strobes to its own fields, returns 0 in bits
+that hold no field and clears its fields to the reset values of the
+interface document with the core reset. No unit decodes ``WINDOW[2]``, so
+it reads 0 and a write to it has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - register
+     - unit
+     - module
+   * - ``PROJECTION[L]``
+     - projection of layer L
+     - ``tmu_projection``
+   * - ``WINDOW[L]``, L other than 2
+     - tracklet path
+     - ``tmu_window_settings``
+   * - ``ZMASK[c]``
+     - crossbar
+     - ``tmu_crossbar``
+   * - ``TRACK``, ``ELECTRON``, ``JET`` bits 6:0
+     - track assembly
+     - ``tmu_track_assembly``
+   * - ``JET`` bits 13:8
+     - trigger
+     - ``tmu_trigger``
+
+Let t be the cycle in which the register file takes a request for one of
+these registers. The bus carries the low half in cycle t + 1 and the high
+half in cycle t + 2, for reads and writes alike. A write changes the fields
+of the low half at edge t + 2, the edge at which a ``CTRL`` write changes
+run, and the fields of the high half at edge t + 3. Note that a write that
+meets link traffic can therefore apply its two halves to different cycles
+of the stream, for example the new reference rows of a ``ZMASK`` write with
+its old hit rows for one cycle. The interface leaves the order of an access
+and the link traffic in the same cycles free (interface, section 4.1).
+
+Each unit forms its part of ``settings_read`` from its own registers and
+the bus address alone, and the tracklet path and the top level OR the
+parts together. The register file loads the low half into its response at
+edge t + 2 and the high half at edge t + 3 (section 6.2). The path from the
+bus registers through the units and back to the response register is
+therefore one core cycle long and runs along the band twice.
 
 9 Verification
 ==============
