@@ -148,13 +148,13 @@ $(KEYS)/cts.key: $(RESULTS)/3_place.odb $(CONFIG) $(CONSTRAINTS) flow/cts.tcl FO
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	$(ORFS) do-cts
 
-$(KEYS)/route.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.tcl FORCE
+$(KEYS)/route.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.mk flow/route.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
 	$(ORFS) do-route
 
-$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) FORCE
+$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk FORCE
 	$(write_key)
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish.key

@@ -85,31 +85,10 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER      = met1
 export MAX_ROUTING_LAYER      = met5
-# Overflow left after 5 extra iterations is reported and the stage goes on:
-# in runs 005 and 006 the overflow over the table macros did not fall in
-# later rounds (7,800 after 57 iterations), which took an hour. The
-# incremental repair at global route is skipped for the same reason; the
-# repair after the tree stands, and timing is read at sign-off.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
-# Detailed routing stops after its first iteration with what it has, so
-# that a run whose global route still overflows leaves a routed database, a
-# GDS and its violations to read within a working session. In run 009 each
-# iteration took 35 to 45 minutes on 6 threads and three of them brought
-# revision A from 159,311 to 90,020 violations only.
-export DETAILED_ROUTE_END_ITERATION = 0
-# No antenna repair after detailed routing while it leaves violations: in
-# run 009 the flow's repair put 4,447 diodes into revision A and started the
-# whole detailed route again, and in revision B a diode found no legal site
-# (DPL-0036 on ANTENNA_3505), which ended the stage without a database.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# No antenna repair on the global routes either (the flow's global-route
-# step reads SKIP_ANTENNA_REPAIR). Without it, the rebuild of run 011 put
-# 2,867 diodes into revision A, and in revision B two found no legal site
-# (DPL-0036 on ANTENNA_2337 and ANTENNA_1681), which ended the stage.
-export SKIP_ANTENNA_REPAIR  = 1
+# The settings of the routing stages stand in a file of their own, which only
+# the route and finish keys read, so that a change there does not restart
+# placement and the tree.
+include $(FLOW_DIR)/route.mk
 
 # ============================================================================
 # Finish

@@ -32,25 +32,22 @@ if {![grt::have_routes]} {
     set_global_routing_layer_adjustment met4 0.10
     set_global_routing_layer_adjustment met5 0.10
 
-    # The tree's non-default rule (double spacing) comes off the clock nets.
-    # With overflow left, the global router drops it from a few clock nets
-    # at a time and iterates again: run 006 spent 44 iterations in such
-    # rounds without an end in sight. The clock nets are routed at the
-    # default width and spacing instead.
+    # The clock nets keep the tree's non-default rule (double spacing) through
+    # routing. Runs 006 to 011 took it off, because the global router dropped
+    # it net by net while overflow was left and iterated without end.
     set ndr_nets 0
     foreach net [[::tmu::block] getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
             incr ndr_nets
         }
     }
-    utl::report "Non-default rule taken off $ndr_nets nets"
+    utl::report "Non-default rule kept on $ndr_nets nets"
 } else {
-    # Antenna repair on the global routes put 5,018 diodes into run 006's
-    # revision B, and the congested rows left no legal site for them
-    # (DPL-0036), which stopped the stage. While global routing overflows,
-    # the violations are only reported here, and sign-off's antenna check
-    # counts them on the detailed routes.
+    # Antennas are repaired on the global routes, with a margin on the ratio
+    # so that detailed routing, which lengthens some wires, leaves few to the
+    # repair after it. The sign-off antenna check counts what remains.
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
     check_antennas -report_file [file join $::env(REPORTS_DIR) grt_antennas.log]
 }
 

@@ -1,0 +1,29 @@
+# ============================================================================
+# route.mk  Global and detailed routing settings of both revisions
+# ============================================================================
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# A route that leaves overflow is reported and the stage goes on, so that its
+# congestion report can be read; detailed routing starts only on a clean
+# global route (runs record the overflow). The incremental repair at global
+# route stays off: the repair after the tree and the ECO stage on the routed
+# database take timing instead.
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
+
+# Antennas are repaired on the global routes by route.tcl, with a ratio
+# margin, and the flow's own call is left out so that it does not run twice.
+export SKIP_ANTENNA_REPAIR     = 1
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# Detailed routing runs to convergence, and antennas that it leaves are
+# repaired after it, with one more detailed route each round.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
