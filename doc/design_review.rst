@@ -334,3 +334,47 @@ below.
        overwrites it, and it lies outside the compared banks, so nothing
        reads the extra writes. A power-saving enable whose extra writes no
        output sees.
+
+5 RTL review
+============
+
+The RTL of the z-channels and the specification were reviewed against each
+other by a reviewer who had no part in either. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The queue slots sit two clock gates deep (slot gate below the
+       channel's queue gate), while their inputs come straight from ungated
+       registers (crossbar stream, event control tag and index). At the fast
+       corner the two gates and their sub-trees delay the slot clocks, which
+       gives hold paths into 4,704 slot flops and into the slot gates'
+       enable latches, in func and shift modes.
+     - medium
+     - Slot gates clocked from ``clk``, one level deep like the queue gates
+       (specification 6.4). Each slot write condition implies the queue
+       enable, so the slots are written in the same cycles.
+     - bench, all twelve runs; hold at the fast corner not yet measured on
+       a routed database with this RTL
+   * - Q2
+     - The specification called every internal signal registered at its
+       source except ``settings_read``, but the window signals of the
+       z-channels pass the chain of channels in one cycle.
+     - minor
+     - Window signals named in the exception (specification 8).
+     - specification 8
+   * - Q3
+     - The specification had each channel capture its window every cycle,
+       while the capture registers run on the gated queue clock.
+     - minor
+     - The window is captured in every cycle in which the queue clock runs,
+       every walk cycle among them (specification 4).
+     - specification 4

@@ -206,12 +206,13 @@ channel and layer the loop holds:
   registers.
 
 The bounds of both heads that the next cycle can see (the head kept and the
-head after a walk) are computed and registered every cycle, and the
-compares run against both at once. The registered grant (whether the
-channel advanced) then selects among the compare results, the hold and
-force terms and the ready of the two heads, so that it loads only the last
-gate of each, and the adders and the bound multiplexers stay outside the
-loop. The losses that depend on the grant (references lost at the flush or
+head after a walk) are computed and registered in every cycle in which the
+channel's queue clock runs, and the compares run against both at once. The
+registered grant (whether the channel advanced) then selects among the
+compare results, the hold and force terms and the ready of the two heads,
+so that it loads only the last gate of each, and the adders and the bound
+multiplexers stay outside the loop.
+The losses that depend on the grant (references lost at the flush or
 at a full queue) are registered for both outcomes with the grant itself and
 selected one cycle later, so that no path leaves the loop for the event
 control; the event control takes them one cycle after the cycle they
@@ -221,11 +222,13 @@ pipelined after the loop (``tmu_match``). At the slow corner the loop is
 budgeted at 8 ns of the 12.5 ns period. An ABC map of the three channels and
 the grant without wires gives about 25 cells and 6.6 ns.
 
-Each channel captures its compared window every cycle. In the cycle after a
-walk, each channel gates its window with its own registered grant and merges
-it into the window arriving from the channel before it, so the walked
-window passes channels 0, 1 and 2 in turn and reaches the match unit as one
-window (section 8.3). The match unit registers it on arrival (head selection
+Each channel captures its compared window in every cycle in which its
+queue clock runs, which includes every walk cycle. In the cycle after a
+walk, each channel gates its window with its own registered grant and
+merges it into the window arriving from the channel before it, so the
+walked window passes channels 0, 1 and 2 in turn and reaches the match unit
+as one window (section 8.3).
+The match unit registers it on arrival (head selection
 register), and takes the channel number and valid from its own copy of the
 registered grant. The gating uses the registered grant, so it adds no load
 to the grant itself. Pid and deflection of the compared entries are read
@@ -456,11 +459,18 @@ the prefetch queues of each channel, the sorter and the east record
 registers. The setting registers are spread over the units that use them,
 at most 96 flip-flops in one unit, and are loaded through enables.
 
-Below each channel's queue gate, every queue slot has a gate of its own,
-which is enabled in the cycle the slot is written and replaces a load
-multiplexer on each of its flip-flops. The slots are the eight entries of
-the reference queue and the eight slots of each layer queue, 144 slot
-gates in the three channels at PREFETCH_DEPTH = 4.
+Every queue slot has a gate of its own, which is enabled in the cycle the
+slot is written and replaces a load multiplexer on each of its flip-flops.
+The slots are the eight entries of the reference queue and the eight slots
+of each layer queue, 144 slot gates in the three channels at
+PREFETCH_DEPTH = 4. The slot gates are clocked from ``clk`` beside the
+channel's queue gate, not from the queue clock, so every clock gate in the
+block is one level deep. A slot flop is loaded straight from an ungated
+register (the crossbar's stream, or the tag and index of the event
+control), and a second gate in its clock path would add its delay to the
+hold requirement of these paths at the fast corner. A slot is still written
+only in cycles in which the queue clock runs, because its write condition
+implies the queue gate's enable (``hit_valid`` or ``reference_valid``).
 
 6.5 Modes
 ---------
@@ -499,7 +509,8 @@ the sustained workload and 6 mW per SRAM macro.
 
 The types are defined in ``tmu_pkg``. All signals below are in the core
 domain and are registered at their source, except ``settings_read``
-(section 8.2).
+(section 8.2) and the window signals ``upstream_*`` and ``selected_*``
+(section 8.3), which pass the chain of channels within one cycle.
 
 8.1 Tracklet path to track assembly
 -----------------------------------

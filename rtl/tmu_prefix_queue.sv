@@ -8,6 +8,7 @@ module tmu_prefix_queue
   parameter int DEPTH = 4
 ) (
   input  logic                             clk,
+  input  logic                             queue_clk,
   input  logic                             reset,
   input  logic                             scan_en,
   input  logic [1:0]                       current_tag,
@@ -235,7 +236,7 @@ module tmu_prefix_queue
   // Registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
@@ -245,11 +246,17 @@ module tmu_prefix_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     last_head <= head;
   end
 
   // Slots, one clock gate each
+  //
+  // The slot gates take clk rather than queue_clk, so that a slot flop sits
+  // one gate deep and its hold from the ungated append_entry does not carry
+  // the delay of a second gate. A write needs append_valid, one of the
+  // channel's hit_valid bits, and those enable queue_clk, so the slots are
+  // written in the same cycles as behind the queue gate.
   for (genvar row = 0; row < ROWS; row++) begin : g_row
     for (genvar bank = 0; bank < DEPTH; bank++) begin : g_bank
       logic slot_write;

@@ -141,8 +141,11 @@ module tmu_zchannel
 
     assign slot_write = reference_valid && reference_tail == POINTER_WIDTH'(p);
 
+    // Gated from clk rather than queue_clk to keep the slot flops one gate
+    // deep, for hold from the ungated reference_entry. reference_valid is a
+    // term of queue_enable, so the slot is written in the same cycles.
     tmu_clock_gate u_slot_gate (
-      .clk         (queue_clk),
+      .clk         (clk),
       .enable      (slot_write),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
@@ -293,7 +296,8 @@ module tmu_zchannel
     tmu_prefix_queue #(
       .DEPTH (DEPTH)
     ) u_queue (
-      .clk             (queue_clk),
+      .clk             (clk),
+      .queue_clk       (queue_clk),
       .reset           (reset),
       .scan_en         (scan_en),
       .current_tag     (walk_tag),
@@ -366,8 +370,9 @@ module tmu_zchannel
   // Window for the match selection
   // ==========================================================================
 
-  // Taken in every cycle, so that neither ready nor the grant loads it. Pid
-  // and deflection are read from the queue slots in the next cycle instead.
+  // Taken in every cycle in which the queue clock runs, every walk cycle
+  // among them, so that neither ready nor the grant loads it. Pid and
+  // deflection are read from the queue slots in the next cycle instead.
   walked_reference_t                    last_reference;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]   last_in_window;
 
