@@ -334,3 +334,33 @@ below.
        overwrites it, and it lies outside the compared banks, so nothing
        reads the extra writes. A power-saving enable whose extra writes no
        output sees.
+
+5 Settings bus review
+=====================
+
+The settings bus (specification, section 8.2) was reviewed after its RTL
+had landed by a reviewer who had no part in it. The fault found is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With reset masks and ``TRACK`` at 4, an event with one tracklet at
+       zrow 8 on every layer meets a write of 0xFFFFFFFF to ``ZMASK[0]``
+       taken in cycle n + 3. The new reference rows reach the crossbar one
+       cycle before the new hit rows, so the reference goes to channel 0
+       and its hits only to channel 1, and the event has no track where
+       either value gives one 6-layer track.
+     - minor
+     - The crossbar writes both halves of a ``ZMASK`` register at edge
+       t + 3 (specification 8.2). Settings are meant to be written while
+       idle (interface 4.3).
+     - none in the bench, which writes no setting while an event is in
+       flight

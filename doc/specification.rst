@@ -617,13 +617,53 @@ it reads 0 and a write to it has no effect.
 
 Let t be the cycle in which the register file takes a request for one of
 these registers. The bus carries the low half in cycle t + 1 and the high
-half in cycle t + 2, for reads and writes alike. A write changes the fields
-of the low half at edge t + 2, the edge at which a ``CTRL`` write changes
-run, and the fields of the high half at edge t + 3. Note that a write that
-meets link traffic can therefore apply its two halves to different cycles
-of the stream, for example the new reference rows of a ``ZMASK`` write with
-its old hit rows for one cycle. The interface leaves the order of an access
-and the link traffic in the same cycles free (interface, section 4.1).
+half in cycle t + 2, for reads and writes alike. A unit writes the fields of
+a low half at edge t + 2, the edge at which a ``CTRL`` write changes run,
+and the fields of a high half at edge t + 3.
+
+The crossbar is the exception. It holds the low half of a ``ZMASK`` write
+for one cycle and writes both halves at edge t + 3. If the reference rows
+changed one edge ahead of the hit rows, one cycle of the stream would be
+steered with a mask that is neither the old nor the new value, and a
+reference could reach a channel that receives none of its hits and lose a
+track that either value finds. The other registers keep the two edges, and
+an event in flight can use old and new fields of one register (interface,
+section 4.3).
+
+The edge at which each field of a write takes effect is given in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - register
+     - bits
+     - takes effect at edge
+   * - ``PROJECTION[L]``
+     - 7:0
+     - t + 2
+   * - ``WINDOW[L]``
+     - 9:0
+     - t + 2
+   * -
+     - 22:16
+     - t + 3
+   * - ``ZMASK[c]``
+     - 31:0
+     - t + 3
+   * - ``TRACK``
+     - 2:0
+     - t + 2
+   * - ``ELECTRON``
+     - 10:0
+     - t + 2
+   * -
+     - 22:16
+     - t + 3
+   * - ``JET``
+     - 6:0, 13:8
+     - t + 2
 
 Each unit forms its part of ``settings_read`` from its own registers and
 the bus address alone, and the tracklet path and the top level OR the

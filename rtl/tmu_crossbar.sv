@@ -26,31 +26,40 @@ module tmu_crossbar
   logic [CHANNELS-1:0][15:0] reference_rows;
   logic [CHANNELS-1:0][15:0] hit_rows;
   logic [CHANNELS-1:0]       mask_addressed;
+  logic [15:0]               low_data;
+  logic [1:0]                low_strobe;
+
+  // Both halves of a ZMASK word are written with the high half, so that the
+  // stream never sees new reference rows with old hit rows. The low half is
+  // always on the bus in the cycle before its high half, so an unconditional
+  // copy of the bus holds it.
+  always_ff @(posedge clk) begin
+    low_data   <= settings.data;
+    low_strobe <= settings.strobe;
+  end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_mask
 
-    logic reference_write;
-    logic hit_write;
+    logic mask_write;
 
     assign mask_addressed[c] = settings.word == 5'(ZMASK_WORD + c);
-    assign reference_write   = settings.write && mask_addressed[c] && !settings.high;
-    assign hit_write         = settings.write && mask_addressed[c] && settings.high;
+    assign mask_write        = settings.write && mask_addressed[c] && settings.high;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         reference_rows[c] <= REFERENCE_RESET[16*c +: 16];
         hit_rows[c]       <= HIT_RESET[16*c +: 16];
       end else begin
-        if (reference_write && settings.strobe[0]) begin
-          reference_rows[c][7:0] <= settings.data[7:0];
+        if (mask_write && low_strobe[0]) begin
+          reference_rows[c][7:0] <= low_data[7:0];
         end
-        if (reference_write && settings.strobe[1]) begin
-          reference_rows[c][15:8] <= settings.data[15:8];
+        if (mask_write && low_strobe[1]) begin
+          reference_rows[c][15:8] <= low_data[15:8];
         end
-        if (hit_write && settings.strobe[0]) begin
+        if (mask_write && settings.strobe[0]) begin
           hit_rows[c][7:0] <= settings.data[7:0];
         end
-        if (hit_write && settings.strobe[1]) begin
+        if (mask_write && settings.strobe[1]) begin
           hit_rows[c][15:8] <= settings.data[15:8];
         end
       end
