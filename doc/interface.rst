@@ -465,6 +465,13 @@ The z masks reset to reference rows 0 to 5, 6 to 10 and 11 to 15 and hit rows
 0x007F003F, 0x0FE007C0 and 0xFC00F800). The counters clear on a core reset
 only.
 
+The setting registers (``PROJECTION``, ``WINDOW``, ``ZMASK``, ``TRACK``,
+``ELECTRON`` and ``JET``) are meant to be written while ``STATUS.idle`` is 1,
+because their fields are read at different pipeline stages and an event in
+flight when a setting changes may use the old value of some fields and the
+new value of others, although each ``ZMASK`` register takes effect as a
+whole.
+
 4.4 Tables
 ----------
 
