@@ -308,6 +308,11 @@ package tmu_model_pkg;
     int          ideal_tracks;
     int          gathered_tracks;
     int          unknown_lookups;
+    int          adjacent_slot_ends;
+    int          adjacent_last_walks;
+    int          previous_slot_end;
+    bit          previous_last_walk;
+    bit          previous_adjacent;
     int          trace_event;
     string       error;
 
@@ -320,22 +325,27 @@ package tmu_model_pkg;
         count_history[edge_index] = 0;
       end
       clear();
-      in_reset        = 1;
-      reset_seen      = 0;
-      release_seen    = 0;
-      reset_edge      = 0;
-      release_edge    = 0;
-      current_edge    = 0;
-      words_sent      = 0;
-      records_sent    = 0;
-      walked_events   = 0;
-      overrun_events  = 0;
-      dropped_events  = 0;
-      ideal_tracks    = 0;
-      gathered_tracks = 0;
-      unknown_lookups = 0;
-      trace_event     = -1;
-      error           = "";
+      in_reset            = 1;
+      reset_seen          = 0;
+      release_seen        = 0;
+      reset_edge          = 0;
+      release_edge        = 0;
+      current_edge        = 0;
+      words_sent          = 0;
+      records_sent        = 0;
+      walked_events       = 0;
+      overrun_events      = 0;
+      dropped_events      = 0;
+      ideal_tracks        = 0;
+      gathered_tracks     = 0;
+      unknown_lookups     = 0;
+      adjacent_slot_ends  = 0;
+      adjacent_last_walks = 0;
+      previous_slot_end   = -2;
+      previous_last_walk  = 0;
+      previous_adjacent   = 0;
+      trace_event         = -1;
+      error               = "";
     endfunction
 
     // ------------------------------------------------------------------------
@@ -889,6 +899,7 @@ package tmu_model_pkg;
 
       // Slot end flush, ahead of this cycle's appends
       if (current != null && cycle == current.read_end + STREAM_LAG + WALK_LAG - 1) begin
+        count_slot_end(cycle, walker >= 0);
         for (int channel = 0; channel < CHANNELS; channel++) begin
           entry_t kept [$];
           foreach (reference_queue[channel][position]) begin
@@ -935,6 +946,20 @@ package tmu_model_pkg;
           end
         end
       end
+    endfunction
+
+    // A walk in the last cycle of a slot that ends next to another slot's
+    // end is counted once, whichever of the two ends comes first.
+    function void count_slot_end(int cycle, bit last_walk);
+      bit adjacent = (cycle == previous_slot_end + 1);
+      if (adjacent) begin
+        adjacent_slot_ends++;
+        if (last_walk) adjacent_last_walks++;
+        if (previous_last_walk && !previous_adjacent) adjacent_last_walks++;
+      end
+      previous_slot_end  = cycle;
+      previous_last_walk = last_walk;
+      previous_adjacent  = adjacent;
     endfunction
 
     function void trace_cycle(int cycle, tmu_event current, bit has_reference [CHANNELS], bit ready [CHANNELS]);

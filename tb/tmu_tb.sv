@@ -1540,6 +1540,8 @@ module tmu_tb;
     stimulus.send_frame(length);
   endfunction
 
+  localparam int ADJACENT_ROUNDS = 16;
+
   task automatic run_walk_cases();
     logic [31:0] lost_before;
     logic [31:0] lost_after;
@@ -1690,6 +1692,55 @@ module tmu_tb;
       send_expected(16'h0020, 16'h0000, SLOT_ENTRIES);
     end
     stop_run();
+
+    // Walk slots that end in consecutive cycles. A walk in a slot's last
+    // cycle loads its candidate on the edge of that slot's end, and the next
+    // slot's end follows one edge later. Each round sends a full event and
+    // then two events of at most one tracklet per layer that close on the
+    // next two edges, which gives them walk slots of one cycle. In the held
+    // rounds layer 0's stream keeps channel 0's references of the full event
+    // waiting until its last three cycles. Rounds follow at once, one event
+    // every 22 cycles, the densest stream that the four buffer slots allow.
+    // A track of one layer is enough, so that every walk shows in a record.
+    write_register(TRACK_ADDRESS, 32'd1);
+    start_events();
+    for (int round = 0; round < ADJACENT_ROUNDS; round++) begin
+      bit held = (round / 4) % 2;
+      if (held) begin
+        stimulus.clear_frame();
+        stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 8, 0, -4000);
+        for (int index = 0; index < 3; index++)
+          stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 3, 0, 3000 + index);
+        for (int hit = 0; hit < SLOT_ENTRIES; hit++)
+          stimulus.add_hit(0, stimulus.level_pid(5), 15, 0, -3000 + 80 * hit);
+        send_expected(16'h7FF8, {1'b0, 6'd4, 3'd4, 6'd0}, SLOT_ENTRIES);
+      end
+      else begin
+        stimulus.random_event(SLOT_ENTRIES, 4, 1);
+        send_expected(16'h0018, 16'h0000, SLOT_ENTRIES);
+      end
+
+      // Track in channel 0, track elsewhere, lone reference, empty event
+      for (int follower = 0; follower < 2; follower++) begin
+        int shape = (round + follower) % 4;
+        stimulus.clear_frame();
+        if (shape < 2)
+          stimulus.add_track(stimulus.random_range(-3000, 3000),
+                             (shape == 0) ? stimulus.random_range(0, 5) : stimulus.random_range(6, 15),
+                             stimulus.random_range(-5, 5), stimulus.random_level(stimulus.chance(50)), 6'h3F);
+        if (shape == 2)
+          stimulus.add_hit(REFERENCE_LAYER, stimulus.random_pid(), stimulus.random_range(0, 15), 0,
+                           stimulus.random_range(-3000, 3000));
+        if (shape == 3) send_expected(16'h7FF8, 16'h0000, 1);
+        else if (held) send_expected(16'h7FF8, {1'b0, 6'd1, 3'd1, 6'd0}, 1);
+        else send_expected(16'h0018, 16'h0000, 1);
+      end
+    end
+    stop_run();
+    $display("FIGURE adjacent_slot_ends %0d", model.adjacent_slot_ends);
+    $display("FIGURE adjacent_last_walks %0d", model.adjacent_last_walks);
+    if (model.adjacent_slot_ends == 0 || model.adjacent_last_walks == 0)
+      fail("no walk slot ended next to another with a walk in its last cycle");
     pass_run(1);
   endtask
 
