@@ -224,41 +224,37 @@ proc ::tmu::plan {} {
     set strip [expr {round($strip_share * $free_a / $core_width / $row_height) * $row_height}]
     set height_b [expr {$core_height - $strip}]
 
-    # South and north margin, and how many rows the north row stands below
-    # revision B's north edge less its halo: of the margins from the least
-    # number of rows to six more, and of drops up to two rows, the pair whose
-    # read-port edges of the 32x256 macros (the top edge in the south row,
-    # the bottom edge in the north row) lie nearest beyond a global-routing
-    # cell edge. The search stays within six rows, because a deeper margin
-    # raises the die (run 013: 27 rows would have put revision A over its
-    # outline limit); the drop serves the north row alone.
+    # South and north margin: of the margins from the least number of rows
+    # to six more, the one whose read-port edges of the 32x256 macros (the
+    # top edge in the south row, the bottom edge in the north row) lie
+    # nearest beyond a global-routing cell edge. The search stays within six
+    # rows, because a deeper margin raises the die (run 013: 27 rows put
+    # revision A over its outline limit). The north row stays against
+    # revision B's north edge: lowered by two rows, it left a channel of
+    # 7.4 um above its halos that the power grid could not strap
+    # (PDN-0179 in run 013).
     set best_rows 0
-    set best_drop 0
     set best_offset 0.0
     for {set rows $margin_rows_min} {$rows <= $margin_rows_min + 6} {incr rows} {
-        for {set drop 0} {$drop <= 2} {incr drop} {
-            set offset 0.0
-            foreach slot [concat $south_row $north_row] {
-                lassign [macro_size $slot] width height
-                if {$height != [lindex [macro_size [lindex $south_row 0]] 1]} continue
-                if {$slot in $south_row} {
-                    set edge_offset [gcell_offset [expr {$rows * $row_height + $height}]]
-                } else {
-                    set top [expr {$rows * $row_height + $height_b - $halo}]
-                    set y [expr {$rows * $row_height + [snap_down [expr {$top - $height - $rows * $row_height}] $row_height] - $drop * $row_height}]
-                    set edge_offset [expr {$gcell - [gcell_offset $y]}]
-                }
-                set offset [expr {max($offset, $edge_offset)}]
+        set offset 0.0
+        foreach slot [concat $south_row $north_row] {
+            lassign [macro_size $slot] width height
+            if {$height != [lindex [macro_size [lindex $south_row 0]] 1]} continue
+            if {$slot in $south_row} {
+                set edge_offset [gcell_offset [expr {$rows * $row_height + $height}]]
+            } else {
+                set top [expr {$rows * $row_height + $height_b - $halo}]
+                set y [expr {$rows * $row_height + [snap_down [expr {$top - $height - $rows * $row_height}] $row_height]}]
+                set edge_offset [expr {$gcell - [gcell_offset $y]}]
             }
-            if {$best_rows == 0 || $offset < $best_offset - 1e-6} {
-                set best_rows $rows
-                set best_drop $drop
-                set best_offset $offset
-            }
+            set offset [expr {max($offset, $edge_offset)}]
+        }
+        if {$best_rows == 0 || $offset < $best_offset - 1e-6} {
+            set best_rows $rows
+            set best_offset $offset
         }
     }
     set margin_rows $best_rows
-    set north_drop  [expr {$best_drop * $row_height}]
 
     set margin_x [expr {$margin_sites * $site_width}]
     set margin_y [expr {$margin_rows * $row_height}]
@@ -275,7 +271,7 @@ proc ::tmu::plan {} {
         set x [snap_up [expr {$core_x1 + $west_end}] $site_width]
         foreach slot [lrange $row 0 [expr {$buffer_columns - 1}]] {
             lassign [macro_size $slot] width height
-            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height] - $north_drop}]
+            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
             dict set sites $slot [list $x $y $orientation]
             set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
         }
@@ -283,7 +279,7 @@ proc ::tmu::plan {} {
         foreach slot [lreverse [lrange $row $buffer_columns end]] {
             lassign [macro_size $slot] width height
             set x [snap_down [expr {$x - $macro_gap - $width}] $site_width]
-            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height] - $north_drop}]
+            set y [expr {$orientation eq "R0" ? $core_y1 : $core_y1 + [snap_down [expr {$north_top - $height - $core_y1}] $row_height]}]
             dict set sites $slot [list $x $y $orientation]
         }
     }
