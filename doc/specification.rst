@@ -457,7 +457,9 @@ Clock gates are ``tmu_clock_gate`` wrappers around
 ``sky130_fd_sc_hd__sdlclkp``, with ``scan_en`` as the test enable. They gate
 the prefetch queues of each channel, the sorter and the east record
 registers. The setting registers are spread over the units that use them,
-at most 96 flip-flops in one unit, and are loaded through enables.
+at most 96 flip-flops in one unit (the crossbar's masks), and are loaded
+through enables. The crossbar's copy of one bus half (18 flip-flops, section
+8.2) is loaded in every cycle and is not gated.
 
 Every queue slot has a gate of its own, which is enabled in the cycle the
 slot is written and replaces a load multiplexer on each of its flip-flops.
