@@ -86,81 +86,82 @@ reason = "accesses are whole 32-bit words, so the byte-address bits are ignored,
 # writes this list from the floorplan database.
 [power]
 sources.VPWR = [
-    ["met4", 62.42, 0.50], ["met4", 62.42, 1348.62], ["met4", 116.82, 1348.62],
-    ["met4", 171.22, 1348.62], ["met4", 225.62, 1348.62], ["met4", 280.02, 1348.62],
-    ["met4", 334.42, 1348.62], ["met4", 388.82, 1348.62], ["met4", 443.22, 1348.62],
-    ["met4", 497.62, 1348.62], ["met4", 552.02, 1348.62], ["met4", 606.42, 1348.62],
-    ["met4", 660.82, 1348.62], ["met4", 715.22, 1348.62], ["met4", 769.62, 1348.62],
-    ["met4", 824.02, 1348.62], ["met4", 878.42, 1348.62], ["met4", 932.82, 1348.62],
-    ["met4", 987.22, 1348.62], ["met4", 1041.62, 1348.62], ["met4", 1096.02, 1348.62],
-    ["met4", 1150.42, 1348.62], ["met4", 1204.82, 1348.62], ["met4", 1259.22, 1348.62],
-    ["met4", 1313.62, 1348.62], ["met4", 1368.02, 1348.62], ["met4", 1422.42, 1348.62],
-    ["met4", 1476.82, 1348.62], ["met4", 1531.22, 1348.62], ["met4", 1585.62, 1348.62],
-    ["met4", 1640.02, 1348.62], ["met4", 1694.42, 1348.62], ["met4", 1748.82, 1348.62],
-    ["met4", 1803.22, 1348.62], ["met4", 1857.62, 1348.62], ["met4", 1912.02, 1348.62],
-    ["met4", 1966.42, 1348.62], ["met4", 2020.82, 1348.62], ["met4", 2075.22, 1348.62],
-    ["met4", 2129.62, 1348.62], ["met4", 2184.02, 1348.62], ["met4", 2238.42, 1348.62],
-    ["met4", 2292.82, 1348.62], ["met4", 2347.22, 1348.62], ["met4", 2401.62, 1348.62],
-    ["met4", 2456.02, 1348.62], ["met4", 2510.42, 1348.62], ["met4", 2564.82, 1348.62],
-    ["met4", 2619.22, 1348.62], ["met4", 2673.62, 1348.62], ["met4", 2728.02, 1348.62],
-    ["met4", 2782.42, 0.50], ["met4", 2782.42, 1348.62], ["met4", 2836.82, 0.50],
-    ["met4", 2836.82, 1348.62], ["met4", 2891.22, 0.50], ["met4", 2891.22, 1348.62],
-    ["met4", 2945.62, 0.50], ["met4", 2945.62, 1348.62], ["met4", 3000.02, 0.50],
-    ["met4", 3000.02, 1348.62], ["met4", 3054.42, 0.50], ["met4", 3054.42, 1348.62],
-    ["met4", 3108.82, 0.50], ["met4", 3108.82, 1348.62], ["met5", 0.50, 92.48],
-    ["met5", 0.50, 146.88], ["met5", 0.50, 201.28], ["met5", 0.50, 255.68],
-    ["met5", 0.50, 310.08], ["met5", 0.50, 364.48], ["met5", 0.50, 418.88],
-    ["met5", 0.50, 473.28], ["met5", 0.50, 527.68], ["met5", 0.50, 582.08],
-    ["met5", 0.50, 636.48], ["met5", 0.50, 690.88], ["met5", 0.50, 745.28],
-    ["met5", 0.50, 799.68], ["met5", 0.50, 854.08], ["met5", 0.50, 908.48],
-    ["met5", 0.50, 962.88], ["met5", 0.50, 1017.28], ["met5", 0.50, 1071.68],
-    ["met5", 0.50, 1126.08], ["met5", 0.50, 1180.48], ["met5", 0.50, 1234.88],
-    ["met5", 0.50, 1289.28], ["met5", 3152.34, 92.48], ["met5", 3152.34, 146.88],
-    ["met5", 3152.34, 201.28], ["met5", 3152.34, 255.68], ["met5", 3152.34, 310.08],
-    ["met5", 3152.34, 364.48], ["met5", 3152.34, 418.88], ["met5", 3152.34, 473.28],
-    ["met5", 3152.34, 527.68], ["met5", 3152.34, 582.08], ["met5", 3152.34, 636.48],
-    ["met5", 3152.34, 690.88], ["met5", 3152.34, 745.28], ["met5", 3152.34, 799.68],
-    ["met5", 3152.34, 854.08], ["met5", 3152.34, 908.48], ["met5", 3152.34, 962.88],
-    ["met5", 3152.34, 1017.28], ["met5", 3152.34, 1071.68], ["met5", 3152.34, 1126.08],
-    ["met5", 3152.34, 1180.48], ["met5", 3152.34, 1234.88], ["met5", 3152.34, 1289.28],
+    ["met4", 62.42, 0.50], ["met4", 62.42, 1354.06], ["met4", 116.82, 1354.06],
+    ["met4", 171.22, 1354.06], ["met4", 225.62, 1354.06], ["met4", 280.02, 1354.06],
+    ["met4", 334.42, 1354.06], ["met4", 388.82, 1354.06], ["met4", 443.22, 1354.06],
+    ["met4", 497.62, 1354.06], ["met4", 552.02, 1354.06], ["met4", 606.42, 1354.06],
+    ["met4", 660.82, 1354.06], ["met4", 715.22, 1354.06], ["met4", 769.62, 1354.06],
+    ["met4", 824.02, 1354.06], ["met4", 878.42, 1354.06], ["met4", 932.82, 1354.06],
+    ["met4", 987.22, 1354.06], ["met4", 1041.62, 1354.06], ["met4", 1096.02, 1354.06],
+    ["met4", 1150.42, 1354.06], ["met4", 1204.82, 1354.06], ["met4", 1259.22, 1354.06],
+    ["met4", 1313.62, 1354.06], ["met4", 1368.02, 1354.06], ["met4", 1422.42, 1354.06],
+    ["met4", 1476.82, 1354.06], ["met4", 1531.22, 1354.06], ["met4", 1585.62, 1354.06],
+    ["met4", 1640.02, 1354.06], ["met4", 1694.42, 1354.06], ["met4", 1748.82, 0.50],
+    ["met4", 1748.82, 1354.06], ["met4", 1803.22, 0.50], ["met4", 1803.22, 1354.06],
+    ["met4", 1857.62, 0.50], ["met4", 1857.62, 1354.06], ["met4", 1912.02, 0.50],
+    ["met4", 1912.02, 1354.06], ["met4", 1966.42, 0.50], ["met4", 1966.42, 1354.06],
+    ["met4", 2020.82, 0.50], ["met4", 2020.82, 1354.06], ["met4", 2075.22, 1354.06],
+    ["met4", 2129.62, 1354.06], ["met4", 2184.02, 1354.06], ["met4", 2238.42, 1354.06],
+    ["met4", 2292.82, 1354.06], ["met4", 2347.22, 1354.06], ["met4", 2401.62, 1354.06],
+    ["met4", 2456.02, 1354.06], ["met4", 2510.42, 1354.06], ["met4", 2564.82, 1354.06],
+    ["met4", 2619.22, 1354.06], ["met4", 2673.62, 1354.06], ["met4", 2728.02, 1354.06],
+    ["met4", 2782.42, 1354.06], ["met4", 2836.82, 1354.06], ["met4", 2891.22, 1354.06],
+    ["met4", 2945.62, 1354.06], ["met4", 3000.02, 1354.06], ["met4", 3054.42, 1354.06],
+    ["met5", 0.50, 100.64], ["met5", 0.50, 155.04], ["met5", 0.50, 209.44],
+    ["met5", 0.50, 263.84], ["met5", 0.50, 318.24], ["met5", 0.50, 372.64],
+    ["met5", 0.50, 427.04], ["met5", 0.50, 481.44], ["met5", 0.50, 535.84],
+    ["met5", 0.50, 590.24], ["met5", 0.50, 644.64], ["met5", 0.50, 699.04],
+    ["met5", 0.50, 753.44], ["met5", 0.50, 807.84], ["met5", 0.50, 862.24],
+    ["met5", 0.50, 916.64], ["met5", 0.50, 971.04], ["met5", 0.50, 1025.44],
+    ["met5", 0.50, 1079.84], ["met5", 0.50, 1134.24], ["met5", 0.50, 1188.64],
+    ["met5", 0.50, 1243.04], ["met5", 3128.42, 100.64], ["met5", 3128.42, 155.04],
+    ["met5", 3128.42, 209.44], ["met5", 3128.42, 263.84], ["met5", 3128.42, 318.24],
+    ["met5", 3128.42, 372.64], ["met5", 3128.42, 427.04], ["met5", 3128.42, 481.44],
+    ["met5", 3128.42, 535.84], ["met5", 3128.42, 590.24], ["met5", 3128.42, 644.64],
+    ["met5", 3128.42, 699.04], ["met5", 3128.42, 753.44], ["met5", 3128.42, 807.84],
+    ["met5", 3128.42, 862.24], ["met5", 3128.42, 916.64], ["met5", 3128.42, 971.04],
+    ["met5", 3128.42, 1025.44], ["met5", 3128.42, 1079.84], ["met5", 3128.42, 1134.24],
+    ["met5", 3128.42, 1188.64], ["met5", 3128.42, 1243.04],
 ]
 sources.VGND = [
-    ["met4", 35.22, 0.50], ["met4", 35.22, 1348.62], ["met4", 89.62, 0.50],
-    ["met4", 89.62, 1348.62], ["met4", 144.02, 1348.62], ["met4", 198.42, 1348.62],
-    ["met4", 252.82, 1348.62], ["met4", 307.22, 1348.62], ["met4", 361.62, 1348.62],
-    ["met4", 416.02, 1348.62], ["met4", 470.42, 1348.62], ["met4", 524.82, 1348.62],
-    ["met4", 579.22, 1348.62], ["met4", 633.62, 0.50], ["met4", 633.62, 1348.62],
-    ["met4", 688.02, 1348.62], ["met4", 742.42, 1348.62], ["met4", 796.82, 1348.62],
-    ["met4", 851.22, 1348.62], ["met4", 905.62, 1348.62], ["met4", 960.02, 1348.62],
-    ["met4", 1014.42, 1348.62], ["met4", 1068.82, 1348.62], ["met4", 1123.22, 1348.62],
-    ["met4", 1177.62, 0.50], ["met4", 1177.62, 1348.62], ["met4", 1232.02, 1348.62],
-    ["met4", 1286.42, 1348.62], ["met4", 1340.82, 1348.62], ["met4", 1395.22, 1348.62],
-    ["met4", 1449.62, 1348.62], ["met4", 1504.02, 1348.62], ["met4", 1558.42, 1348.62],
-    ["met4", 1612.82, 1348.62], ["met4", 1667.22, 1348.62], ["met4", 1721.62, 1348.62],
-    ["met4", 1776.02, 1348.62], ["met4", 1830.42, 1348.62], ["met4", 1884.82, 1348.62],
-    ["met4", 1939.22, 1348.62], ["met4", 1993.62, 1348.62], ["met4", 2048.02, 1348.62],
-    ["met4", 2102.42, 1348.62], ["met4", 2156.82, 1348.62], ["met4", 2211.22, 1348.62],
-    ["met4", 2265.62, 1348.62], ["met4", 2320.02, 1348.62], ["met4", 2374.42, 1348.62],
-    ["met4", 2428.82, 1348.62], ["met4", 2483.22, 1348.62], ["met4", 2537.62, 1348.62],
-    ["met4", 2592.02, 1348.62], ["met4", 2646.42, 1348.62], ["met4", 2700.82, 1348.62],
-    ["met4", 2755.22, 1348.62], ["met4", 2809.62, 0.50], ["met4", 2809.62, 1348.62],
-    ["met4", 2864.02, 0.50], ["met4", 2864.02, 1348.62], ["met4", 2918.42, 0.50],
-    ["met4", 2918.42, 1348.62], ["met4", 2972.82, 0.50], ["met4", 2972.82, 1348.62],
-    ["met4", 3027.22, 0.50], ["met4", 3027.22, 1348.62], ["met4", 3081.62, 0.50],
-    ["met4", 3081.62, 1348.62], ["met5", 0.50, 65.28], ["met5", 0.50, 119.68],
-    ["met5", 0.50, 174.08], ["met5", 0.50, 228.48], ["met5", 0.50, 282.88],
-    ["met5", 0.50, 337.28], ["met5", 0.50, 391.68], ["met5", 0.50, 446.08],
-    ["met5", 0.50, 500.48], ["met5", 0.50, 554.88], ["met5", 0.50, 609.28],
-    ["met5", 0.50, 663.68], ["met5", 0.50, 718.08], ["met5", 0.50, 772.48],
-    ["met5", 0.50, 826.88], ["met5", 0.50, 881.28], ["met5", 0.50, 935.68],
-    ["met5", 0.50, 990.08], ["met5", 0.50, 1044.48], ["met5", 0.50, 1098.88],
-    ["met5", 0.50, 1153.28], ["met5", 0.50, 1207.68], ["met5", 0.50, 1262.08],
-    ["met5", 3152.34, 65.28], ["met5", 3152.34, 119.68], ["met5", 3152.34, 174.08],
-    ["met5", 3152.34, 228.48], ["met5", 3152.34, 282.88], ["met5", 3152.34, 337.28],
-    ["met5", 3152.34, 391.68], ["met5", 3152.34, 446.08], ["met5", 3152.34, 500.48],
-    ["met5", 3152.34, 554.88], ["met5", 3152.34, 609.28], ["met5", 3152.34, 663.68],
-    ["met5", 3152.34, 718.08], ["met5", 3152.34, 772.48], ["met5", 3152.34, 826.88],
-    ["met5", 3152.34, 881.28], ["met5", 3152.34, 935.68], ["met5", 3152.34, 990.08],
-    ["met5", 3152.34, 1044.48], ["met5", 3152.34, 1098.88], ["met5", 3152.34, 1153.28],
-    ["met5", 3152.34, 1207.68], ["met5", 3152.34, 1262.08],
+    ["met4", 35.22, 0.50], ["met4", 35.22, 1354.06], ["met4", 89.62, 0.50],
+    ["met4", 89.62, 1354.06], ["met4", 144.02, 1354.06], ["met4", 198.42, 1354.06],
+    ["met4", 252.82, 1354.06], ["met4", 307.22, 1354.06], ["met4", 361.62, 1354.06],
+    ["met4", 416.02, 1354.06], ["met4", 470.42, 1354.06], ["met4", 524.82, 1354.06],
+    ["met4", 579.22, 1354.06], ["met4", 633.62, 0.50], ["met4", 633.62, 1354.06],
+    ["met4", 688.02, 1354.06], ["met4", 742.42, 1354.06], ["met4", 796.82, 1354.06],
+    ["met4", 851.22, 1354.06], ["met4", 905.62, 1354.06], ["met4", 960.02, 1354.06],
+    ["met4", 1014.42, 1354.06], ["met4", 1068.82, 1354.06], ["met4", 1123.22, 1354.06],
+    ["met4", 1177.62, 0.50], ["met4", 1177.62, 1354.06], ["met4", 1232.02, 1354.06],
+    ["met4", 1286.42, 1354.06], ["met4", 1340.82, 1354.06], ["met4", 1395.22, 1354.06],
+    ["met4", 1449.62, 1354.06], ["met4", 1504.02, 1354.06], ["met4", 1558.42, 1354.06],
+    ["met4", 1612.82, 1354.06], ["met4", 1667.22, 1354.06], ["met4", 1721.62, 0.50],
+    ["met4", 1721.62, 1354.06], ["met4", 1776.02, 0.50], ["met4", 1776.02, 1354.06],
+    ["met4", 1830.42, 0.50], ["met4", 1830.42, 1354.06], ["met4", 1884.82, 0.50],
+    ["met4", 1884.82, 1354.06], ["met4", 1939.22, 0.50], ["met4", 1939.22, 1354.06],
+    ["met4", 1993.62, 0.50], ["met4", 1993.62, 1354.06], ["met4", 2048.02, 0.50],
+    ["met4", 2048.02, 1354.06], ["met4", 2102.42, 1354.06], ["met4", 2156.82, 1354.06],
+    ["met4", 2211.22, 1354.06], ["met4", 2265.62, 1354.06], ["met4", 2320.02, 1354.06],
+    ["met4", 2374.42, 1354.06], ["met4", 2428.82, 1354.06], ["met4", 2483.22, 1354.06],
+    ["met4", 2537.62, 1354.06], ["met4", 2592.02, 0.50], ["met4", 2592.02, 1354.06],
+    ["met4", 2646.42, 1354.06], ["met4", 2700.82, 1354.06], ["met4", 2755.22, 1354.06],
+    ["met4", 2809.62, 1354.06], ["met4", 2864.02, 1354.06], ["met4", 2918.42, 1354.06],
+    ["met4", 2972.82, 1354.06], ["met4", 3027.22, 1354.06], ["met4", 3081.62, 1354.06],
+    ["met5", 0.50, 73.44], ["met5", 0.50, 127.84], ["met5", 0.50, 182.24],
+    ["met5", 0.50, 236.64], ["met5", 0.50, 291.04], ["met5", 0.50, 345.44],
+    ["met5", 0.50, 399.84], ["met5", 0.50, 454.24], ["met5", 0.50, 508.64],
+    ["met5", 0.50, 563.04], ["met5", 0.50, 617.44], ["met5", 0.50, 671.84],
+    ["met5", 0.50, 726.24], ["met5", 0.50, 780.64], ["met5", 0.50, 835.04],
+    ["met5", 0.50, 889.44], ["met5", 0.50, 943.84], ["met5", 0.50, 998.24],
+    ["met5", 0.50, 1052.64], ["met5", 0.50, 1107.04], ["met5", 0.50, 1161.44],
+    ["met5", 0.50, 1215.84], ["met5", 0.50, 1270.24], ["met5", 3128.42, 73.44],
+    ["met5", 3128.42, 127.84], ["met5", 3128.42, 182.24], ["met5", 3128.42, 236.64],
+    ["met5", 3128.42, 291.04], ["met5", 3128.42, 345.44], ["met5", 3128.42, 399.84],
+    ["met5", 3128.42, 454.24], ["met5", 3128.42, 508.64], ["met5", 3128.42, 563.04],
+    ["met5", 3128.42, 617.44], ["met5", 3128.42, 671.84], ["met5", 3128.42, 726.24],
+    ["met5", 3128.42, 780.64], ["met5", 3128.42, 835.04], ["met5", 3128.42, 889.44],
+    ["met5", 3128.42, 943.84], ["met5", 3128.42, 998.24], ["met5", 3128.42, 1052.64],
+    ["met5", 3128.42, 1107.04], ["met5", 3128.42, 1161.44], ["met5", 3128.42, 1215.84],
+    ["met5", 3128.42, 1270.24],
 ]
+
