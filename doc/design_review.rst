@@ -378,6 +378,17 @@ below.
      - The window is captured in every cycle in which the queue clock runs,
        every walk cycle among them (specification 4).
      - specification 4
+   * - Q4
+     - No bench run had walk slots ending in consecutive cycles, the case
+       that puts the candidate and the slot end of two slots on adjacent
+       edges after the head selection stage moved both to w + 4.
+     - minor
+     - A directed case in the walk run: a full event, then two events of at
+       most one tracklet per layer closing on the next two edges, in 16
+       rounds. The run prints the adjacent slot ends and last-cycle walks it
+       produced and fails if there are none.
+     - bench ``test=walk`` (32 adjacent slot ends, 40 last-cycle walks);
+       seen failing on a copy with the small events spaced apart
 
 6 Settings bus review
 =====================
@@ -408,3 +419,26 @@ below.
        idle (interface 4.3).
      - none in the bench, which writes no setting while an event is in
        flight
+   * - B2
+     - The interface did not say which value of a setting an event in
+       flight uses. The fields are read at different pipeline stages, so a
+       ``WINDOW`` write during a walk can give a reference the old position
+       width with the new deflection width (6 layers where either value
+       gives 5). Present before the settings bus as well.
+     - minor
+     - The setting registers are meant to be written while ``STATUS.idle``
+       is 1, and an event in flight may use old and new fields together
+       (interface 4.3). The edge at which each field takes effect is given
+       in specification 8.2.
+     - bench ``test=registers`` writes every setting while idle
+   * - B3
+     - A setting read runs from the bus registers through the addressed
+       unit and back to the register file's response register in one core
+       cycle, across the band and back, with no budget in the
+       specification. Estimated at 7.6 to 13.4 ns for 5 to 7 mm of wire,
+       depending on the buffers.
+     - minor
+     - The AXI pins and the register file sit over the middle of the band
+       (floorplan 3), which shortens the round trip to about 5 mm. The path
+       is timed by sign-off's ``slack`` check like every other.
+     - sign-off ``slack`` of the next whole run (not yet run)
