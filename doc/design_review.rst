@@ -126,9 +126,9 @@ of the top-level testbench), and run records are in ``runs/``.
    * - R13
      - The z-channel estimate is low.
      - minor
-     - Cells are counted per unit at the first synthesis and PREFETCH_DEPTH
-       is set from the count.
-     - run record of the first synthesis
+     - The planned size is corrected in the specification, section 2, with
+       its per-unit derivation from the synthesis of run 013.
+     - specification 2 and 2.1, synthesis of run 013
    * - R14
      - The walk formula disagreed with the latency table.
      - minor

@@ -11,7 +11,7 @@ Suva-TMU specification
 
 Suva-TMU is the track-matching and electron-identification unit of one
 detector stack in the Level-1 sector trigger chip. It is one flat sky130hd
-block of about 38,000 cells and ten SRAM macros, clocked at 80 MHz, and is
+block of 77,102 cells, ten SRAM macros among them, clocked at 80 MHz, and is
 built in two outline revisions from one netlist: ``tmu_a`` in the full
 outline and ``tmu_b`` with a strip along the north edge ceded to the readout
 buffer. The ports, registers, formats and cycle numbering are given in the
@@ -30,8 +30,9 @@ the east edge exactly 88 cycles after the event's last end-of-event marker.
 =======
 
 The units are listed in data-flow order in the table below, with their RTL
-modules and the cell estimates of the plan at PREFETCH_DEPTH = 4. Measured
-counts are kept in the run records.
+modules and their planned cell counts at PREFETCH_DEPTH = 4. A count is the
+sum over every instance of the unit's modules in the synthesis of run 013,
+with the unit's clock gates and macros, and is derived in section 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -40,54 +41,65 @@ counts are kept in the run records.
    * - unit
      - modules
      - function
-     - estimate
+     - cells
    * - link input (6)
      - ``tmu_link_input``
      - input register, event counter, slot write side, drop rule
-     - 2,000
+     - 2,324
    * - event control
      - ``tmu_event_control``
      - close, run boundary, read slot schedule, read sequencer, walk slot
-     - (in link input)
+     - 2,332
    * - layer buffer (6)
      - ``tmu_sram_32x256``
      - one macro each, four slots of 64 tracklets
-     - 800
+     - 6
    * - projection (6)
      - ``tmu_projection``
      - position times factor, two stages, ``PROJECTION`` register
-     - 3,600
+     - 6,951
    * - crossbar
      - ``tmu_crossbar``
      - z-row steering to the channels, ``ZMASK`` registers
-     - 1,500
+     - 1,448
    * - window settings
      - ``tmu_window_settings``
      - ``WINDOW`` registers of the five other layers
-     - (in control)
+     - 678
    * - z-channel (3)
      - ``tmu_zchannel``, ``tmu_prefix_queue``, ``tmu_walk_grant``, ``tmu_match``
      - queues, window walk, match selection
-     - 16,500
+     - 47,178
    * - track assembly
      - ``tmu_track_assembly``
      - table lookups, fit, pid sum, ``TRACK``, ``ELECTRON`` and ``JET``
        momentum registers
-     - 5,000
+     - 6,602
+   * - tables (4)
+     - ``tmu_sram_32x256``, ``tmu_sram_8x1024``
+     - coefficient table and three pid weight tables, one macro each
+     - 4
    * - sorter
      - ``tmu_sorter``
      - best four tracks per event
-     - 2,500
+     - 5,387
    * - trigger
      - ``tmu_trigger``
      - trigger bits, records, word timing, east register, ``JET`` count
        register
-     - 2,000
+     - 1,534
    * - control
      - ``tmu_axi_slave``, ``tmu_register_file``, ``tmu_reset_control``
      - AXI4-Lite slave, control and status registers, counters, settings
        bus, table access, resets
-     - 3,000
+     - 1,842
+   * - tracklet path and top level
+     - ``tmu_tracklet_path``, ``suva_tmu`` (own cells)
+     - lower bound of the reference stream, loss sums, settings read merge
+     - 1,009
+
+The units sum to 77,295 cells, and the flattened netlist has 77,102, which
+is the planned size of the block (section 2.1).
 
 The wrappers ``tmu_sram_32x256``, ``tmu_sram_8x1024``, ``tmu_clock_gate`` and
 ``tmu_reset_sync`` hold every SRAM macro, clock gate cell and reset
@@ -97,7 +109,218 @@ the match selection. The top module is ``suva_tmu``.
 Each setting register is held by the unit that uses it and is written and
 read over the settings bus from the register file (section 8.2), so that
 the bus and not every setting bit runs along the band between the macro
-rows. The estimates of the plan count the setting registers in control.
+rows. The count of each unit includes its own setting registers.
+
+2.1 Sizes
+---------
+
+The planned size of the block is 77,102 cells, the synthesized size of its
+netlist in run 013. Of these, 12,482 are flip-flops, 150 are clock gates and
+10 are SRAM macros. The first plan gave about 38,000 cells. That figure was
+an estimate made before the RTL was written, and the derivation below
+replaces it.
+
+The count of each unit is split in the table below. Flip-flops are the
+``sky130_fd_sc_hd__df*`` cells of the per-module report of that synthesis,
+which is written before the netlist is flattened, and logic is every other
+standard cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - unit
+     - flip-flops
+     - clock gates and macros
+     - logic
+     - cells
+   * - link input (6)
+     - 462
+     - 0
+     - 1,862
+     - 2,324
+   * - event control
+     - 319
+     - 0
+     - 2,013
+     - 2,332
+   * - layer buffer (6)
+     - 0
+     - 6
+     - 0
+     - 6
+   * - projection (6)
+     - 750
+     - 0
+     - 6,201
+     - 6,951
+   * - crossbar
+     - 316
+     - 0
+     - 1,132
+     - 1,448
+   * - window settings
+     - 85
+     - 0
+     - 593
+     - 678
+   * - z-channel (3)
+     - 8,192
+     - 147
+     - 38,839
+     - 47,178
+   * - track assembly
+     - 905
+     - 0
+     - 5,697
+     - 6,602
+   * - tables (4)
+     - 0
+     - 4
+     - 0
+     - 4
+   * - sorter
+     - 535
+     - 2
+     - 4,850
+     - 5,387
+   * - trigger
+     - 628
+     - 1
+     - 905
+     - 1,534
+   * - control
+     - 303
+     - 0
+     - 1,539
+     - 1,842
+   * - tracklet path and top level
+     - 84
+     - 0
+     - 925
+     - 1,009
+   * - sum of the units
+     - 12,579
+     - 160
+     - 64,556
+     - 77,295
+   * - change when flattened
+     - -97
+     - 0
+     - -96
+     - -193
+   * - block
+     - 12,482
+     - 160
+     - 64,460
+     - 77,102
+
+Flattening removes 97 flip-flops and 120 logic cells whose outputs no
+other unit reads, and adds 22 buffers at output ports and 2 tie cells. Most
+of the removed flip-flops hold upper event-number bits in the event
+control, because only the low three bits of an event number are used after
+the walk.
+
+Every flip-flop holds a register bit of the RTL, as the table below shows
+for each unit. Synthesis removes bits that hold a constant or that nothing
+reads, merges bits that repeat another register, encodes the AXI slave's
+state in four bits and moves the register file's decode of two address
+flags ahead of its access register. The table gives both counts where
+they differ. Enable flip-flops are not mapped,
+so a register that loads on a condition has a multiplexer on each bit,
+which is counted as logic. The queue slots are loaded through their clock
+gates instead (section 6.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - unit
+     - registers (bits)
+     - logic that drives them
+   * - link input (6)
+     - tracklet register 32, valid and eoe 2, event number 8, entry count
+       7, four slot counts 28, so 77 per link and 462 in all
+     - event and entry counters, drop rule, count of the open slot
+   * - event control
+     - close and drop flags 25, run boundary 27, read slot schedule with
+       three waiting events 54, read sequencer and live bits 42, walk line
+       of eight stages and index line of five 126, losses and slot end 48,
+       so 322 bits and 319 flip-flops
+     - 12 compares of 8-bit event numbers, 12 compares of 7-bit counts,
+       three selections of the six layer counts by slot, boundary compares,
+       sequencer counters
+   * - projection (6)
+     - factor 8, read data register 33, two nibble products 34, stage one
+       fields 20, projected tracklet 34, so 129 bits per layer, of which
+       the low four product bits are not used, and 750 flip-flops
+     - two 13 by 4 bit products and their 17-bit sum per layer
+   * - crossbar
+     - stream register 204 (6 by 34), row masks 96, low half copy 18, steer
+       bits 18, so 336 bits, of which the 20 z-row bits of the hit layers
+       are constant, and 316 flip-flops
+     - 18 selections of a mask bit by z row, reference priority, mask
+       writes and read
+   * - window settings
+     - five position windows of 10 bits and deflection windows of 7 bits,
+       85 in all
+     - write multiplexers, word decode, read
+   * - z-channel (3)
+     - per channel: reference queue 328 (8 by 41) and its pointers 7, two
+       head references 82, their bounds 300 (two heads, five layers, two
+       bounds of 15 bits), window register 279, walk and loss state 20,
+       and five layer queues of 257 (8 slots of 31 bits and 9 pointer
+       bits), so 2,301. Match unit: head selection register 591 (the
+       589-bit window and the channel), match stage 572, candidate
+       register 122, grant copies 4, so 1,289. 8,192 in all.
+     - per channel: 90 compares of 15 bits (two bounds of two heads for
+       each of the 20 compared entries, and 10 for the hold), 20 bound
+       adders of 15 bits, the 8 to 1 read multiplexer of the reference
+       queue (41 bits), one AND-OR gate per bit of the window merge, and
+       in each layer queue the row selection of the compared entries and
+       the pointer logic. Match unit: 40 deflection compares of 9 bits, 20
+       position differences of 11 bits and their magnitudes, the pairwise
+       distance compares of each layer's four entries, the pid and
+       deflection selection.
+   * - track assembly
+     - thresholds 28, lookup stage 93, table read stage 205 (64
+       coefficient and 48 weight bits among them), products 162, partial
+       sums 93, fit 69, assembled track 66, stage valids 12, three
+       alignment stages 204, so 932 bits, of which 27 repeat other bits
+       or are constant, and 905 flip-flops
+     - six 8 by 7 bit signed products, sum of six pid weights, 18-bit
+       partial sums and their sum, saturation and magnitude of the
+       momentum, three threshold compares, table address multiplexers
+   * - sorter
+     - group of four tracks 248, list of four tracks 248, group and list
+       state 39, so 535
+     - 4 insertion compares of 18-bit keys with 3 to 1 multiplexers of 62
+       bits, 16 key compares of the merge, selection of each of the four
+       places among up to eight tracks, saturating counts
+   * - trigger
+     - close delay of 86 stages by 4 bits 344, east register 276 (word
+       16, records 256, record valids 4), ``JET`` count 6, valid and
+       pending 2, so 628
+     - clearing of the word and records outside a send, record and
+       electron counts, jet compare, pending term of the close delay
+   * - control
+     - AXI slave 95, the core's copy of an access and its response 92,
+       ``CTRL`` and its write pulse 2, settings bus 25, five 16-bit
+       counters 80, reset synchronizers and sequence 9, so 303
+     - counter adders, register and table read multiplexers, address
+       decode, AXI state
+   * - tracklet path and top level
+     - lower bound of the reference stream 75 (five of 15 bits), loss sums
+       9, so 84
+     - five 15-bit bound subtractions, loss sums, merge of the units'
+       settings read words
+
+Synthesis removes every cell whose output reaches no register or port, so
+the count holds no logic without a load, and no cell was added to reach a
+size. The z-channels hold 61% of the block. Their compares run against
+both heads that the next cycle can see, so that the walk loop closes in one
+cycle (section 4), and the effect of PREFETCH_DEPTH on them is given in
+section 4.1.
 
 3 Pipeline
 ==========
