@@ -528,7 +528,9 @@ tracks, so depth 4, the plan's value, is kept.
      - 88%
 
 The share of tracks fully gathered comes from the reference model in the
-sustained workload run, with the model and RTL set to each depth.
+sustained workload run, with the model and RTL set to each depth. The table
+was made on the RTL of commit 1309738, before the settings moved into their
+units; the RTL of run 013 has 77,102 cells at depth 4 (section 2).
 
 5 Memories
 ==========
