@@ -28,8 +28,8 @@ set_voltage_domain -name CORE -power $power -ground $ground
 # The straps run out to the die edge, where the chip grid feeds the block.
 define_pdn_grid -name core -voltage_domains CORE -pins {met4 met5}
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.60 -pitch 54.40 -spacing 25.60 -offset 13.60 -extend_to_boundary
-add_pdn_stripe -grid core -layer met5 -width 1.60 -pitch 54.40 -spacing 25.60 -offset 13.60 -extend_to_boundary
+add_pdn_stripe -grid core -layer met4 -width $::tmu::strap_width -pitch $::tmu::strap_pitch -spacing 25.60 -offset $::tmu::strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer met5 -width $::tmu::strap_width -pitch $::tmu::strap_pitch -spacing 25.60 -offset $::tmu::strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

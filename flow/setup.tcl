@@ -14,6 +14,10 @@ namespace eval ::tmu {
     # Gaps of 60 um between neighbouring macros: each write bus drops to its
     # buffer's edge side through the gap beside it (design review R10).
     variable macro_gap    60.0
+    # Core grid straps on met4 and met5, VPWR first in each pitch
+    variable strap_width  1.60
+    variable strap_pitch  54.40
+    variable strap_offset 13.60
     variable west_end     100.0
     variable middle_min   200.0
     variable band_min     150.0
@@ -182,6 +186,9 @@ proc ::tmu::plan {} {
     variable aspect
     variable halo
     variable macro_gap
+    variable strap_width
+    variable strap_pitch
+    variable strap_offset
     variable west_end
     variable middle_min
     variable band_min
@@ -275,7 +282,17 @@ proc ::tmu::plan {} {
             dict set sites $slot [list $x $y $orientation]
             set x [snap_up [expr {$x + $width + $macro_gap}] $site_width]
         }
-        set x [expr {$core_x2 - $halo + $macro_gap}]
+        # The 20 um between the halos of the two table columns is too narrow
+        # for a pair of straps, and its rows reach the grid only through the
+        # VPWR met4 strap that crosses it. The columns stand west of the east
+        # halo by as much as puts that strap in the middle of the gap: with a
+        # strap 0.7 um from a halo, the grid's repair left four tap rows of
+        # the gap unconnected (run 013).
+        set outer_width [lindex [macro_size [lindex $row end]] 0]
+        set gap_center [expr {$core_x2 - $halo - $outer_width - $macro_gap / 2}]
+        set strap_center [expr {$core_x1 + $strap_offset + $strap_width / 2}]
+        set shift [expr {fmod($gap_center - $strap_center, $strap_pitch)}]
+        set x [expr {$core_x2 - $halo + $macro_gap - $shift}]
         foreach slot [lreverse [lrange $row $buffer_columns end]] {
             lassign [macro_size $slot] width height
             set x [snap_down [expr {$x - $macro_gap - $width}] $site_width]
