@@ -231,7 +231,7 @@ check-cases: $(VIEWS)
 	$(OPENROAD) tests/cases/floorplan_faults.tcl > $(CASES)/floorplan_faults.log 2>&1
 	! $(MAKE) --no-print-directory check-floorplan LEVEL=tmu_a TMU_PENDING=/dev/null FLOORPLAN_ODB=$(CASES)/floorplan_faults.odb \
 	  CHECK_SDC=tests/cases/unmatched.sdc > $(CASES)/check_floorplan.log 2>&1
-	for item in sdc_queries macro_rows strip halos pin_sides scan_chains; do \
+	for item in sdc_queries die_area macro_rows strip halos pin_sides east_pins scan_chains; do \
 	  grep -q "^FAIL  $$item " $(CASES)/check_floorplan.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 	TMU_ODB=$(call LEVEL_RESULTS,tmu_b)/$(STAGE).odb TMU_FAULTY=$(CASES)/pins_moved.odb \

@@ -17,6 +17,8 @@ set density_limit 0.60
 set density_bin   100.0
 set south_row     {u_buffer[0] u_buffer[1] u_buffer[2] u_coefficients u_pid_weights[0]}
 set north_row     {u_buffer[3] u_buffer[4] u_buffer[5] u_pid_weights[1] u_pid_weights[2]}
+set south_tables  {u_coefficients u_pid_weights[0]}
+set north_tables  {u_pid_weights[1] u_pid_weights[2]}
 set sram_masters  {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set synchronizers {u_core_reset_sync u_axi_reset_sync}
 
@@ -133,6 +135,36 @@ set die  [box_um [$block getDieArea]]
 set core [box_um [$block getCoreArea]]
 lassign $die die_x1 die_y1 die_x2 die_y2
 lassign $core core_x1 core_y1 core_x2 core_y2
+
+# Die area against the outline goal of the level's limits
+set limits_file "signoff/$level.limits.toml"
+set die_limit ""
+if {[file exists $limits_file]} {
+    set channel [open $limits_file]
+    set in_goal 0
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*\[} $line]} {
+            set in_goal [regexp {^\s*\[\[goal\]\]} $line]
+            set figure ""
+            set maximum ""
+            continue
+        }
+        if {!$in_goal} continue
+        regexp {^\s*figure\s*=\s*"([^"]*)"} $line -> figure
+        regexp {^\s*max\s*=\s*([0-9_.eE+]+)} $line -> maximum
+        if {$figure eq "die_area_um2" && $maximum ne ""} {
+            set die_limit [string map {_ ""} $maximum]
+        }
+    }
+    close $channel
+}
+set die_area [area $die]
+if {$die_limit eq ""} {
+    result die_area 0 "no die_area_um2 goal in $limits_file"
+} else {
+    result die_area [expr {$die_area <= $die_limit}] \
+        [format "die %.2f x %.2f um = %.0f um2, limit %.0f um2" [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] $die_area $die_limit]
+}
 
 set srams {}
 foreach inst [$block getInsts] {
@@ -398,6 +430,40 @@ if {[llength $unplaced]} {
 }
 result pin_sides [expr {![llength $wrong]}] \
     [expr {[llength $wrong] ? [join [lrange $wrong 0 4] "; "] : "every port on its edge, on met2 or met3"}]
+
+# East pins in the band between the table rows, one met3 track apart at
+# least. When the band is too short for them, place_pin puts the rest on
+# free tracks outside it without an error.
+set band_y1 [tcl::mathfunc::max {*}[lmap slot $south_tables {expr {[lindex [box_um [[lindex [slot_sram $slot] 0] getBBox]] 3] + $halo}}]]
+set band_y2 [tcl::mathfunc::min {*}[lmap slot $north_tables {expr {[lindex [box_um [[lindex [slot_sram $slot] 0] getBBox]] 1] - $halo}}]]
+set pitch [um [[[ord::get_db_tech] findLayer met3] getPitch]]
+set east {}
+foreach bterm [$block getBTerms] {
+    set name [plain [$bterm getName]]
+    set box [pin_box $bterm]
+    if {![string match trg_* $name] || $box eq ""} continue
+    lassign $box - y1 - y2
+    lappend east [list [expr {($y1 + $y2) / 2}] $name $y1 $y2]
+}
+set east [lsort -real -index 0 $east]
+set crowded {}
+if {![llength $east]} {
+    lappend crowded "no placed east pins"
+}
+foreach pin $east {
+    lassign $pin y name y1 y2
+    if {$y1 < $band_y1 - 1e-3 || $y2 > $band_y2 + 1e-3} {
+        lappend crowded [format "%s at y = %.2f um outside the band" $name $y]
+    }
+}
+foreach lower [lrange $east 0 end-1] upper [lrange $east 1 end] {
+    set distance [expr {[lindex $upper 0] - [lindex $lower 0]}]
+    if {$distance < $pitch - 1e-3} {
+        lappend crowded [format "%s %.2f um from %s" [lindex $upper 1] $distance [lindex $lower 1]]
+    }
+}
+result east_pins [expr {![llength $crowded]}] \
+    [expr {[llength $crowded] ? [join [lrange $crowded 0 4] "; "] : [format "%d pins within y = %.2f to %.2f um, none closer than %.2f um" [llength $east] $band_y1 $band_y2 $pitch]}]
 
 # ----------------------------------------------------------------------------
 # Routing layers and supplies

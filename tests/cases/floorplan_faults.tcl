@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# die_area: the die raised by a quarter of its height
+set die [$block getDieArea]
+set raised [odb::Rect]
+$raised init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$die dy] / 4}]
+$block setDieArea $raised
+
 # pin_sides: a link pin on the north edge
 set die [$block getDieArea]
 set pin [lindex [[$block findBTerm {link0_data[0]}] getBPins] 0]
@@ -48,6 +54,23 @@ set pin_box [lindex [$pin getBoxes] 0]
 set layer [$pin_box getTechLayer]
 odb::dbBox_destroy $pin_box
 odb::dbBox_create $pin $layer 100000 [expr {[$die yMax] - 2000}] 100280 [$die yMax]
+
+# east_pins: one pin in front of u_pid_weights[0], one a third of a track
+# from its neighbour
+proc move_pin {name y} {
+    set pin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $layer $x1 [expr {$y - $height / 2}] $x2 [expr {$y + $height / 2}]
+}
+set table [[find_sram {u_pid_weights[0]}] getBBox]
+move_pin {trg_record[100]} [expr {([$table yMin] + [$table yMax]) / 2}]
+set neighbour [[lindex [[$block findBTerm {trg_record[199]}] getBPins] 0] getBBox]
+move_pin {trg_record[200]} [expr {([$neighbour yMin] + [$neighbour yMax]) / 2 + 230}]
 
 # scan_chains: chain 3 broken in its middle
 set bterm [$block findBTerm {scan_out[3]}]
