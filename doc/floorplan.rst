@@ -10,19 +10,23 @@ Suva-TMU floorplan and power grid
 ===========
 
 Suva-TMU is a rectangle with its long axis from west to east. Ten SRAM macros
-stand in two rows along the north and south core edges, and the logic fills
-the band between the rows and the two ends. Data enters on the west edge,
-crosses the band past the macros and leaves on the east edge. Both revisions
-share the die width, every macro position and every west, east and south pin.
-Revision B differs from revision A only by a strip of rows taken off the north
-edge.
+stand in two rows along the north and south core edges. The six buffers fill
+the three west columns, and the coefficient table and the three weight tables
+stand in two columns against the east core edge. The logic fills the band
+between the rows, the west end and the middle, which is the region of full
+core height between the buffer and the table columns. Data enters on the
+west edge, crosses the band past the buffers and the middle, and leaves on
+the east edge between the table rows. Both revisions share the die width,
+every macro position and every west, east and south pin. Revision B differs
+from revision A only by a strip of rows taken off the north edge.
 
 The outline is computed by ``flow/floorplan.tcl`` from the cell area of the
 synthesized netlist, so every size below follows from the netlist and the
-rules of section 1.2. The figures in this chapter are those of the netlist of
-the frozen RTL of commit 2a11d86 (run 009), with 599,339 um2 of standard
-cells as synthesized and 673,835 um2 with every flop counted as its scan flop, and
-change with every synthesis.
+rules of section 1.2. The figures in this chapter are those of the floorplan
+databases of run 013, on the RTL of commit eaccf92 with the head selection,
+the settings bus and the queue slot clock gates. Its netlist has 570,936 um2
+of standard cells as synthesized and 649,024 um2 with every flop counted as
+its scan flop. The figures change with every synthesis.
 
 1.1 Outline
 -----------
@@ -38,22 +42,22 @@ in um, and the die origin is at its south-west corner.
      - revision A (``tmu_a``)
      - revision B (``tmu_b``)
    * - die
-     - 3,152.84 x 1,349.12
-     - 3,152.84 x 1,297.44
+     - 3,128.92 x 1,354.56
+     - 3,128.92 x 1,305.60
    * - core
-     - 3,109.60 x 1,245.76
-     - 3,109.60 x 1,194.08
+     - 3,085.68 x 1,234.88
+     - 3,085.68 x 1,185.92
    * - core origin
-     - (21.62, 51.68)
-     - (21.62, 51.68)
+     - (21.62, 59.84)
+     - (21.62, 59.84)
    * - macro and halo area in the core
      - 2,263,169 um2
      - 2,263,169 um2
    * - free area
-     - 1,610,647 um2
-     - 1,449,942 um2
+     - 1,547,276 um2
+     - 1,396,201 um2
    * - starting utilization
-     - 41.8%
+     - 41.9%
      - 46.5%
 
 1.2 Derivation
@@ -68,37 +72,58 @@ first passes, revision B started at 59% of its rows once the scan flops
 were in, and its densest bin at global placement reached 62.0%. The sizes
 follow from these rules:
 
-1. The free area of revision A is the starting cell area divided by 0.42.
+1. The free area of revision A is the starting cell area divided by 0.42,
+   649,024 um2 / 0.42 = 1,545,295 um2.
 2. The macro and halo area counts each macro with a 20 um halo on every side
    that lies in the core. The south halos lie in the die margin, so the
    south row counts (w + 40) x (h + 20) and the north row (w + 40) x (h + 40)
-   for a macro of width w and height h, which gives 2,263,169 um2.
-3. The core of revision A is their sum, 3,867,538 um2, as a rectangle of
+   for a macro of width w and height h, which gives 2,263,169 um2. The halo
+   east of the east tables lies in the core and is counted.
+3. The core of revision A is their sum, 3,808,464 um2, as a rectangle of
    aspect ratio 2.5, with its height rounded up to whole rows (2.72 um) and
-   its width to whole sites (0.46 um), which gives 3,873,815 um2. The width
-   is raised where the macro rows, the 100 um west end and a 200 um east end
-   would not fit, which is not the case for the current netlist.
+   its width to whole sites (0.46 um), which gives 3,085.68 x 1,234.88 um
+   or 3,810,445 um2. The width is raised where a row would not fit along
+   the core: the 100 um west end, the macros of the longer row with their
+   60 um gaps, a middle of at least 200 um between the buffer and the table
+   columns and the 20 um halo east of the tables. For the current macros
+   this is 2,934.42 um, so the width is not raised. The flow stops with an
+   error when the middle comes out below 200 um or the band below 150 um.
 4. The strip of revision B holds a tenth of revision A's free area,
-   161,065 um2 / 3,109.60 um = 51.8 um, rounded to 19 rows (51.68 um). Its
+   154,728 um2 / 3,085.68 um = 50.1 um, rounded to 18 rows (48.96 um). Its
    free area is 0.9 of revision A's, so its starting utilization is
    0.42 / 0.9 = 46.7% before rounding, and 46.5% after it.
-5. The die margin is 47 sites (21.62 um) on the west and east edges, and at
-   least 16 rows (43.52 um) on the south and north edges, where it holds the
-   halos behind the macro rows and serves as the channel to the macros'
-   edge-side pins. Port 0 of each table carries lookups as well as AXI
-   access, so up to 80 wires run in this channel behind one macro. The
+5. The die margin is 47 sites (21.62 um) on the west and east edges, and
+   at least 16 rows (43.52 um) on the south and north edges, where it
+   holds the halos behind the macro rows and serves as the channel to the
+   macros' edge-side pins. Port 0 of each table carries lookups as well as
+   AXI access, so up to 80 wires run in this channel behind one macro. The
    global router counts capacity in cells of 6.9 um from the die origin, and
    a routing cell that a macro edge cuts near its far side keeps almost no
-   room for the pins along that edge. Of the margins from 16 to 28 rows, the
+   room for the pins along that edge. Of the margins from 16 to 22 rows, the
    flow takes the one that puts the read-port edges of the 32x256 macros
    (top edge in the south row, bottom edge in the north row) nearest beyond
-   a routing cell edge. For the current netlist this is 19 rows (51.68 um),
-   with the south edges 0.68 um and the north edges 1.12 um into their
+   a routing cell edge. For the current netlist this is 22 rows (59.84 um),
+   with the south edges 1.94 um and the north edges 1.12 um into their
    routing cells. The 8x1024 tables, 49 um taller, then have those edges
-   1.34 um (south) and 1.78 um (north) into theirs; no margin serves both
+   2.60 um (south) and 1.78 um (north) into theirs. No margin serves both
    heights in every netlist.
+6. The margin is searched within six rows above the least, because each
+   extra row adds 2.72 um at both the south and the north edge and so
+   raises the die area by 17,021 um2. The specification limits the die
+   area to 4,254,000 um2 in revision A and 4,091,000 um2 in revision B.
+   Searched within twelve extra rows, the first floorplan of run 013 took
+   27 rows and put revision A's die at 3,128.46 x 1,381.76 um, or
+   4,322,781 um2. With 22 rows the dies of run 013 are 4,238,310 um2 (A)
+   and 4,085,118 um2 (B), 15,690 um2 and 5,882 um2 below their limits, so
+   one more row would put both over. ``make check-floorplan`` compares the
+   die with the limit (item ``die_area``).
+7. The north row stands against revision B's north core edge (section 2.2)
+   and is not moved for the routing cells. Lowered by two rows, so that its
+   read-port edges would align on their own, it left a channel of 7.4 um
+   above its halos in revision B that the power grid could not strap
+   (``PDN-0179`` in run 013).
 
-The die of revision A is 2.34:1 with these margins; its core is 2.50:1.
+The die of revision A is 2.31:1 with these margins, and its core is 2.50:1.
 
 Scan flops, repair buffers and the clock tree add cells after the outline is
 fixed. The placed utilization of each stage is reported by
@@ -110,11 +135,13 @@ fixed. The placed utilization of each stage is reported by
 2.1 Macro views
 ---------------
 
-The macros' abstracts give the sizes and pin sides in the table below. The
-pins of port 0 lie on the south and west edges of the macro in R0, and those
-of port 1 on the north and east edges. Each macro blocks met1 to met4, and
-its vccd1 and vssd1 rings run on met4 along its west and east edges and on
-met3 along its south and north edges.
+The macros' abstracts give the sizes and pin sides in the table below, for
+the macro in R0. The pins of port 0 lie on the south and west edges, and
+those of port 1 on the north and east edges, except for four address bits
+of port 1 of the 32x256 macro, which lie on its south edge 64 um from its
+south-east corner. Each macro blocks met1 to met4, and its vccd1 and vssd1
+rings run on met4 along its west and east edges and on met3 along its south
+and north edges.
 
 .. list-table::
    :header-rows: 1
@@ -127,29 +154,38 @@ met3 along its south and north edges.
      - 479.78 x 397.50
      - south: clk0, din0, dout0, wmask0, addr0[0], addr1[7:4];
        west: addr0[7:1], csb0, web0;
-       north: clk1, dout1, addr1[3];
-       east: addr1[2:0], csb1
+       north: clk1, dout1, addr1[0];
+       east: addr1[3:1], csb1
    * - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
      - 455.30 x 446.46
      - south: din0, dout0, wmask0, addr0[2:0];
        west: clk0, csb0, web0, addr0[9:3];
-       north: dout1, addr1[9:7];
-       east: clk1, csb1, addr1[6:0]
+       north: dout1, addr1[2:0];
+       east: clk1, csb1, addr1[9:3]
 
 2.2 Rows
 --------
 
+The six buffers stand in the three west columns, ``u_buffer[0]`` to
+``u_buffer[2]`` in the south row and ``u_buffer[3]`` to ``u_buffer[5]`` in
+the north row, with the first column 100 um east of the west core edge. The
+four tables stand in two columns against the east core edge, with a halo of
+rows (20.34 um) between the east column and the core edge. The coefficient
+table and ``u_pid_weights[0]`` are in the south row, and ``u_pid_weights[1]``
+and ``u_pid_weights[2]`` in the north row. The middle lies between the two
+groups of columns, and it is wider in the north row, where
+``u_pid_weights[1]`` is narrower than the coefficient table below it.
+
 The south row stands flush with the south core edge in R0, so that port 0
 faces the die edge and the read port 1 faces the band. The north row is
-mirrored (MX) for the same reason. Neighbouring macros stand 60 um apart,
-and each row starts 100 um east of the west core edge. Each gap carries the
-write bus of the buffer beside it down to that buffer's edge-side port
-(design review R10); the 20 um between the two halos of a gap is a
-placement blockage as well, so that the placer leaves the channel and its
-mouth to the wires.
-The north row is placed with its halo below the north core edge of
-revision B, so that no macro or halo lies in the strip, and it keeps this
-place in revision A.
+mirrored (MX) for the same reason. Neighbouring macros of a group stand
+60 um apart. Each gap between buffers carries the write bus of the buffer
+beside it down to that buffer's edge-side port (design review R10). The
+20 um between the two halos of each gap, the gap between the tables
+included, is a placement blockage as well, so that the placer leaves the
+channel and its mouth to the wires. The north row is placed with its halo
+against the north core edge of revision B, so that no macro or halo lies in
+the strip, and it keeps this place in revision A.
 
 The placed lower-left corners are given in the table below, in um from the
 die origin. They are equal in both revisions.
@@ -166,28 +202,28 @@ die origin. They are equal in both revisions.
    * - ``u_buffer[0]``
      - R0
      - 121.90
-     - 51.68
-     - 449.18
+     - 59.84
+     - 457.34
    * - ``u_buffer[1]``
      - R0
      - 661.94
-     - 51.68
-     - 449.18
+     - 59.84
+     - 457.34
    * - ``u_buffer[2]``
      - R0
      - 1,201.98
-     - 51.68
-     - 449.18
+     - 59.84
+     - 457.34
    * - ``u_coefficients``
      - R0
-     - 1,742.02
-     - 51.68
-     - 449.18
+     - 2,091.62
+     - 59.84
+     - 457.34
    * - ``u_pid_weights[0]``
      - R0
-     - 2,282.06
-     - 51.68
-     - 498.14
+     - 2,631.66
+     - 59.84
+     - 506.30
    * - ``u_buffer[3]``
      - MX
      - 121.90
@@ -205,23 +241,24 @@ die origin. They are equal in both revisions.
      - 1,224.38
    * - ``u_pid_weights[1]``
      - MX
-     - 1,742.02
+     - 2,116.00
      - 777.92
      - 1,224.38
    * - ``u_pid_weights[2]``
      - MX
-     - 2,257.68
+     - 2,631.66
      - 777.92
      - 1,224.38
 
 The north edge of revision B's core is at 1,245.76 um, so the halo above the
 north row ends 1.38 um below it, the rest of a row.
 
-2.3 Band and ends
------------------
+2.3 Band, middle and ends
+-------------------------
 
 The free regions are given in the table below. The band heights are measured
-between the halos of the two rows.
+between the halos of the two rows, and the widths between the halos or the
+core edge.
 
 .. list-table::
    :header-rows: 1
@@ -231,33 +268,33 @@ between the halos of the two rows.
      - size (um)
      - contents
    * - west end
-     - 80 wide, full height
+     - 80.28 wide, full height
      - link input registers, event control
    * - band at the buffer columns
-     - 337.7 high
-     - projection, crossbar, z-channels
-   * - band at ``u_coefficients`` and ``u_pid_weights[1]``
-     - 288.7 high
-     - track assembly
-   * - band at ``u_pid_weights[0]`` and ``u_pid_weights[2]``
-     - 239.8 high
-     - track assembly
-   * - east end
-     - 373.4 to 397.8 wide, full height
-     - sorter, trigger, east registers, AXI slave and register file in the
-       north-east
+     - 1,599.86 long, 329.54 high
+     - projection, crossbar
+   * - middle
+     - 369.86 wide (394.24 in the north row), full height
+     - z-channels, grant, match unit, AXI slave and register file
+   * - band at the table columns
+     - 1,035.34 long, 280.58 high at ``u_coefficients`` and 231.62 high at
+       ``u_pid_weights[0]``
+     - track assembly, sorter, trigger, east registers
    * - strip above the north row (revision A only)
-     - 51.68 high
-     - any logic over the two ends; kept free over the macro columns
+     - 48.96 high (50.34 above the halos)
+     - any logic over the west end and the middle, kept free over the two
+       groups of columns
 
+East of the tables only their halo remains, so the block has no east end.
 The halos are hard placement blockages and hold no cell, tap cells
 included. The 20 um between the halos of each gap, and in revision A the
-strip above the north row over the macro columns, are soft blockages: the
-global placer leaves them free, and the legalizer may put repair buffers
-there. In run 006 the placer had put 7,366 cells into that part of the
-strip, whose nets reach the band only through the gaps, and global routing
-overflowed over the north macros; with the blockage, run 007 put 9 cells
-there.
+strip above each group of north columns (x 101.90 to 1,701.76 um and
+2,096.00 to 3,106.96 um), are soft blockages. The global placer leaves them
+free, and the legalizer may put repair buffers there. In run 006 the placer
+had put 7,366 cells into the strip above the macros, whose nets reach the
+band only through the gaps, and global routing overflowed over the north
+macros. With the blockage, run 007 put 9 cells there. The strip over the
+middle is not blocked, because the middle reaches it at full height.
 Rows are cut at the halos, so no row shorter than the macro height remains
 beside a macro.
 
@@ -268,7 +305,9 @@ Every port is placed by ``flow/pins.tcl`` at coordinates computed from the
 outline of revision A and the north core edge of revision B, so that the
 west, east and south pins are identical in both revisions. Ports are spread
 evenly over their range, lowest bit first from south to north or from west
-to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
+to east. The pin shapes are 2.0 um deep and lie on the tracks of their
+layer. The ranges in the table below run from the centre of the first pin
+to the centre of the last, and the pitch is their mean distance.
 
 .. list-table::
    :header-rows: 1
@@ -282,23 +321,23 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - west
      - ``link0`` to ``link2``: data, valid, eoe
      - met3
-     - y 64.26 to 636.14
-     - 5.7
+     - y 72.42 to 640.22
+     - 5.62
    * - west
      - ``link3`` to ``link5``: data, valid, eoe
      - met3
-     - y 661.30 to 1,233.18
-     - 5.7
+     - y 665.38 to 1,233.18
+     - 5.62
    * - east
      - ``trg_valid``, ``trg_word``, ``trg_record_valid``, ``trg_record``
      - met3
-     - y 63.58 to 1,233.86
-     - 4.2
+     - y 536.86 to 747.66
+     - 0.76
    * - north
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - met2
-     - x 2,745.05 to 3,119.03
-     - 3.1
+     - x 1,713.27 to 2,060.11
+     - 2.92
    * - south
      - ``scan_in[0]`` to ``scan_in[15]``
      - met2
@@ -307,20 +346,32 @@ to east. The pin shapes are 2.0 um deep and lie on the tracks of their layer.
    * - south
      - ``scan_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, ``scan_en``
      - met2
-     - x 1,699.47 to 1,724.31
-     - 5.0
+     - x 1,874.27 to 1,899.11
+     - 4.97
    * - south
      - ``scan_out[0]`` to ``scan_out[15]``
      - met2
-     - x 2,778.63 to 3,109.83
-     - 22.1
+     - x 1,916.59 to 2,056.89
+     - 9.35
 
 Links 0 to 2 enter on the southern half of the west edge and links 3 to 5 on
-the northern half, next to the buffers that they write. The clock and reset
-pins lie below the 60 um gap between ``u_buffer[2]`` and ``u_coefficients``.
-The AXI pins lie east of the north macro row, above the AXI slave and
+the northern half, next to the buffers that they write. The 277 east pins
+lie in the band between the table rows, from the halo top of
+``u_pid_weights[0]`` at 526.30 um to the halo bottom of the north tables at
+757.92 um, which is the same in both revisions. Their range gives 0.76 um
+per pin, so neighbouring pins sit one or two met3 tracks apart (0.68 or
+1.36 um). The band is sized by the cell area, and below about 581,200 um2 of
+cells it would no longer hold 277 met3 tracks within its range.
+``place_pin`` would then move the pins that do not fit to free tracks
+outside the band without an error. The floorplan check therefore requires
+every east pin within the band and no two closer than 0.68 um (item
+``east_pins``).
+
+The clock, reset and scan control pins lie at the centre of the middle on
+the south edge, and ``scan_out`` follows east of them within the middle.
+The AXI pins lie over the middle on the north edge, above the AXI slave and
 register file. The north pins have the same x in both revisions and lie on
-each revision's own north edge, 51.68 um lower in revision B.
+each revision's own north edge, 48.96 um lower in revision B.
 ``make check-pins`` compares the two revisions' databases pin by pin.
 
 4 Power grid
@@ -347,7 +398,8 @@ The grid, built by ``flow/pdn.tcl``, has the layers in the table below.
      - vertical
      - 1.60
      - 54.40
-     - straps in the band, the ends and the strip, cut at the halos
+     - straps in the band, the west end, the middle, the gaps and the
+       strip, cut at the halos
    * - met5
      - horizontal
      - 1.60
@@ -356,24 +408,64 @@ The grid, built by ``flow/pdn.tcl``, has the layers in the table below.
 
 The met5 straps cross every macro and join its met4 ``vccd1`` and ``vssd1``
 rings through via4, which connects the macros to ``VPWR`` and ``VGND``. The
-straps run out to the die edges, where the chip grid feeds the block: met5 at
-the west and east edges, and met4 at the south and north edges in the two
-ends and, in revision A, above the north row. Each such strap end is a feed
-point, and the sign-off configurations list them under ``[power]
-sources``. ``make power-sources LEVEL=tmu_a`` writes the list from the
-floorplan database.
+straps run out to the die edges, where the chip grid feeds the block. The
+met5 straps run from the west to the east die edge, except one ``VPWR``
+strap in revision A's strip, which is cut into pieces and feeds nothing. The
+met4
+straps reach the south and north edges where no macro row stands between
+them and the edge: in the west end, in the middle, and in the gaps of the
+rows, where one ``VGND`` strap runs in each gap. The tables stand against
+the east core edge, so no met4 strap reaches an edge east of the middle
+outside the gaps. In revision A the met4 straps of the strip above the north
+row reach the north edge over the whole width. Each such strap end is a feed
+point, and the sign-off configurations list them under ``[power] sources``.
+``make power-sources LEVEL=tmu_a`` writes the list from the floorplan
+database. The feed points of run 013's floorplans are counted in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - edge
+     - layer
+     - revision A (``VPWR``, ``VGND``)
+     - revision B (``VPWR``, ``VGND``)
+   * - west
+     - met5
+     - 22, 23
+     - 22, 22
+   * - east
+     - met5
+     - 22, 23
+     - 22, 22
+   * - south
+     - met4
+     - 7, 12
+     - 7, 12
+   * - north
+     - met4
+     - 56, 57
+     - 8, 12
 
 The static drop is limited to 3% on each rail with 6 mW per SRAM macro. The
-block is fed from its edges only, so the drop is largest on the met5 straps
-halfway between the west and east edges. Each rail has 22 met5 straps of
-3,055 um, 54 ohm each at 0.0285 ohm per square. At an estimated 160 mW
-(60 mW in the macros), each strap carries 4.0 mA, which drops
-4.0 mA x 54 ohm / 8 = 27 mV, or 1.5%, at its middle when it is fed from both
-ends. The met5 straps are kept at 1.6 um, because met5 is the only layer
-that crosses the macro rows west to east. Sign-off measured 1.06% on VPWR
-and 1.03% on VGND in revision A and 1.13% and 1.08% in revision B (run 009,
-169 mW of which 91 mW in the macros), with the worst point near the middle
-of the band, as estimated.
+estimate below takes the met5 straps as fed from the west and east edges
+only, so the drop is largest halfway between them. Each rail has 22 met5
+straps of 3,129 um, 56 ohm each at 0.0285 ohm per square. At an estimated
+160 mW (60 mW in the macros), each strap carries 4.0 mA, which drops
+4.0 mA x 56 ohm / 8 = 28 mV, or 1.6%, at its middle when it is fed from
+both ends. The estimate leaves out the met4 straps of the middle, which are
+fed from the south and north edges and join every met5 strap near
+x = 1,900 um. The met5 straps are kept at 1.6 um, because met5 is the only
+layer that crosses the macro rows west to east.
+
+The drop was last measured by sign-off in run 009, on the arrangement before
+run 012, with the tables in the rows east of the buffers and an east end of
+373 to 398 um. It was 1.06% on VPWR and 1.03% on VGND in revision A
+and 1.13% and 1.08% in revision B (169 mW of which 91 mW in the macros),
+with the worst point near the middle of the band, as estimated. The drop of
+the current arrangement will be measured by sign-off's ``ir`` check of the
+next whole run.
 
 5 Placement and scan
 ====================
@@ -383,20 +475,28 @@ the cell area over the free area of 100 um bins that are at least a quarter
 free. The global placer runs at a target density of 0.50 with timing-driven
 net weights. Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
-the target density in the two ends above 0.7. On the first netlist the
-placement peaked at 55.9% in revision A and 58.8% in revision B, both in the
-east end. On the netlist of commit d2a0c45, with the outline sized from the
-synthesized area alone, it peaked at 58.6% in revision A and at 60.8% in
-revision B, in the south-west corner of the west end, over the limit. With
-the outline sized for the scan netlist (section 1.2), the global placement
-of run 004 on the RTL of commit 50edbf3 peaks at 54.9% in revision A, at
-(422, 573) beside the gap between ``u_buffer[0]`` and ``u_buffer[1]``, and
-at 55.6% in revision B, at (222, 473) in the west end, and the placer keeps
-its target of 0.55 in both (``GPL-0023``). On the RTL of commit c2e9dea the
-flow places at a target density of 0.50: the peak is 54.6% in revision A
-(run 007, with the strip blocked, the placer raising the target to 0.55)
-and 55.4% in revision B (run 006, target raised to 0.56). On the frozen
-RTL (run 009) it is 55.1% in revision A and 55.9% in revision B.
+the target density in the west and east ends of the earlier arrangement
+above 0.7. On the first netlist the placement peaked at 55.9% in revision A
+and 58.8% in revision B, both in the east end. On the netlist of commit
+d2a0c45, with the outline sized from the synthesized area alone, it peaked
+at 58.6% in revision A and at 60.8% in revision B, in the south-west corner
+of the west end, over the limit. With the outline sized for the scan netlist
+(section 1.2), the global placement of run 004 on the RTL of commit 50edbf3
+peaks at 54.9% in revision A, at (422, 573) beside the gap between
+``u_buffer[0]`` and ``u_buffer[1]``, and at 55.6% in revision B, at
+(222, 473) in the west end, and the placer keeps its target of 0.55 in both
+(``GPL-0023``). On the RTL of commit c2e9dea the flow places at a target
+density of 0.50: the peak is 54.6% in revision A (run 007, with the strip
+blocked, the placer raising the target to 0.55) and 55.4% in revision B
+(run 006, target raised to 0.56). On the frozen RTL (run 009) it is 55.1% in
+revision A and 55.9% in revision B.
+
+The densest bins of the current arrangement, with the tables at the east
+core edge, come from run 012 on the netlist of the frozen RTL. They are
+58.8% in revision A, in the bin at (2622, 552), and 58.2% in revision B, at
+(3022, 652), both near the east end of the band between the table rows and
+close to the limit. The figures of run 013 on the current netlist are given
+in its run record.
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to
@@ -404,5 +504,5 @@ east and run in a serpentine within each slice. Chains 0 to 14 hold the
 ``core_clk`` flops, and chain 15 holds the ``axi_clk`` flops. Each
 synchronizer's first stage is placed right in front of its second stage, so
 that no chain ends on it. Each chain has its own scan enable buffer, which
-drives one leaf buffer per 32 flops. The current netlist gives chains of 785
-to 787 flops on ``core_clk`` and 95 flops on ``axi_clk``.
+drives one leaf buffer per 32 flops. The global placement of run 013 gives
+chains of 825 to 827 flops on ``core_clk`` and 95 flops on ``axi_clk``.
