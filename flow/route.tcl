@@ -25,12 +25,15 @@ if {![grt::have_routes]} {
     # The lower layers carry the cell pins and rails, so global routing keeps
     # spare room on them for detailed routing. These are set here and not at
     # the floorplan, because the placer would read them too and inflate its
-    # cells.
+    # cells. Met3 to met5 carry no cell pins and keep no reserve: on run
+    # 013's global placement of revision B a reserve of 0.10 on them left
+    # 7,962 overflow in the band between the buffer columns, and none left
+    # 1,750 (quick routes of five iterations).
     set_global_routing_layer_adjustment met1 0.45
     set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.10
-    set_global_routing_layer_adjustment met4 0.10
-    set_global_routing_layer_adjustment met5 0.10
+    set_global_routing_layer_adjustment met3 0.0
+    set_global_routing_layer_adjustment met4 0.0
+    set_global_routing_layer_adjustment met5 0.0
 
     # The clock nets keep the tree's non-default rule (double spacing) through
     # routing. Runs 006 to 011 took it off, because the global router dropped
