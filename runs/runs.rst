@@ -241,6 +241,16 @@ names the flow changes that it made.
      -
      - 665,980 (placed)
      - 2a11d86
+   * - 013
+     - both
+     - global placement of the reworked netlist, global route outside the flow
+     - not timed
+     - not timed
+     - not timed
+     - 16,319 (A), 7,962 (B) at a reserve of 0.10 on met3 to met5; 7,463 (A), 1,750 (B) without
+     -
+     - 649,024 (synthesis)
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -275,3 +285,7 @@ Each run has a record of its own in this folder:
   in the band the global route would need.
 * Run 012, the table columns moved to the east core edge: the overflow of
   the frozen netlist halved, and what is left lies in the buffer band.
+* Run 013, global placement of the reworked netlist (head selection,
+  settings bus, queue slot gates): the die over its limit, the north-row
+  channel that the grid could not strap, the cut-off tap rows between the
+  table columns, and the overflow left in the buffer band.
