@@ -370,8 +370,16 @@ CI         := build/ci
 CI_STAGE   := 3_3_place_gp
 CI_MAKE     = $(MAKE) --no-print-directory WORK_ROOT=$(CI) STAGE=$(CI_STAGE)
 CI_RESULTS  = $(CI)/$(1)/results/sky130hd/suva_tmu/base
-CI_STEPS   := lock function flow early-tmu_a early-tmu_b floorplan-tmu_a floorplan-tmu_b \
-              pins cases scan scan-case xcheck xcheck-case
+# Steps of one group run side by side; the second group reads the placed
+# databases of the first, and the third shares the four-state check's folder
+# with the second. The flow places both levels with seven threads each, so
+# that CI keeps to about 20 minutes.
+CI_FIRST   := lock function flow
+CI_SECOND  := early-tmu_a early-tmu_b floorplan-tmu_a floorplan-tmu_b \
+              pins cases scan scan-case xcheck
+CI_THIRD   := xcheck-case
+CI_STEPS   := $(CI_FIRST) $(CI_SECOND) $(CI_THIRD)
+CI_CORES   := 7
 
 # Items of the floorplan check that stop the flow itself
 FLOW_ITEMS := sdc_queries constrained macro_rows supplies
@@ -379,9 +387,16 @@ FLOW_ITEMS := sdc_queries constrained macro_rows supplies
 .PHONY: ci ci-lock ci-function ci-flow ci-pins ci-cases ci-xcheck ci-xcheck-case
 ci:
 	@mkdir -p $(CI)
+	@rm -f $(CI)/*.result
+	@for group in "$(CI_FIRST)" "$(CI_SECOND)" "$(CI_THIRD)"; do \
+	  for step in $$group; do \
+	    ( if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then echo pass; else echo fail; fi > $(CI)/$$step.result ) & \
+	  done; \
+	  wait; \
+	done
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+	  if [ "$$(cat $(CI)/$$step.result 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); echo "PASS  $$step"; \
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL  $$step  ($(CI)/$$step.log)"; tail -n 15 $(CI)/$$step.log | sed 's/^/      /'; \
@@ -397,7 +412,7 @@ ci-function:
 	signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(NUM_CORES)
 
 ci-flow:
-	$(CI_MAKE) globalplace-all
+	$(CI_MAKE) globalplace-all NUM_CORES=$(CI_CORES)
 	@for level in $(LEVELS); do \
 	  $(CI_MAKE) check-floorplan LEVEL=$$level > $(CI)/$$level/flow_check.log 2>&1 || true; \
 	done
