@@ -6,14 +6,31 @@
 Suva-TMU integration notes
 ================================
 
+Suva-TMU is one flat sky130hd hard block with ten SRAM macros, clocked at
+80 MHz. It is built in two outline revisions from one synthesized netlist:
+``tmu_a`` in the full outline and ``tmu_b`` with a strip along the north edge
+ceded to the readout buffer. The links enter on the west edge, the results
+leave on the east edge, the AXI4-Lite slave sits on the north edge, and the
+clocks, resets and scan pins are on the south edge. The ports and their
+cycle timing are specified in the Suva-TMU interface document.
+
+Sizes, pin places and scan chains in these notes are those of the global
+placement of run 014 in both revisions. The SRAM macros have typical views
+only, so every timing, power and IR-drop figure that rests on them, in the
+timing models too, is an estimate and is marked as one.
+
 1 Deliverables
 ==============
 
 Each revision is delivered as the views in the table below, built by
 ``make handoff LEVEL=tmu_a`` or ``LEVEL=tmu_b`` from the same synthesized
-netlist. The pin placement of both revisions is derived in the floorplan
-chapter of the specification, and the Suva-TMU pin table lists every pin
-with its layer and coordinates in both revisions.
+netlist. The pin placement of both revisions is derived in the Suva-TMU
+floorplan and power grid document, section 3, and the Suva-TMU pin table
+lists every pin with its layer and coordinates in both revisions. The pin
+table is written by ``make pins-doc`` from the final databases. The present
+table comes from those of runs 009 and 011, whose die was 3,152.84 um wide,
+so its coordinates do not apply to the current outline until it is written
+again.
 
 .. list-table::
    :header-rows: 1
@@ -48,17 +65,14 @@ The constraints of each mode are written on the final layout, with the port
 budgets resolved at ss_100C_1v60 from the built clock tree. The timing models
 are written from the functional constraints without their driving cells,
 because a model would count a port's driving cell into every arc of that
-port; the chip's own drivers take their place. Each corner's parasitics
+port. The chip's own drivers take their place. Each corner's parasitics
 come from the PDK's extraction rules of that corner (max at ss, nominal at
 tt, min at ff).
 
 The timing models hold the block's clock latency in clock tree path arcs,
 which count only on propagated clocks, so the chip must time them with
-propagated clocks. With ideal clocks every output of the model arrives 3.9 to
-6.0 ns too early at ss_100C_1v60.
-
-The SRAM macros have typical views only, so every timing figure that rests on
-them, in the timing models too, is an estimate.
+propagated clocks. With ideal clocks every output of the models of run 011
+arrives 3.9 to 6.0 ns too early at ss_100C_1v60 (estimate).
 
 1.1 Read-back check
 -------------------
@@ -86,7 +100,7 @@ below and fails on any miss. A missing file or corner is a miss.
      - every port of the netlist view is a pin of the abstract, and the
        abstract has no other signal pin
    * - ``pin_edges``
-     - every pin lies on the edge and layer that the floorplan chapter
+     - every pin lies on the edge and layer that the floorplan document
        gives (links west and results east on met3, AXI north and clocks,
        resets and scan south on met2)
    * - ``synthesis``
@@ -119,39 +133,151 @@ ff_n40C_1v95 model left out, and passes only when the check names both.
 2 Clocks
 ========
 
-``clk`` (80 MHz) and ``aclk`` (40 MHz) must come from one source, with every
-rising edge of ``aclk`` aligned to a rising edge of ``clk``. The block times
-the paths between them as synchronous paths of 12.5 ns, so the chip's clock
-skew between the two pins adds to both clocks' uncertainty and must stay
-within the margins that the chip's clock plan gives. In shift mode both pins
-carry the tester clock.
+The block has the two clocks given in the table below (Suva-TMU
+specification, section 6.1). Both pins are placed on met2 at the middle of
+the south edge, with their centres 1.00 um from the die edge, at the same
+x in both revisions.
 
-3 Resets and start-up
-=====================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 24 24
 
-``rst_n`` and ``aresetn`` may be asserted and released in any order and need
-no synchronization at the chip level. They must be held low for at least
-four cycles of their own clock.
+   * - pin
+     - SDC clock
+     - functional mode
+     - shift mode
+     - x (um)
+   * - ``clk``
+     - ``core_clk``
+     - 80 MHz (12.5 ns)
+     - 25 MHz (40 ns)
+     - 1,879.79
+   * - ``aclk``
+     - ``axi_clk``
+     - 40 MHz (25 ns)
+     - 25 MHz (40 ns)
+     - 1,884.39
 
-Tracklets carry no event number, so ``rst_n`` must be released while every
-link is idle between events. A link that is within an event at the release
-pairs its events with the other links' events one later until the next core
-reset, and nothing detects this.
+``aclk`` must be a synchronous divide-by-two of ``clk`` from the same source
+and in phase with it, so that every rising edge of ``aclk`` is aligned with a
+rising edge of ``clk``. The block times the paths between the two domains as
+synchronous paths of 12.5 ns. These paths lie inside the block and are not in
+the timing models, so any skew between the two pins comes out of their
+margin and is not covered by the block's sign-off. The chip's clock tree
+must therefore deliver both clocks to the pins in phase. In shift mode both
+pins carry the 25 MHz tester clock.
 
-After a core reset the unit is stopped. The expected start-up is:
+3 Resets
+========
 
-1. release both resets with the links idle,
-2. load the registers and tables through AXI while ``STATUS.idle`` is 1,
-3. write ``CTRL.run`` to 1.
+The block has the two resets given in the table below. Both are active low
+and asynchronous at the pins, and each passes a two-stage synchronizer in
+its own clock domain. The logic behind them is reset synchronously, so its
+clock must run while the reset is held. Each reset must be held low for at
+least four cycles of its own clock, and the two may be asserted and
+released in any order (Suva-TMU interface, section 6.2).
 
-The links may carry traffic during steps 2 and 3. Every link counts its
-events while the unit is stopped, and the run change applies from one event
-number on all links, so the first accepted event is complete on every link.
-The tables can be changed again only after ``CTRL.run`` is written to 0 and
-``STATUS.idle`` reads 1. Clearing run still accepts the event that the
-links are in when the write arrives, so ``STATUS.idle`` rises only after that
-event has closed on every link and its trigger word has been sent. With quiet
-links one more end-of-event marker on every link is needed.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - pin
+     - domain
+     - logic reset
+     - x (um)
+   * - ``rst_n``
+     - ``clk``
+     - every unit but the AXI slave, tables kept
+     - 1,874.73
+   * - ``aresetn``
+     - ``aclk``
+     - the AXI slave
+     - 1,889.45
+
+3.1 Start-up
+------------
+
+The recommended start-up order is:
+
+1. start both clocks and hold both resets low for at least four cycles of
+   their own clock,
+2. release both resets while every link is idle between events,
+3. load the registers and tables through AXI while ``STATUS.idle`` is 1,
+4. write ``CTRL.run`` to 1.
+
+Step 2 is needed because tracklets carry no event number. A link that is
+within an event at the release pairs its events with the other links' events
+one later until the next core reset, and nothing detects this.
+
+After a core reset the unit is stopped. The links may carry traffic during
+steps 3 and 4. Every link counts its events while the unit is stopped, and
+the run change applies from one event number on all links, so the first
+accepted event is complete on every link. The tables can be changed again
+only after ``CTRL.run`` is written to 0 and ``STATUS.idle`` reads 1.
+Clearing run still accepts the event that the links are in when the write
+arrives, so ``STATUS.idle`` rises only after that event has closed on every
+link and its trigger word has been sent. With quiet links one more
+end-of-event marker on every link is needed.
+
+3.2 A reset in mid-traffic
+--------------------------
+
+The effect of each reset asserted alone in mid-traffic is given in the table
+below (Suva-TMU interface, section 6.2, and specification, section 6.3).
+Edges r and u are the first ``clk`` edges that sample ``rst_n`` low and high
+again, and a and b the first ``aclk`` edges that sample ``aresetn`` low and
+high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * -
+     - ``rst_n`` alone
+     - ``aresetn`` alone
+   * - core
+     - registers and counters return to their reset values, tables are
+       kept, and the core leaves reset at edge u + 6 with run at 0
+     - keeps running with its registers and tables
+   * - links
+     - ignored until the link input registers sample them again from edge
+       u + 7, events counted from 0
+     - unaffected
+   * - results
+     - words driven up to edge r + 6 are sent normally, and every east
+       output is 0 from edge r + 7 until a new event is accepted
+     - unaffected
+   * - AXI outputs
+     - ready outputs dropped at the first ``aclk`` edge after edge r + 2,
+       before the core enters reset
+     - 0 from ``aclk`` edge a + 2 until the slave leaves reset at edge b + 2
+   * - access in progress
+     - answered normally if the core has performed it, otherwise answered
+       with SLVERR without effect
+     - ended, and a write that the core has performed stays performed
+   * - first access
+     - accepted when a ready output rises, at the earliest at the first
+       ``aclk`` edge at or after edge u + 7, and served normally
+     - served normally when presented in the first cycle after the release,
+       since the slave can raise a ready output from edge b + 2
+
+With both resets asserted, the core and the links behave as for ``rst_n``
+alone and the AXI outputs are 0 from edge a + 2. A ready output rises at the
+earliest at the later of edge b + 2 and the first ``aclk`` edge at or after
+edge u + 7.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+ready outputs are low while the slave is in reset and from before the core
+enters reset until after it has left it. The links are ignored while the
+core is in reset. Note that ``bvalid`` and ``rvalid`` can stay high for
+the two ``aclk`` edges of the synchronizer after ``aresetn`` falls, because
+the slave is reset synchronously. A master that shares ``aresetn`` ignores
+them during its own reset.
+
+The testbench asserts each reset alone in mid-traffic, with an access in
+flight at each phase of the AXI to core handshake and an access in the first
+cycle after each release (``test=core_reset`` and ``test=axi_reset``). It
+asserts both resets together only at its start.
 
 4 Links and results
 ===================
@@ -164,11 +290,162 @@ otherwise reported as overruns. The sector merge logic receives exactly one
 trigger word for every accepted event, 88 cycles after the event's last
 end-of-event marker.
 
-5 Power
+5 Scan
+======
+
+Full scan uses 16 chains, chain j running from ``scan_in[j]`` to
+``scan_out[j]``. The chains are shifted with ``scan_en`` and ``scan_mode``
+at 1 and the tester clock at up to 25 MHz on both ``clk`` and ``aclk``
+(Suva-TMU specification, section 6.5, and interface, section 6.3). In
+functional mode both controls must be 0, and ``scan_out`` carries no
+information. ``scan_en`` is also the test enable of every clock gate, and
+``scan_mode`` bypasses both reset synchronizers, so that the tester drives
+the resets directly. In the shift constraints every port has an input or
+output delay of a quarter of the tester period (10 ns).
+
+The chains are stitched by location after placement. Their lengths in the
+global placement of run 014, which are the same in both revisions, are given
+in the table below with the places of their pins on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 26 26
+
+   * - chains
+     - clock
+     - scan flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0 to 14
+     - ``clk``
+     - 825 to 827 each
+     - 33.35 to 86.25
+     - 1,911.53 to 2,038.95
+   * - 15
+     - ``aclk``
+     - 95
+     - 89.93
+     - 2,047.69
+
+Chain 8 holds 827 flops, chains 0, 3, 7 and 11 hold 825 and the other
+``clk`` chains 826 each, which gives 12,482 scan flops in all. Chain 15
+holds every ``axi_clk`` flop. The ``scan_in`` pins lie at the west end of the
+south edge, and the ``scan_out`` pins follow east of the clock, reset and
+scan control pins in the middle of it. ``scan_mode`` is placed at
+x = 1,869.67 um and ``scan_en`` at x = 1,894.51 um, on either side of the
+clocks and resets. ``make check-scan`` shifts through every chain of each
+final netlist.
+
+6 Power
 =======
 
-The block's static IR-drop limit of 3% per rail counts from the points where
-its met4 and met5 straps meet the die edges, which the floorplan chapter
-names. The drop of the chip's grid up to those points comes on top and must
-be budgeted by the chip owner, so that the two levels together stay within
-the chip's limit.
+The block's grid carries ``VPWR`` and ``VGND`` on alternating straps
+1.60 um wide, each net at a pitch of 54.40 um, on met4 (vertical) and met5
+(horizontal). The chip grid feeds the block where these straps reach the die
+edge: the met5 straps at the west and east edges, and the met4 straps at the
+south and north edges where no macro row stands between them and the edge
+(Suva-TMU floorplan and power grid, section 4). ``make power-sources``
+writes these feed points from the floorplan database into the sign-off
+configuration of each revision (``[power] sources``). The floorplans of run
+014 give exactly the lists that are committed, which are counted in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 44 18 18
+
+   * - edge
+     - layer
+     - place
+     - ``tmu_a`` (VPWR, VGND)
+     - ``tmu_b`` (VPWR, VGND)
+   * - west
+     - met5
+     - x = 0.50 um, y = 73.44 to 1,270.24 um (1,243.04 um in ``tmu_b``)
+     - 22, 23
+     - 22, 22
+   * - east
+     - met5
+     - x = 3,128.42 um, the same y as the west edge
+     - 22, 23
+     - 22, 22
+   * - south
+     - met4
+     - the west end, the middle (x = 1,721.62 to 2,048.02 um) and one
+       ``VGND`` strap in each gap of the south row
+     - 7, 12
+     - 7, 12
+   * - north
+     - met4
+     - the whole width in ``tmu_a``, through the strip above the north row,
+       and in ``tmu_b`` the places of the south edge and one more ``VPWR``
+       strap at x = 2,075.22 um
+     - 56, 57
+     - 8, 12
+
+The static IR drop is limited to 3% on each rail, counted from these feed
+points with 6 mW per SRAM macro (Suva-TMU specification, section 7). Sign-off
+last measured it in run 009, on the earlier macro arrangement with the
+tables in the rows east of the buffers and on the netlist of the frozen RTL,
+with the results in the table below. The drop has not been measured on the
+current arrangement and netlist yet. The figures rest on the SRAMs' typical
+views and the assumed macro power, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - rail
+     - ``tmu_a``, run 009
+     - ``tmu_b``, run 009
+   * - ``VPWR``
+     - 1.06% (19.2 mV), estimate
+     - 1.13% (20.3 mV), estimate
+   * - ``VGND``
+     - 1.03% (18.6 mV), estimate
+     - 1.08% (19.4 mV), estimate
+
+The drop of the chip grid up to the feed points adds to the block's own, so
+the chip's IR-drop limit is shared between the two levels. The chip owner
+must budget the chip grid's share so that the two together stay within the
+chip's limit.
+
+7 Revision B
+============
+
+Revision B cedes a strip of the full die width along the north edge to the
+readout buffer. The strip is 18 rows (48.96 um) high and holds about a
+tenth of revision A's free area (Suva-TMU floorplan and power grid, section
+1.2). The die of revision B is therefore 3,128.92 x 1,305.60 um, against
+3,128.92 x 1,354.56 um in revision A. Both revisions are built from the same
+synthesized netlist, and every macro stands at the same place in both. No
+macro or halo lies in the strip, because the halo above the north row ends
+1.38 um below the north core edge of revision B.
+
+The pins of revision B against those of revision A are given in the table
+below, as placed in run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - edge
+     - pins
+     - revision B
+   * - west
+     - 204
+     - the exact coordinates of revision A
+   * - east
+     - 277
+     - the exact coordinates of revision A
+   * - south
+     - 38
+     - the exact coordinates of revision A
+   * - north
+     - 120
+     - the same x and order as in revision A, moved down with the edge by
+       48.96 um (pin centres at y = 1,304.60 um instead of 1,353.56 um)
+
+``make check-pins`` compares the two revisions' final databases pin by pin.
+The north feed points of revision B are fewer than those of revision A
+(section 6), because no strap reaches the north edge over the north row.
