@@ -23,6 +23,24 @@ foreach inst [::tmu::srams] {
     odb::dbBlockage_create [::tmu::block] [::tmu::dbu $x1] [::tmu::dbu $y1] [::tmu::dbu $x2] [::tmu::dbu $y2]
 }
 
+# A strip of rows narrower than 14 um between a halo and the east or west
+# core edge gets no tap cells, so it is blocked as well. Beside the tables,
+# which stand up to a strap pitch west of the east halo, the global placer
+# put 27 flops of the trigger's delay lines into such a strip of 9.5 um, and
+# detailed placement found no site for them (DPL-0036 in run 014).
+set core [[::tmu::block] getCoreArea]
+foreach inst [::tmu::srams] {
+    lassign [::tmu::halo_box $inst] x1 y1 x2 y2
+    set east [expr {[::tmu::microns [$core xMax]] - $x2}]
+    set west [expr {$x1 - [::tmu::microns [$core xMin]]}]
+    if {$east > 0 && $east < 14.0} {
+        odb::dbBlockage_create [::tmu::block] [::tmu::dbu $x2] [::tmu::dbu $y1] [$core xMax] [::tmu::dbu $y2]
+    }
+    if {$west > 0 && $west < 14.0} {
+        odb::dbBlockage_create [::tmu::block] [$core xMin] [::tmu::dbu $y1] [::tmu::dbu $x1] [::tmu::dbu $y2]
+    }
+}
+
 # The part of each gap between two halos is a soft blockage: the global
 # placer leaves it free, so that logic does not fill the channel and choke its
 # mouth at global routing (the gap carries the write buses and the macros'
