@@ -23,7 +23,8 @@ from revision A only by a strip of rows taken off the north edge.
 The outline is computed by ``flow/floorplan.tcl`` from the cell area of the
 synthesized netlist, so every size below follows from the netlist and the
 rules of section 1.2. The figures in this chapter are those of the floorplan
-databases of run 013, on the RTL of commit eaccf92 with the head selection,
+databases of run 014 (sizes as in run 013, which placed the same netlist
+with the table columns 8.84 um further east), on the RTL of commit eaccf92 with the head selection,
 the settings bus and the queue slot clock gates. Its netlist has 570,936 um2
 of standard cells as synthesized and 649,024 um2 with every flop counted as
 its scan flop. The figures change with every synthesis.
@@ -169,8 +170,11 @@ and north edges.
 The six buffers stand in the three west columns, ``u_buffer[0]`` to
 ``u_buffer[2]`` in the south row and ``u_buffer[3]`` to ``u_buffer[5]`` in
 the north row, with the first column 100 um east of the west core edge. The
-four tables stand in two columns against the east core edge, with a halo of
-rows (20.34 um) between the east column and the core edge. The coefficient
+four tables stand in two columns at the east core edge. The east column
+stands 29.54 um from the core edge: its 20 um halo, and a strip of 9.54 um
+that holds no cell, because rows under 14 um get no tap cells (run 014).
+The columns stand this far west so that the VPWR strap of their gap
+crosses the gap's middle (section 4). The coefficient
 table and ``u_pid_weights[0]`` are in the south row, and ``u_pid_weights[1]``
 and ``u_pid_weights[2]`` in the north row. The middle lies between the two
 groups of columns, and it is wider in the north row, where
@@ -216,12 +220,12 @@ die origin. They are equal in both revisions.
      - 457.34
    * - ``u_coefficients``
      - R0
-     - 2,091.62
+     - 2,082.42
      - 59.84
      - 457.34
    * - ``u_pid_weights[0]``
      - R0
-     - 2,631.66
+     - 2,622.46
      - 59.84
      - 506.30
    * - ``u_buffer[3]``
@@ -241,12 +245,12 @@ die origin. They are equal in both revisions.
      - 1,224.38
    * - ``u_pid_weights[1]``
      - MX
-     - 2,116.00
+     - 2,106.80
      - 777.92
      - 1,224.38
    * - ``u_pid_weights[2]``
      - MX
-     - 2,631.66
+     - 2,622.46
      - 777.92
      - 1,224.38
 
@@ -274,7 +278,7 @@ core edge.
      - 1,599.86 long, 329.54 high
      - projection, crossbar
    * - middle
-     - 369.86 wide (394.24 in the north row), full height
+     - 360.66 wide (385.04 in the north row), full height
      - z-channels, grant, match unit, AXI slave and register file
    * - band at the table columns
      - 1,035.34 long, 280.58 high at ``u_coefficients`` and 231.62 high at
@@ -285,11 +289,12 @@ core edge.
      - any logic over the west end and the middle, kept free over the two
        groups of columns
 
-East of the tables only their halo remains, so the block has no east end.
+East of the tables lie their halo and the blocked strip, so the block has
+no east end.
 The halos are hard placement blockages and hold no cell, tap cells
 included. The 20 um between the halos of each gap, and in revision A the
 strip above each group of north columns (x 101.90 to 1,701.76 um and
-2,096.00 to 3,106.96 um), are soft blockages. The global placer leaves them
+2,086.80 to 3,097.76 um), are soft blockages. The global placer leaves them
 free, and the legalizer may put repair buffers there. In run 006 the placer
 had put 7,366 cells into the strip above the macros, whose nets reach the
 band only through the gaps, and global routing overflowed over the north
@@ -336,7 +341,7 @@ to the centre of the last, and the pitch is their mean distance.
    * - north
      - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
      - met2
-     - x 1,713.27 to 2,060.11
+     - x 1,713.27 to 2,050.91
      - 2.92
    * - south
      - ``scan_in[0]`` to ``scan_in[15]``
@@ -346,12 +351,12 @@ to the centre of the last, and the pitch is their mean distance.
    * - south
      - ``scan_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, ``scan_en``
      - met2
-     - x 1,874.27 to 1,899.11
+     - x 1,869.67 to 1,894.51
      - 4.97
    * - south
      - ``scan_out[0]`` to ``scan_out[15]``
      - met2
-     - x 1,916.59 to 2,056.89
+     - x 1,911.53 to 2,047.69
      - 9.35
 
 Links 0 to 2 enter on the southern half of the west edge and links 3 to 5 on
@@ -420,7 +425,7 @@ outside the gaps. In revision A the met4 straps of the strip above the north
 row reach the north edge over the whole width. Each such strap end is a feed
 point, and the sign-off configurations list them under ``[power] sources``.
 ``make power-sources LEVEL=tmu_a`` writes the list from the floorplan
-database. The feed points of run 013's floorplans are counted in the table
+database. The feed points of run 014's floorplans (equal to run 013's) are counted in the table
 below.
 
 .. list-table::
