@@ -126,7 +126,9 @@ if {![info exists ::tmu::sram_clocks]} {
 
     estimate_parasitics -placement
     repair_timing_helper
-    detailed_placement
+    # Repair puts buffers along long wires, over the tables too, where the
+    # nearest row can lie 480 um away (DPL-0036 in run 014).
+    detailed_placement -max_displacement {600 600}
     check_placement -verbose
     global_connect
 }

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     }
 }
 ::tmu::pad_tie_cells
-detailed_placement
+detailed_placement -max_displacement {600 600}
 foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
