@@ -500,8 +500,10 @@ The densest bins of the current arrangement, with the tables at the east
 core edge, come from run 012 on the netlist of the frozen RTL. They are
 58.8% in revision A, in the bin at (2622, 552), and 58.2% in revision B, at
 (3022, 652), both near the east end of the band between the table rows and
-close to the limit. The figures of run 013 on the current netlist are given
-in its run record.
+close to the limit. On the current netlist the global placement of run 014
+peaks at 58.3% in revision A, at (1,722, 1,260) in the strip above the
+middle, and at 58.3% in revision B, at (1,922, 60) at the south edge of the
+middle.
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to
@@ -509,5 +511,5 @@ east and run in a serpentine within each slice. Chains 0 to 14 hold the
 ``core_clk`` flops, and chain 15 holds the ``axi_clk`` flops. Each
 synchronizer's first stage is placed right in front of its second stage, so
 that no chain ends on it. Each chain has its own scan enable buffer, which
-drives one leaf buffer per 32 flops. The global placement of run 013 gives
+drives one leaf buffer per 32 flops. The global placement of run 014 gives
 chains of 825 to 827 flops on ``core_clk`` and 95 flops on ``axi_clk``.

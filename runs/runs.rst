@@ -251,6 +251,16 @@ names the flow changes that it made.
      -
      - 649,024 (synthesis)
      - 7aa4906
+   * - 014
+     - both
+     - global route (flow), after the tree and its repair
+     - -0.066 (A), +0.084 (B), after the tree
+     - not read
+     - +0.05 margin met after the tree
+     - 51 (B); A in the record
+     -
+     - not read
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -289,3 +299,6 @@ Each run has a record of its own in this folder:
   settings bus, queue slot gates): the die over its limit, the north-row
   channel that the grid could not strap, the cut-off tap rows between the
   table columns, and the overflow left in the buffer band.
+* Run 014, both revisions through the tree and the flow's global route on
+  the reworked netlist: three legalization faults fixed, setup within 0.07
+  ns after the tree, and 51 global-route overflow left in revision B.
