@@ -62,6 +62,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place.tcl
+# Repair buffers of wires that cross a table can stand 480 um from the
+# nearest row, beyond the legalizer's default reach of 500 sites and 100
+# rows (DPL-0036 in run 014), so it may move cells up to 600 um.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {600 600}
 
 # ============================================================================
 # Clock tree and repair
