@@ -98,7 +98,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - CI runs its steps in three groups side by side (`make ci`); the last
   full run, on commit 84b0305 under a concurrent flow run, passed 11 of 13
   steps in 31 minutes: the early sign-off runs failed on cells in the strip
-  east of the tables, which commit e0a3587 blocks.
+  east of the tables, which commit e0a3587 blocks. On run 014's
+  placements, which have that strip blocked, both early runs pass
+  (`signoff run --early`, 5 checks each). CI has not been run whole on the
+  last commit.
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Mutant survivor 98 (the sorter's group-ready term) is not visible at the
