@@ -79,7 +79,8 @@ Run 009 read -0.45 ns (A) and -1.16 ns (B) at the same point, with 13 and
 ==============
 
 Revision B's global route reached 51 overflow after 30 iterations, from
-6,599 after the fifth (router's report):
+6,599 after the fifth, and revision A's 45, from 1,576 (router's reports).
+Revision B:
 
 .. code-block:: text
 
@@ -91,7 +92,8 @@ Revision B's global route reached 51 overflow after 30 iterations, from
    met5             78184         19463           24.89%             1 /  0 /  1
    Total          1559791        682635           43.76%             5 /  2 / 51
 
-Revision A's route is given in section 5. The table compares the runs.
+Revision A ends with 3 / 2 / 45 (met3 38, met4 4, met2 2, met5 1) at a
+usage of 41.63% and 6.37 m of wire. The table compares the runs.
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +106,7 @@ Revision A's route is given in section 5. The table compares the runs.
      - 27,540
      - 29,469
    * - this run
-     - see section 5
+     - 45
      - 51
 
 The overflow left lies in the band between the buffer columns (x 800 to
@@ -114,12 +116,11 @@ red, match in orange, track assembly in black).
 
 .. image:: 014-tmu_b-units.png
 
-5 Revision A and what is left
+5 What is left
 =============================
 
-Revision A's global route had not ended when this record was written.
 Detailed routing, the GDS and sign-off were not reached in this run: the
-bar of a global route without overflow is not met in revision B (51), and
+bar of a global route without overflow is not met (45 in A, 51 in B), and
 the antenna repair and the detailed route of both revisions are the next
 steps. Timing was read only from the flow's repair log, not from an own
 session or sign-off.

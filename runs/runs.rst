@@ -257,7 +257,7 @@ names the flow changes that it made.
      - -0.066 (A), +0.084 (B), after the tree
      - not read
      - +0.05 margin met after the tree
-     - 51 (B); A in the record
+     - 45 (A), 51 (B)
      -
      - not read
      - 7aa4906
@@ -301,4 +301,4 @@ Each run has a record of its own in this folder:
   table columns, and the overflow left in the buffer band.
 * Run 014, both revisions through the tree and the flow's global route on
   the reworked netlist: three legalization faults fixed, setup within 0.07
-  ns after the tree, and 51 global-route overflow left in revision B.
+  ns after the tree, and 45 (A) and 51 (B) global-route overflow left.

@@ -23,8 +23,8 @@ clock gates (77,102 cells, RTL of commit 7aa4906). The four tables now
 stand at the east core edge, which leaves a middle of full core height
 between the buffer and table columns. On this netlist and floorplan, run 014
 took both revisions through the clock tree with setup within 0.07 ns of
-closure and through the flow's global route, which now leaves 51 overflow
-in revision B, against about 28,000 in run 009. Detailed routing, the GDS
+closure and through the flow's global route, which now leaves 45 (A) and 51
+(B) overflow, against about 28,000 in run 009. Detailed routing, the GDS
 and a whole sign-off run of this design have not been reached yet, so every
 item that rests on a routed database is open. The last whole `signoff run`
 (run 011, on the frozen netlist and the old macro arrangement) gave
@@ -49,7 +49,7 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.3% (A), 58.3% (B) | run 014, `make check-floorplan` | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 014 floorplans, `make check-pins STAGE=2_floorplan` | met |
-| global-route overflow | none | 51 (B) after 30 iterations; A in run 014's record | run 014, 7aa4906 | not met |
+| global-route overflow | none | 45 (A), 51 (B) after 30 iterations | run 014, 7aa4906 | not met |
 | detailed routing, DRC, LVS, antennas | none | not reached on this design; run 009's figures stand in `signoff/pending` | run 009 | open |
 | static IR drop | 3% per rail | 1.06% / 1.03% (A), 1.13% / 1.08% (B) on run 009's layout, estimate (typical SRAM views); not measured on the current arrangement | signoff `ir`, run 011 | met on run 011, open here |
 | line and branch coverage | 90% | 100% (1,033 lines), 99.5% (366 of 368 branches) | signoff `coverage`, 7aa4906 | met |
@@ -79,11 +79,11 @@ Closed:
   die area, pins, east pins in the table band, supplies, scan chains).
 - The settings and the window of the walk no longer fan out along the
   band, and the table columns no longer lie across it: global-route
-  overflow fell from about 28,000 (run 009) to 51 in revision B (run 014).
+  overflow fell from about 28,000 (run 009) to 45 (A) and 51 (B) (run 014).
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- Routing: 51 global-route overflow in revision B (run 014), in the band
+- Routing: 45 (A) and 51 (B) global-route overflow (run 014), in the band
   between the buffer columns, where 800 to 980 nets cross each cut of 330
   um (run 013). Detailed routing, antennas, DRC and LVS of this design have
   not been run to the end; their last figures (run 009) are of the old
