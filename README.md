@@ -136,6 +136,8 @@ Other targets:
     make check-pins                       pins of the two revisions compared
     make signoff                          both levels to GDS, sign-off, own checks
     make handoff LEVEL=tmu_a              hand-off views of a finished level
+    make check-views LEVEL=tmu_a          hand-off views read back as the chip owner does
+    make pins-doc                         doc/pins.rst from both levels' databases
 
 `build/` is where everything is built; it may be a link to a cache folder.
 
