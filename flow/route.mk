@@ -24,6 +24,8 @@ export SKIP_ANTENNA_REPAIR     = 1
 # Detailed route
 # ============================================================================
 
-# Detailed routing runs to convergence, and antennas that it leaves are
-# repaired after it, with one more detailed route each round.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# Detailed routing runs to convergence. The flow's diode repair after it is
+# left out, because a diode that its legalizer cannot place ends the stage
+# without a database (DPL-0036 in runs 009 and 014); the diodes that the
+# routed database still needs are put in by the ECO stage.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -46,18 +46,13 @@ if {![grt::have_routes]} {
     }
     utl::report "Non-default rule kept on $ndr_nets nets"
 } else {
-    # Antennas are repaired on the global routes, with a margin on the ratio
-    # so that detailed routing, which lengthens some wires, leaves few to the
-    # repair after it. The sign-off antenna check counts what remains.
-    # The repair's own legalization reaches 500 sites and 100 rows, and a
-    # diode for a pin in the middle of a macro's die-edge side lies farther
-    # from any row (23 diodes, DPL-0036 in run 014). Those are legalized
-    # again with the reach of the other stages.
-    if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
-        utl::warn FLW 902 "antenna repair stopped ($message), its diodes are legalized again"
-        detailed_placement -max_displacement {600 600}
-    }
-    check_placement -verbose
+    # Antennas are repaired on the global routes by jumpers to a higher layer,
+    # with a margin on the ratio. Diodes wait for the routed database: the
+    # repair's own legalization reaches only 500 sites and 100 rows, and in
+    # run 014 diodes beside SRAM pins in the middle of a macro's die-edge
+    # side lay farther from any row (DPL-0036); legalized again afterwards,
+    # they left the stage without global routes.
+    repair_antennas -iterations 5 -ratio_margin 30 -jumper_only
     check_antennas -report_file [file join $::env(REPORTS_DIR) grt_antennas.log]
 }
 
