@@ -45,8 +45,15 @@ Three legalization faults stopped the run and were fixed in turn:
       [INFO DPL-0034] Detailed placement failed on the following 23 instances:
       [ERROR DPL-0036] Detailed placement failed.
 
-   Those diodes are now legalized again with the wider reach (commit
-   b3ff18e), and revision B's route stage was started again on it.
+   Legalized again with the wider reach (commit b3ff18e), those diodes
+   left revision A's global-route database without routes, so that its
+   detailed route stopped at once (``Global routing failed``). The repair
+   on the global routes now inserts jumpers only, which need no
+   legalization, and the flow's diode repair after detailed routing is left
+   out as well, since a diode it cannot place ends that stage without a
+   database (commit 9b75d10). The diodes that the routed database still
+   needs are left to the ECO stage. The route stage of both revisions was
+   started again on this flow.
 
 3 Timing after the tree
 =======================
@@ -117,10 +124,13 @@ red, match in orange, track assembly in black).
 .. image:: 014-tmu_b-units.png
 
 5 What is left
-=============================
+==============
 
-Detailed routing, the GDS and sign-off were not reached in this run: the
-bar of a global route without overflow is not met (45 in A, 51 in B), and
-the antenna repair and the detailed route of both revisions are the next
-steps. Timing was read only from the flow's repair log, not from an own
-session or sign-off.
+The bar of a global route without overflow is not met (45 in A, 51 in B).
+The route stages started again on commit 9b75d10 had not ended when this
+record was written; their detailed route runs on after it, and its result
+is read in the next run record. The GDS and sign-off were not reached.
+Timing was read only from the flow's repair log, not from an own session
+or sign-off. The build folder still holds run 011's later-stage databases
+(``5_route.odb``, ``6_final.odb``) until the new route stage replaces them,
+so they must not be read as this run's.
