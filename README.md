@@ -88,6 +88,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   um (run 013). Detailed routing, antennas, DRC and LVS of this design have
   not been run to the end; their last figures (run 009) are of the old
   design and stand in `signoff/pending`.
+- Antennas: the flow repairs them by jumpers on the global routes, and
+  diodes are left to the ECO stage on the routed database, because diodes
+  beside SRAM pins lay out of the repair's legalizer's reach (run 014). The
+  ECO stage does not yet insert diodes.
 - Setup after the tree: -0.066 ns in revision A (run 014, the flow's
   repair log); routed timing, clock slew and skew, and electrical limits
   are not read on this design.
