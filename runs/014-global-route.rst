@@ -116,6 +116,15 @@ usage of 41.63% and 6.37 m of wire. The table compares the runs.
      - 45
      - 51
 
+The clock nets kept the tree's double-spacing rule, except where the
+router took it off to reduce congestion and started its iterations again:
+on two nets in revision A (``clk`` and the clock of one queue slot gate)
+and one in B.
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+
 The overflow left lies in the band between the buffer columns (x 800 to
 1,800 um, y 400 to 800 um). The picture shows revision B's registers by
 unit after the tree (z-channels 0, 1 and 2 in olive, dark green and dark
