@@ -46,13 +46,10 @@ if {![grt::have_routes]} {
     }
     utl::report "Non-default rule kept on $ndr_nets nets"
 } else {
-    # Antennas are repaired on the global routes by jumpers to a higher layer,
-    # with a margin on the ratio. Diodes wait for the routed database: the
-    # repair's own legalization reaches only 500 sites and 100 rows, and in
-    # run 014 diodes beside SRAM pins in the middle of a macro's die-edge
-    # side lay farther from any row (DPL-0036); legalized again afterwards,
-    # they left the stage without global routes.
-    repair_antennas -iterations 5 -ratio_margin 30 -jumper_only
+    # Antennas are only reported here. Repaired in this hook, after the flow
+    # has written its guides, they left the database without global routes,
+    # with diodes and with jumpers alone, so detailed routing did not start
+    # (run 014). They are repaired on the routed database.
     check_antennas -report_file [file join $::env(REPORTS_DIR) grt_antennas.log]
 }
 
