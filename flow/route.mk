@@ -16,8 +16,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 
-# Antennas are repaired on the global routes by route.tcl, with a ratio
-# margin, and the flow's own call is left out so that it does not run twice.
+# Antennas are only reported after global routing (route.tcl); the flow's
+# own repair there is left out as well.
 export SKIP_ANTENNA_REPAIR     = 1
 
 # ============================================================================
@@ -26,6 +26,6 @@ export SKIP_ANTENNA_REPAIR     = 1
 
 # Detailed routing runs to convergence. The flow's diode repair after it is
 # left out, because a diode that its legalizer cannot place ends the stage
-# without a database (DPL-0036 in runs 009 and 014); the diodes that the
-# routed database still needs are put in by the ECO stage.
+# without a database (DPL-0036 in runs 009 and 014); antennas are to be
+# repaired on the routed database.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -48,12 +48,15 @@ Three legalization faults stopped the run and were fixed in turn:
    Legalized again with the wider reach (commit b3ff18e), those diodes
    left revision A's global-route database without routes, so that its
    detailed route stopped at once (``Global routing failed``). The repair
-   on the global routes now inserts jumpers only, which need no
-   legalization, and the flow's diode repair after detailed routing is left
-   out as well, since a diode it cannot place ends that stage without a
-   database (commit 9b75d10). The diodes that the routed database still
-   needs are left to the ECO stage. The route stage of both revisions was
-   started again on this flow.
+   was then made with jumpers only (commit 9b75d10): it cut the violations
+   on the global routes from 1,870 to 1,029 nets in A and left 964 in B,
+   but the database again held no global routes and detailed routing
+   stopped the same way in both revisions. A repair in the hook after the
+   global route, where the flow has already written its guides, therefore
+   loses the routes, whatever it inserts. The antennas are now only
+   reported there, as in run 011, whose route reached detailed routing
+   (commit ec24887), and their repair moves to the routed database. The
+   route stage of both revisions was started again on this flow.
 
 3 Timing after the tree
 =======================
@@ -136,10 +139,11 @@ red, match in orange, track assembly in black).
 ==============
 
 The bar of a global route without overflow is not met (45 in A, 51 in B).
-The route stages started again on commit 9b75d10 had not ended when this
+The route stages started again on commit ec24887 had not ended when this
 record was written; their detailed route runs on after it, and its result
 is read in the next run record. The GDS and sign-off were not reached.
 Timing was read only from the flow's repair log, not from an own session
-or sign-off. The build folder still holds run 011's later-stage databases
-(``5_route.odb``, ``6_final.odb``) until the new route stage replaces them,
-so they must not be read as this run's.
+or sign-off. Antennas are not repaired anywhere in the flow now. The build
+folder still holds run 011's later-stage databases (``5_route.odb``,
+``6_final.odb``) until the new route stage replaces them, so they must not
+be read as this run's.

@@ -88,10 +88,13 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   um (run 013). Detailed routing, antennas, DRC and LVS of this design have
   not been run to the end; their last figures (run 009) are of the old
   design and stand in `signoff/pending`.
-- Antennas: the flow repairs them by jumpers on the global routes, and
-  diodes are left to the ECO stage on the routed database, because diodes
-  beside SRAM pins lay out of the repair's legalizer's reach (run 014). The
-  ECO stage does not yet insert diodes.
+- Antennas: reported after global routing but not repaired. Repaired in
+  the flow's hook after global routing, with diodes or with jumpers alone,
+  they left the database without global routes (run 014), and diodes
+  beside SRAM pins lay out of the repair's legalizer's reach. Repair on the
+  routed database is not written yet.
+- Detailed routing of run 014 was started again at the end of this work
+  (commit ec24887); its result is not read here.
 - Setup after the tree: -0.066 ns in revision A (run 014, the flow's
   repair log); routed timing, clock slew and skew, and electrical limits
   are not read on this design.
@@ -99,13 +102,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   table exist; the views were last built from run 011's databases, and the
   pin table from run 014's floorplans. Release 1.0 is not made, because no
   level is signed off.
-- CI runs its steps in three groups side by side (`make ci`); the last
-  full run, on commit 84b0305 under a concurrent flow run, passed 11 of 13
-  steps in 31 minutes: the early sign-off runs failed on cells in the strip
-  east of the tables, which commit e0a3587 blocks. On run 014's
-  placements, which have that strip blocked, both early runs pass
-  (`signoff run --early`, 5 checks each). CI has not been run whole on the
-  last commit.
+- CI runs its steps in three groups side by side (`make ci`). On commit
+  04d022f it passed 13 of 13 steps from an empty build folder and an empty
+  HOME in 33 minutes, at low priority beside two flow runs; its time alone
+  is not measured, so the 20-minute aim is not shown.
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Mutant survivor 98 (the sorter's group-ready term) is not visible at the
