@@ -67,7 +67,7 @@ Closed:
 - Specification, interface and integration notes (`doc/`), with the plan
   review, a second review, a specification review and the reviews of the
   head selection, the settings bus and the macro arrangement answered in
-  `doc/design_review.rst`, and each mutant survivor read there.
+  the Suva-TMU design review, and each mutant survivor read there.
 - RTL of every unit at full size, reference model and self-checking
   testbench; `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
   passes on the RTL of commit 7aa4906.
