@@ -139,9 +139,11 @@ red, match in orange, track assembly in black).
 ==============
 
 The bar of a global route without overflow is not met (45 in A, 51 in B).
-The route stages started again on commit ec24887 had not ended when this
-record was written; their detailed route runs on after it, and its result
-is read in the next run record. The GDS and sign-off were not reached.
+On commit ec24887 revision B's route stage passed its global route again
+(51 overflow) and started detailed routing, so the routes are kept when the
+antennas are only reported; revision A's global route was still running.
+Both route stages had not ended when this record was written, and their
+result is read in the next run record. The GDS and sign-off were not reached.
 Timing was read only from the flow's repair log, not from an own session
 or sign-off. Antennas are not repaired anywhere in the flow now. The build
 folder still holds run 011's later-stage databases (``5_route.odb``,

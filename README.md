@@ -94,7 +94,8 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   beside SRAM pins lay out of the repair's legalizer's reach. Repair on the
   routed database is not written yet.
 - Detailed routing of run 014 was started again at the end of this work
-  (commit ec24887); its result is not read here.
+  (commit ec24887) and was running in revision B; its result is not read
+  here.
 - Setup after the tree: -0.066 ns in revision A (run 014, the flow's
   repair log); routed timing, clock slew and skew, and electrical limits
   are not read on this design.
