@@ -2,14 +2,28 @@
 # diodes.tcl  Antenna diodes placed by this flow (global and detailed route)
 # ============================================================================
 
+# Diodes of the antenna repair (after global routing, after detailed routing
+# and in the ECO) stay within 50 um of the gate they protect: the branch to
+# the diode then adds at most 50 um to its net, against the hundreds of um
+# of upper-layer wire that break the rule. A pin whose diode would stand
+# farther is left to the next round or stage, whose antenna check reports
+# it again.
+set ::tmu::diode_keep_um 50
+
 # Diodes at the given places (net name, x, y in dbu), legalized with a reach
 # of 600 um while every other placed cell is locked, so that only they move.
 # The flow's own repair legalizes its diodes within 500 sites and 100 rows,
 # and beside an SRAM pin on the die-edge side of the south row, or where the
 # nearest free sites lie farther, that ends the stage without a database
 # (DPL-0036 in runs 009, 014 and 015). Cells named in movable (new cells
-# of the caller) are legalized with them.
-proc ::tmu::place_diodes {places {movable {}}} {
+# of the caller) are legalized with them. A diode that the legalizer put
+# farther than keep_um (Manhattan) from its place is removed again, and its
+# net is counted as left: in run 016 the repair after global routing
+# legalized 760 diodes, the farthest 1,304 sites (600 um) away, and the
+# incremental global route of their nets then stopped the stage on one
+# routing edge at over forty times its capacity (GRT-0229). A diode that far
+# from its gate adds a wire as long as the one it is meant to relieve.
+proc ::tmu::place_diodes {places {movable {}} {keep_um 0}} {
     set block  [block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
     if {$master eq "NULL"} {
@@ -17,6 +31,7 @@ proc ::tmu::place_diodes {places {movable {}}} {
     }
     set diodes [dict create]
     set nets [dict create]
+    set names {}
     foreach place $places {
         lassign $place net_name x y
         set net [$block findNet $net_name]
@@ -38,6 +53,7 @@ proc ::tmu::place_diodes {places {movable {}}} {
         [$diode findITerm DIODE] connect $net
         dict set diodes $name 1
         dict set nets $net_name 1
+        lappend names $name
     }
     # The nets that got a diode, for a caller that reroutes them
     variable diode_nets [dict keys $nets]
@@ -62,6 +78,35 @@ proc ::tmu::place_diodes {places {movable {}}} {
         if {![[$block findInst $name] isPlaced]} {
             error "diode $name has no place"
         }
+    }
+    # Distances from each new diode's place to where it was legalized
+    set bins [dict create "under 10 um" 0 "10 to 50 um" 0 "50 to 200 um" 0 "200 um and over" 0]
+    set removed 0
+    variable diodes_left {}
+    foreach place $places name $names {
+        lassign $place net_name x y
+        set inst [$block findInst $name]
+        set location [$inst getLocation]
+        set distance [ord::dbu_to_microns [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]]
+        if {$distance < 10} {
+            dict incr bins "under 10 um"
+        } elseif {$distance < 50} {
+            dict incr bins "10 to 50 um"
+        } elseif {$distance < 200} {
+            dict incr bins "50 to 200 um"
+        } else {
+            dict incr bins "200 um and over"
+        }
+        if {$keep_um > 0 && $distance > $keep_um} {
+            odb::dbInst_destroy $inst
+            dict unset diodes $name
+            lappend diodes_left $net_name
+            incr removed
+        }
+    }
+    utl::report "Diode distances from their places: [join [lmap {bin count} $bins {format "%s %d" $bin $count}] {, }]"
+    if {$keep_um > 0} {
+        utl::report "Diodes removed as farther than $keep_um um from their places: $removed"
     }
     global_connect
     return [expr {[dict size $diodes] - [llength $movable]}]
@@ -191,7 +236,7 @@ proc ::tmu::repair_antenna_pins {report} {
         lappend diode_places [list [$short getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         lappend reroute $net_name
     }
-    set diodes [place_diodes $diode_places $buffers]
+    set diodes [place_diodes $diode_places $buffers $::tmu::diode_keep_um]
     variable diode_nets
     set diode_nets [lsort -unique [concat $diode_nets $reroute]]
     utl::report "Antenna repair: $diodes diodes, [llength $buffers] buffers"
