@@ -320,6 +320,8 @@ signoff: $(NETLIST) $(VIEWS)
 	done; \
 	scripts/run_bench.sh || status=1; \
 	scripts/xcheck.sh || status=1; \
+	$(MAKE) --no-print-directory prove-sorter || status=1; \
+	$(MAKE) --no-print-directory prove-sorter-case || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -411,10 +413,11 @@ CI_RESULTS  = $(CI)/$(1)/results/sky130hd/suva_tmu/base
 # Steps of one group run side by side; the second group reads the placed
 # databases of the first, and the third shares the four-state check's folder
 # with the second. The flow places both levels with seven threads each, so
-# that CI keeps to about 20 minutes.
-CI_FIRST   := lock function flow
+# that CI keeps to about 20 minutes; the sorter's proof (one thread, about
+# 14 minutes) runs in the first group beside them.
+CI_FIRST   := lock function flow prove
 CI_SECOND  := early-tmu_a early-tmu_b floorplan-tmu_a floorplan-tmu_b \
-              pins cases scan scan-case xcheck
+              pins cases scan scan-case xcheck prove-case
 CI_THIRD   := xcheck-case
 CI_STEPS   := $(CI_FIRST) $(CI_SECOND) $(CI_THIRD)
 CI_CORES   := 7
@@ -422,7 +425,7 @@ CI_CORES   := 7
 # Items of the floorplan check that stop the flow itself
 FLOW_ITEMS := sdc_queries constrained macro_rows supplies
 
-.PHONY: ci ci-lock ci-function ci-flow ci-pins ci-cases ci-xcheck ci-xcheck-case
+.PHONY: ci ci-lock ci-function ci-flow ci-pins ci-cases ci-xcheck ci-xcheck-case ci-prove ci-prove-case
 ci:
 	@mkdir -p $(CI)
 	@rm -f $(CI)/*.result
@@ -484,6 +487,12 @@ ci-scan-case:
 
 ci-xcheck:
 	scripts/xcheck.sh
+
+ci-prove:
+	$(CI_MAKE) prove-sorter
+
+ci-prove-case:
+	$(CI_MAKE) prove-sorter-case
 
 # The patch holds the core reset inactive, so the check must fail on it.
 ci-xcheck-case:
