@@ -55,9 +55,20 @@ if {![grt::have_routes]} {
     # (repair_antenna_pins in diodes.tcl) in place of the router's diodes,
     # whose legalization reaches too little, each round rerouted
     # incrementally. Up to three rounds.
+    #
+    # While its cells go in, the parasitics come from placement estimates:
+    # with global-route parasitics set, each inserted buffer had the
+    # estimator reroute the changed nets at once, among them the gated
+    # clock nets (GRT-0273 on each), until one vertical edge of revision A
+    # read 2,206 against the router's hard limit of 2,200 (GRT-0229, then
+    # EST-0104, at the same edge and count in runs 016 and 017). The
+    # incremental route at the end of each round routes the changed nets
+    # once, and the flow sets global-route parasitics again after the
+    # repair.
     if {[info commands ::tmu::repair_antennas_router] eq ""} {
         rename ::repair_antennas ::tmu::repair_antennas_router
         proc ::repair_antennas {args} {
+            estimate_parasitics -placement
             set inserted 0
             for {set round 1} {$round <= 3} {incr round} {
                 ::tmu::repair_antennas_router -jumper_only -allow_congestion
