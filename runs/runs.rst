@@ -291,6 +291,26 @@ names the flow changes that it made.
      -
      -
      - 7aa4906
+   * - 017
+     - tmu_a
+     - global route, its repair and antenna repair; detailed route running
+     - -0.268
+     - -1.5
+     - -0.061
+     - 0 (223 after the incremental routes)
+     -
+     -
+     - 7aa4906
+   * - 017
+     - tmu_b
+     - global route, its repair and antenna repair; detailed route running
+     - -0.182
+     - -0.5
+     - +0.050
+     - 61 (111 after the incremental routes)
+     -
+     -
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -341,3 +361,7 @@ Each run has a record of its own in this folder:
 * Run 016, repair on the global-route parasitics: both revisions within
   0.3 ns of setup before detailed routing (run 015: -6.77 ns in revision A),
   and the incremental global route of revision A stopped by GRT-0229.
+* Run 017, the cause of GRT-0229 (the estimator's reroutes after each
+  antenna buffer on global-route parasitics) and its fix: antennas on the
+  global routes from 760 (A) and 802 (B) pins to 5 and 1, and both levels
+  into detailed routing.
