@@ -348,6 +348,7 @@ below.
        the cycle after an end marker. ``make prove-sorter-case`` adds the
        rank key fault of mutant 29 to the copy, and the proof then fails at
        its fourth cycle, where the best four held by the two sorters differ.
+       Both targets run in ``make signoff`` and in CI.
    * - 111
      - ``append_valid`` stuck at 1 in a layer queue's slot write
        (``tmu_prefix_queue``)

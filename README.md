@@ -34,7 +34,16 @@ are routed four to six times their pins' spread, detours of the global
 route's congestion iterations that no repair saw before the ECO stage,
 whose repair was running. The GDS and a whole sign-off run of this design
 are still to come, so every item that rests on a routed database is open.
-Run 016 (commit 8c26d51) turned on the flow's repair on the global-route parasitics: setup on the global routes went from -3.48 ns (A) and -2.03 ns (B) to -0.27 ns and -0.18 ns before detailed routing, but revision A's incremental global route after the repair stopped on GRT-0229 and neither level reached detailed routing in that run (run record 016). The ECO stage's fix of commit 8c26d51 has not yet run on a routed database.
+Run 016 (commit 8c26d51) turned on the flow's repair on the global-route
+parasitics: setup on the global routes went from -3.48 ns (A) and -2.03 ns
+(B) to -0.27 ns and -0.18 ns before detailed routing, but revision A's
+stage then stopped on GRT-0229 (run record 016). Run 017 found its cause,
+the parasitic estimator's reroutes after each antenna buffer, and with
+placement parasitics during the antenna repair (commit 58b8ca5) both
+levels passed the stage: antennas on the global routes went from 760 (A)
+and 802 (B) pins to 5 and 1, and both levels went into detailed routing
+(run record 017). The figures after detailed routing are in that record
+where it has them.
 The last whole `signoff run` (run 011, on the frozen netlist and the old
 macro arrangement) gave `SIGNOFF OPEN` with 22 checks passing. See "Closed
 and open" below.
@@ -138,8 +147,9 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   sorter's outputs that the trigger reads, by k-induction under three input
   assumptions (`make prove-sorter`, about 14 minutes on one thread;
   `make prove-sorter-case` ends in a counterexample on a copy that also
-  carries mutant 29). Neither target runs in CI or `make signoff` yet, and
-  shift mode is outside the proof.
+  carries mutant 29). Both run in `make signoff` and in CI (commit
+  0c847d2; the proof passed on main in 885 s on one thread beside two flow
+  runs); shift mode is outside the proof.
 - Plan deviations, each with its reason in the floorplan chapter: macros
   60 um apart (plan: 40), the outline sized with scan flops counted, the
   tables at the east core edge, and in revision A the strip above the north
