@@ -149,23 +149,30 @@ $(KEYS)/cts.key: $(RESULTS)/3_place.odb $(CONFIG) $(CONSTRAINTS) flow/cts.tcl FO
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	$(ORFS) do-cts
 
-$(KEYS)/route.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.mk flow/route.tcl flow/diodes.tcl flow/drt.tcl FORCE
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.mk flow/route.tcl flow/diodes.tcl FORCE
+	$(write_key)
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
+	$(ORFS) do-5_1_grt
+
+$(KEYS)/route.key: $(RESULTS)/5_1_grt.odb $(CONFIG) flow/drt.mk flow/drt.tcl flow/diodes.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/eco.tcl flow/diodes.tcl FORCE
+$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk flow/eco.tcl flow/diodes.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish.key
 	$(ORFS) do-finish do-gds
 
-.PHONY: floorplan globalplace place cts route finish
+.PHONY: floorplan globalplace place cts globalroute route finish
 floorplan:   $(RESULTS)/2_floorplan.odb
 globalplace: $(RESULTS)/3_3_place_gp.odb
 place:       $(RESULTS)/3_place.odb
 cts:         $(RESULTS)/4_cts.odb
+globalroute: $(RESULTS)/5_1_grt.odb
 route:       $(RESULTS)/5_route.odb
 finish:      $(RESULTS)/6_final.gds
 

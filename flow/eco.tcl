@@ -16,14 +16,36 @@
 #    a diode of this flow, or on a net that holds one already a buffer,
 #    beside each violated pin (diodes.tcl), the changed nets rerouted.
 #
-# Each round of rerouting is the router's incremental global route of the
-# changed nets and a detailed route of the whole database.
+# Each round of rerouting is a new global route of the whole database, which
+# gives the changed nets their guides, and a detailed route of the whole
+# database, which routes the nets that lost their wires. The router's
+# incremental route in a session that read its routes from the database
+# stopped run 017's repair after detailed routing in revision A
+# (GRT-0183, heap underflow during 3D maze routing, after 368 diodes and 66
+# buffers had gone in); the full route is the flow's ordinary path and
+# takes about 11 minutes.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
 
 ::tmu::pad_tie_cells
 set block [ord::get_db_block]
+
+# The layer reserves of the global route stage (route.tcl), set again so
+# that the guides of this stage's routes keep the same room on met1 and met2
+proc ::tmu::eco_global_route {tag} {
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.0
+    set_global_routing_layer_adjustment met4 0.0
+    set_global_routing_layer_adjustment met5 0.0
+    set args [concat [list -congestion_report_file [file join $::env(REPORTS_DIR) eco_$tag.congestion.rpt]] \
+        $::env(GLOBAL_ROUTE_ARGS)]
+    if {"-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+    }
+    log_cmd global_route {*}$args
+}
 
 proc ::tmu::eco_detailed_route {tag} {
     set args [list -output_drc [file join $::env(REPORTS_DIR) eco_$tag.drc.rpt] -verbose 1]
@@ -74,7 +96,6 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
         dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
     }
 
-    global_route -start_incremental
     if {$slew_misses > 0 || $cap_misses > 0} {
         repair_design
     }
@@ -118,8 +139,8 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
             incr rerouted
         }
     }
-    global_route -end_incremental -allow_congestion
     utl::report "ECO timing repair: rerouting $rerouted nets"
+    ::tmu::eco_global_route timing
     ::tmu::eco_detailed_route timing
 
     ::tmu::eco_extract
@@ -134,10 +155,13 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
 # 2 Antennas
 # ----------------------------------------------------------------------------
 
+# The database after the timing repair, kept so that a fault in the antenna
+# rounds does not lose it
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_timing.odb]
+
 for {set round 1} {$round <= 2} {incr round} {
     set report [file join $::env(REPORTS_DIR) eco_antennas_round$round.log]
     check_antennas -report_file $report
-    global_route -start_incremental
     set placed [::tmu::repair_antenna_pins $report]
     foreach name $::tmu::diode_nets {
         set net [$block findNet $name]
@@ -145,9 +169,9 @@ for {set round 1} {$round <= 2} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
     utl::report "ECO antenna round $round: $placed cells"
     if {$placed == 0} break
+    ::tmu::eco_global_route antennas$round
     ::tmu::eco_detailed_route antennas$round
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]

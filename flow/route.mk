@@ -29,21 +29,6 @@ export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 export SKIP_ANTENNA_REPAIR          = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
-# ============================================================================
-# Detailed route
-# ============================================================================
-
-# Detailed routing runs to convergence. The flow's repair after it then
-# places this flow's diodes (drt.tcl) and routes again, up to three rounds.
-export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/drt.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-
-# ============================================================================
-# ECO on the routed database
-# ============================================================================
-
-# The finish stage's first step copies the routed database; the ECO hook
-# then repairs timing where the extracted routes miss, and the antennas that
-# detailed routing left, and writes its result as that step's database.
-export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+# Detailed routing and the ECO have their settings in drt.mk, so that a
+# change to them does not redo the global route.
+include $(FLOW_DIR)/drt.mk
