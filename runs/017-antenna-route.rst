@@ -163,8 +163,48 @@ violations are read in section 6.
 6 Detailed route
 ================
 
-Both levels' detailed routes started at 20:10 (A) and 20:25 (B) UTC; see
-the sections that follow for what was read of them.
+Revision A's detailed route (commit 58b8ca5) ended without a violation
+after 91 minutes on 7 threads, at 5,035,226 um of wire and 698,661 vias.
+The router's violation count after each pass:
+
+.. code-block:: text
+
+   63488 37676 36591 11568 3974 1953 1115 658 438 331 165 91 35 11 9 9 1 1 1 0
+
+The flow's antenna repair after it (this flow's diodes and buffers, then
+the router's incremental global route of the changed nets) then stopped
+the stage, which writes its database only at its end, so the clean route
+was lost:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 310 net violations.
+   [INFO ANT-0001] Found 383 pin violations.
+   Diode distances from their places: under 10 um 348, 10 to 50 um 20, 50 to 200 um 2, 200 um and over 13
+   Diodes removed as farther than 50 um from their places: 15
+   Antenna repair: 368 diodes, 66 buffers
+   [ERROR GRT-0183] Net net23202: heap underflow during 3D maze routing.
+
+Revision B's detailed route of the same commit was at 745 violations after
+its eleventh pass when it was stopped, since its stage would have ended in
+the same repair. The incremental route here runs in a session that read the
+global routes from the database, unlike the repair after global routing,
+whose three rounds of incremental routes in the session of the global route
+passed in both levels.
+
+Commit b00981a therefore takes the antenna repair out of the route stage,
+which now writes its database on the detailed route, and leaves the
+antennas that detailed routing leaves to the ECO at the start of the
+finish stage. The ECO routes its changes with a new global route of the
+whole database (the flow's ordinary path, about 11 minutes) instead of the
+incremental one, and keeps a database after its timing repair. The
+detailed-route and ECO settings moved to a file of their own with a key of
+their own, so that the global route is not redone for them. Both levels'
+global-route databases of commit 58b8ca5 were kept for the detailed routes
+on commit b00981a: the global-route settings did not change, only the file
+that holds them was split (its key was written again and the databases'
+dates renewed by hand for this run; a release run rebuilds them).
+Both detailed routes started again at 22:20 UTC.
 
 7 Weaknesses and open points
 ============================
