@@ -7,14 +7,15 @@
 # mends what detailed routing left, on the routed database, and writes the
 # result over 6_1_fill.odb, from which the final report and the GDS are made:
 #
-# 1. Timing and electrical repair, only where the extracted routes show a
+# 1. Antennas on the detailed routes: a diode of this flow, or on a net
+#    that holds one already a buffer, beside each pin that check_antennas
+#    marks violated (diodes.tcl).
+# 2. Timing and electrical repair, only where the extracted routes show a
 #    miss: repair_design and the flow's repair_timing on parasitics
-#    extracted with the kit's maximum rules, new and resized cells placed
-#    with every other cell locked, the nets whose pins changed or moved
-#    rerouted.
-# 2. Antennas: up to two rounds of check_antennas on the detailed routes,
-#    a diode of this flow, or on a net that holds one already a buffer,
-#    beside each violated pin (diodes.tcl), the changed nets rerouted.
+#    extracted with the kit's maximum rules.
+# 3. New and resized cells placed with every other cell locked, the nets
+#    whose pins changed or moved rerouted, once for both repairs.
+# 4. A second antenna round on the new routes, rerouted likewise.
 #
 # Each round of rerouting is a new global route of the whole database, which
 # gives the changed nets their guides, and a detailed route of the whole
@@ -74,53 +75,21 @@ proc ::tmu::eco_extract {} {
 remove_fillers
 set_propagated_clock [all_clocks]
 
-# ----------------------------------------------------------------------------
-# 1 Timing and electrical repair
-# ----------------------------------------------------------------------------
+# Instances (master, place) and net pins before the repairs
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
 
-::tmu::eco_extract
-set setup_wns [sta::worst_slack -max]
-set hold_wns  [sta::worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
-utl::report [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
-    $setup_wns $hold_wns $slew_misses $cap_misses]
-
-if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-    }
-    set nets_before [dict create]
-    foreach net [$block getNets] {
-        dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    }
-
-    if {$slew_misses > 0 || $cap_misses > 0} {
-        repair_design
-    }
-    # Run 015's ECO stayed on one endpoint from its 120th move to its
-    # 3,000th; the bound keeps the stage's time.
-    repair_timing_helper -max_iterations 3000
-
-    # Only new and resized cells move: the others are locked while placing.
-    set unchanged {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend unchanged $inst
-        }
-    }
-    detailed_placement -max_displacement {600 600}
-    foreach inst $unchanged {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Nets whose pins changed or moved lose their wires before rerouting.
+# Nets whose pins changed or moved since the snapshot lose their wires;
+# returns their count
+proc ::tmu::eco_unroute_changed {before nets_before} {
     set rerouted 0
-    foreach net [$block getNets] {
+    foreach net [[::tmu::block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set name [$net getName]
         set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -139,40 +108,98 @@ if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
             incr rerouted
         }
     }
-    utl::report "ECO timing repair: rerouting $rerouted nets"
-    ::tmu::eco_global_route timing
-    ::tmu::eco_detailed_route timing
+    return $rerouted
+}
 
-    ::tmu::eco_extract
-    utl::report [format "ECO after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
-        [sta::worst_slack -max] [sta::worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+# ----------------------------------------------------------------------------
+# 1 Antennas on the detailed routes
+# ----------------------------------------------------------------------------
+
+set report [file join $::env(REPORTS_DIR) eco_antennas_round1.log]
+check_antennas -report_file $report
+set antenna_cells [::tmu::repair_antenna_pins $report]
+utl::report "ECO antenna round 1: $antenna_cells cells"
+
+# ----------------------------------------------------------------------------
+# 2 Timing and electrical repair
+# ----------------------------------------------------------------------------
+
+::tmu::eco_extract
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+utl::report [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+    $setup_wns $hold_wns $slew_misses $cap_misses]
+
+set repaired 0
+if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
+    if {$slew_misses > 0 || $cap_misses > 0} {
+        repair_design
+    }
+    # Run 015's ECO stayed on one endpoint from its 120th move to its
+    # 3,000th; the bound keeps the stage's time.
+    repair_timing_helper -max_iterations 3000
+    set repaired 1
 } else {
     utl::report "ECO timing repair: nothing to repair"
 }
 
 # ----------------------------------------------------------------------------
-# 2 Antennas
+# 3 Placement and one reroute for both repairs
 # ----------------------------------------------------------------------------
 
-# The database after the timing repair, kept so that a fault in the antenna
-# rounds does not lose it
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_timing.odb]
-
-for {set round 1} {$round <= 2} {incr round} {
-    set report [file join $::env(REPORTS_DIR) eco_antennas_round$round.log]
-    check_antennas -report_file $report
-    set placed [::tmu::repair_antenna_pins $report]
-    foreach name $::tmu::diode_nets {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+if {$repaired || $antenna_cells > 0} {
+    # Only new and resized cells move: the others are locked while placing.
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
         }
     }
-    utl::report "ECO antenna round $round: $placed cells"
-    if {$placed == 0} break
-    ::tmu::eco_global_route antennas$round
-    ::tmu::eco_detailed_route antennas$round
+    detailed_placement -max_displacement {600 600}
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+    set rerouted [::tmu::eco_unroute_changed $before $nets_before]
+    utl::report "ECO repairs: rerouting $rerouted nets"
+    ::tmu::eco_global_route repair
+    ::tmu::eco_detailed_route repair
+
+    ::tmu::eco_extract
+    utl::report [format "ECO after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
+        [sta::worst_slack -max] [sta::worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The database after the repairs, kept so that a fault in the second
+# antenna round does not lose it
+orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_repair.odb]
+
+# ----------------------------------------------------------------------------
+# 4 Second antenna round
+# ----------------------------------------------------------------------------
+
+set report [file join $::env(REPORTS_DIR) eco_antennas_round2.log]
+check_antennas -report_file $report
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set placed [::tmu::repair_antenna_pins $report]
+utl::report "ECO antenna round 2: $placed cells"
+if {$placed > 0} {
+    set rerouted [::tmu::eco_unroute_changed $before $nets_before]
+    utl::report "ECO antenna round 2: rerouting $rerouted nets"
+    ::tmu::eco_global_route antennas2
+    ::tmu::eco_detailed_route antennas2
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
