@@ -204,7 +204,7 @@ global-route databases of commit 58b8ca5 were kept for the detailed routes
 on commit b00981a: the global-route settings did not change, only the file
 that holds them was split (its key was written again and the databases'
 dates renewed by hand for this run; a release run rebuilds them).
-Both detailed routes started again at 22:20 UTC.
+Both detailed routes started again at 22:15 UTC.
 
 7 Weaknesses and open points
 ============================

@@ -42,8 +42,15 @@ the parasitic estimator's reroutes after each antenna buffer, and with
 placement parasitics during the antenna repair (commit 58b8ca5) both
 levels passed the stage: antennas on the global routes went from 760 (A)
 and 802 (B) pins to 5 and 1, and both levels went into detailed routing
-(run record 017). The figures after detailed routing are in that record
-where it has them.
+(run record 017). Revision A's detailed route then ended clean after 91
+minutes (0 violations), but the antenna repair inside the route stage
+stopped on GRT-0183 (383 pins on the detailed routes) before the stage
+wrote its database. Since commit b00981a the route stage writes its
+database on the detailed route, and the ECO at the start of the finish
+stage repairs the antennas and the timing on the routed database with one
+new global route for both (commit 040d6ed). Both levels' detailed routes
+were running again on that flow when this README was written, so no
+level has a final database of this design yet.
 The last whole `signoff run` (run 011, on the frozen netlist and the old
 macro arrangement) gave `SIGNOFF OPEN` with 22 checks passing. See "Closed
 and open" below.
