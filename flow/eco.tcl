@@ -32,6 +32,20 @@ source [file join [file dirname [info script]] diodes.tcl]
 ::tmu::pad_tie_cells
 set block [ord::get_db_block]
 
+# The global route stage's options, read from route.mk: the finish stage's
+# environment does not hold GLOBAL_ROUTE_ARGS (the flow erases the other
+# stages' variables), which stopped run 017's first ECO of revision A.
+set ::tmu::flow_dir [file dirname [file normalize [info script]]]
+proc ::tmu::global_route_args {} {
+    set channel [open [file join $::tmu::flow_dir route.mk]]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^export GLOBAL_ROUTE_ARGS\s*=\s*(.+)$} $text -> args]} {
+        error "route.mk holds no GLOBAL_ROUTE_ARGS"
+    }
+    return [string trim $args]
+}
+
 # The layer reserves of the global route stage (route.tcl), set again so
 # that the guides of this stage's routes keep the same room on met1 and met2
 proc ::tmu::eco_global_route {tag} {
@@ -41,7 +55,7 @@ proc ::tmu::eco_global_route {tag} {
     set_global_routing_layer_adjustment met4 0.0
     set_global_routing_layer_adjustment met5 0.0
     set args [concat [list -congestion_report_file [file join $::env(REPORTS_DIR) eco_$tag.congestion.rpt]] \
-        $::env(GLOBAL_ROUTE_ARGS)]
+        [::tmu::global_route_args]]
     if {"-allow_congestion" ni $args} {
         lappend args -allow_congestion
     }
