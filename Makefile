@@ -161,11 +161,18 @@ $(KEYS)/route.key: $(RESULTS)/5_1_grt.odb $(CONFIG) flow/drt.mk flow/drt.tcl flo
 $(RESULTS)/5_route.odb: $(KEYS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# SKIP_ECO=1 makes the final database and GDS from the routed database as it
+# is, without the ECO hook, so that sign-off can read the route itself
+# (run 017, where the ECO's detailed route stopped on DRT-1010). It is kept
+# in the finish key, so a change of it redoes the stage.
+SKIP_ECO ?= 0
 $(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk flow/eco.tcl flow/diodes.tcl FORCE
-	$(write_key)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "SKIP_ECO=$(SKIP_ECO)"; } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; fi
+
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish.key
-	$(ORFS) do-finish do-gds
+	$(ORFS) $(if $(filter 1,$(SKIP_ECO)),POST_DENSITY_FILL_TCL=) do-finish do-gds
 
 .PHONY: floorplan globalplace place cts globalroute route finish
 floorplan:   $(RESULTS)/2_floorplan.odb
