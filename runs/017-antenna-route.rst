@@ -206,7 +206,63 @@ that holds them was split (its key was written again and the databases'
 dates renewed by hand for this run; a release run rebuilds them).
 Both detailed routes started again at 22:15 UTC.
 
-7 Weaknesses and open points
+7 The ECO on revision A's routed database
+========================================
+
+Revision A's second detailed route (commit 040d6ed) gave the same route as
+the first: 0 violations, 5,035,226 um of wire. Two ECO attempts followed at
+the start of the finish stage.
+
+The first (commit 040d6ed) placed the antenna round's cells and ran the
+timing repair on extracted parasitics (kit's maximum rules, ss_100C_1v60
+and ff_n40C_1v95 as the flow loads them, 5% OCV), then stopped at its new
+global route because the finish stage's environment holds no
+``GLOBAL_ROUTE_ARGS`` (the flow erases the other stages' variables); a dry
+run of the script's control flow with stubbed commands had set the
+variable itself, so it missed this. Commit 29eb346 reads the options from
+the route settings file instead. The ECO log of both attempts:
+
+.. code-block:: text
+
+   [INFO ANT-0001] Found 383 pin violations.
+   Diode distances from their places: under 10 um 348, 10 to 50 um 20, 50 to 200 um 2, 200 um and over 13
+   Diodes removed as farther than 50 um from their places: 15
+   Antenna repair: 368 diodes, 66 buffers
+   ECO before repair: setup WNS -2.011 ns, hold WNS -0.155 ns, 1018 slew and 233 capacitance misses
+   [INFO RSZ-0034] Found 229 slew violations.
+   [INFO RSZ-0036] Found 89 capacitance violations.
+   [INFO RSZ-0038] Inserted 62 buffers in 293 nets.
+   [INFO RSZ-0094] Found 438 endpoints with setup violations.
+   [INFO RSZ-0045] Inserted 31 buffers, 1 to split loads.
+   [INFO RSZ-0046] Found 156 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 107 hold buffers.
+   ECO repairs: rerouting 1109 nets
+
+The repair's own tables end at setup WNS +0.006 ns and hold 0.000 ns, on
+placement estimates for the nets that it changed. On the extracted routes
+before the repair, setup is -2.011 ns, against -8.55 ns in run 015's ECO:
+the repair on the global-route parasitics (run 016) took most of the
+detours out before detailed routing.
+
+The second attempt's global route of the whole database treated the routed
+nets' wires as obstacles and routed the rest at 662,745 um with 124
+overflow. Its detailed route then stopped at once, before its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(50.37, 882.13) end=(52.21, 882.47), layer met1 on net _044862_
+   ...   (36 such errors, met1, met3 and met4, across the die)
+   Error: density_fill.tcl, 18 DRT-1010
+
+The wires named are short diagonal steps on nets that kept their wires.
+Their cause was not read in this session: whether the detailed route writes
+them, or the repair's buffer insertion on routed nets leaves them, is the
+next question. Commit 6bd678a adds ``make finish SKIP_ECO=1``, which makes
+the final database and GDS from the routed database without the ECO, so
+that sign-off can judge the route itself; the figures of that are in the
+sections that follow.
+
+8 Weaknesses and open points
 ============================
 
 * The global router took the double-spacing rule off five clock nets in
