@@ -262,7 +262,63 @@ the final database and GDS from the routed database without the ECO, so
 that sign-off can judge the route itself; the figures of that are in the
 sections that follow.
 
-8 Weaknesses and open points
+8 Sign-off of the routes without the ECO
+========================================
+
+Revision B's detailed route (commit 040d6ed) ended without a violation
+after 2 hours 29 minutes on 7 threads, at 4,897,607 um of wire and 705,532
+vias; its violation count after each pass:
+
+.. code-block:: text
+
+   68431 40055 37259 12071 4865 2467 1440 849 745 625 227 139 125 113 98 88 70 70 26 21 21 0
+
+The final databases and GDS of both levels were made by ``make finish
+SKIP_ECO=1`` (commit 6bd678a), and the sign-off command was run on them by
+groups, each into a folder of its own (``signoff run signoff/LEVEL.toml
+--only GROUP --out build/signoff/LEVEL_GROUP -j 3``), since a whole run
+did not fit in the session. What it gave for revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - revision A, final database without the ECO
+   * - routing
+     - passes (6 of 7 items; the seventh is the pending row, under which
+       nothing fails): every net routed, no open or short, wire length
+       5,035,200 um
+   * - lvs
+     - passes (11 of 12 items; the twelfth is the pending row); the SRAMs
+       are black boxes
+   * - antenna
+     - 310 nets over the rule, worst ``net23954`` on met3 at ratio 1,708
+       against 400
+   * - slack
+     - setup -3.22 ns at ss_100C_1v60 in func (657 of 25,558 endpoints,
+       ``walk_last`` to ``g_channel[1]``'s ``stay_high[73]``); hold -0.167
+       ns (ss), -0.164 ns (tt), -0.099 ns (ff), 9 to 18 endpoints in the
+       queue slots, in func and shift
+   * - clocks
+     - core_clk port skew 1.046 ns at ss and 0.580 ns at tt (279 of 504
+       port registers over 0.5 ns); clock slew up to 1,144 ps at tt on 233
+       of 12,482 register clock pins, in the z-channels' queue slots
+   * - electrical
+     - at ss_100C_1v60 1,483 pins over the slew limit (worst 4.82 ns) and
+       279 over the capacitance limit; at ff_n40C_1v95 34 and 42, the
+       SRAMs' ``dout0`` pins among them (66.7 fF against 27.56 fF)
+   * - parasitics, corners
+     - pass
+
+The sign-off setup figure (-3.22 ns) is worse than the ECO's own reading
+on the same routes (-2.011 ns): the two read different parasitics and
+derates, and neither was compared path by path in this session.
+
+The layout picture of revision A's final GDS is
+``017-tmu_a-layout.png`` (``scripts/layout_picture.py``).
+
+9 Weaknesses and open points
 ============================
 
 * The global router took the double-spacing rule off five clock nets in
