@@ -277,39 +277,62 @@ The final databases and GDS of both levels were made by ``make finish
 SKIP_ECO=1`` (commit 6bd678a), and the sign-off command was run on them by
 groups, each into a folder of its own (``signoff run signoff/LEVEL.toml
 --only GROUP --out build/signoff/LEVEL_GROUP -j 3``), since a whole run
-did not fit in the session. What it gave for revision A:
+did not fit in the session. What it gave:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 43 43
 
    * - check
      - revision A, final database without the ECO
+     - revision B, final database without the ECO
    * - routing
      - passes (6 of 7 items; the seventh is the pending row, under which
        nothing fails): every net routed, no open or short, wire length
        5,035,200 um
+     - passes likewise
+   * - drc
+     - passes (3 of 4 items; the fourth is the pending row); density not
+       checked, SRAMs black boxes
+     - running when this record was written
    * - lvs
      - passes (11 of 12 items; the twelfth is the pending row); the SRAMs
        are black boxes
+     - running when this record was written
    * - antenna
      - 310 nets over the rule, worst ``net23954`` on met3 at ratio 1,708
        against 400
+     - 327 nets, e.g. ``net23262`` on met4 at ratio 1,803
    * - slack
      - setup -3.22 ns at ss_100C_1v60 in func (657 of 25,558 endpoints,
        ``walk_last`` to ``g_channel[1]``'s ``stay_high[73]``); hold -0.167
        ns (ss), -0.164 ns (tt), -0.099 ns (ff), 9 to 18 endpoints in the
        queue slots, in func and shift
+     - setup -4.09 ns (595 endpoints, ``walk_last`` to ``g_channel[1]``'s
+       ``advance_low[74]``); hold -0.047 ns (ss), -0.140 ns (tt), -0.098
+       ns (ff), 4 to 14 endpoints on queue-slot scan inputs
    * - clocks
      - core_clk port skew 1.046 ns at ss and 0.580 ns at tt (279 of 504
        port registers over 0.5 ns); clock slew up to 1,144 ps at tt on 233
        of 12,482 register clock pins, in the z-channels' queue slots
+     - running when this record was written
    * - electrical
      - at ss_100C_1v60 1,483 pins over the slew limit (worst 4.82 ns) and
        279 over the capacitance limit; at ff_n40C_1v95 34 and 42, the
        SRAMs' ``dout0`` pins among them (66.7 fF against 27.56 fF)
+     - 1,396 and 282 at ss_100C_1v60 (worst slew 4.79 ns at antenna
+       buffers' inputs); 26 and 59 at ff_n40C_1v95
    * - parasitics, corners
      - pass
+     - pass
+
+The project's own checks on the final databases: ``make check-floorplan
+STAGE=6_final`` passes in both levels (die, utilization, macro rows,
+strip, halos, pins, east pins, routing layers, supplies, 16 scan chains),
+and ``make check-pins STAGE=6_final`` passes (519 west, east and south pins
+at identical coordinates, 120 north pins in order, moved 48.96 um with the
+edge). The scan shift through every chain (``make check-scan``) was not
+run in this session.
 
 The sign-off setup figure (-3.22 ns) is worse than the ECO's own reading
 on the same routes (-2.011 ns): the two read different parasitics and

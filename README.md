@@ -42,18 +42,22 @@ the parasitic estimator's reroutes after each antenna buffer, and with
 placement parasitics during the antenna repair (commit 58b8ca5) both
 levels passed the stage: antennas on the global routes went from 760 (A)
 and 802 (B) pins to 5 and 1, and both levels went into detailed routing
-(run record 017). Revision A's detailed route then ended clean after 91
-minutes (0 violations), but the antenna repair inside the route stage
-stopped on GRT-0183 (383 pins on the detailed routes) before the stage
-wrote its database. Since commit b00981a the route stage writes its
-database on the detailed route, and the ECO at the start of the finish
-stage repairs the antennas and the timing on the routed database with one
-new global route for both (commit 040d6ed). Both levels' detailed routes
-were running again on that flow when this README was written, so no
-level has a final database of this design yet.
+(run record 017). Both levels' detailed routes then ended without a
+violation (A in 91 minutes, B in 2 hours 29 minutes). The ECO on the routed
+database stopped on DRT-1010 in its detailed route, so the final
+databases and GDS of run 017 were made without it (`make finish
+SKIP_ECO=1`, commit 6bd678a), and the sign-off command was run on them by
+groups. On this design, for the first time, `routing` passes in both
+revisions, and `lvs` and `drc` pass in revision A (B's were running when
+this was written). Antennas (310 nets in A, 327 in B), slack (setup -3.22
+ns in A and -4.09 ns in B at ss_100C_1v60, hold down to -0.167 ns), clocks
+(core_clk port skew 1.05 ns in A, clock slew up to 1,144 ps) and
+electrical limits stay open: they are what the ECO should repair. Nothing
+is signed off.
 The last whole `signoff run` (run 011, on the frozen netlist and the old
-macro arrangement) gave `SIGNOFF OPEN` with 22 checks passing. See "Closed
-and open" below.
+macro arrangement) gave `SIGNOFF OPEN` with 22 checks passing; run 017's
+checks were run by groups, not as a whole run. See "Closed and open"
+below.
 
 ## Targets and results
 
@@ -69,15 +73,15 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | revision A, clean detailed route, parasitics extracted with the kit's maximum rules: setup -8.55 ns, hold -0.59 ns before the ECO's repair (-9.55 ns at ss_100C_1v60 alone); sign-off's `slack` not yet run on it | run 015, 7aa4906 | not met |
+| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 017, RTL 7aa4906, flow 6bd678a | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.3% (A), 58.3% (B) | run 014, `make check-floorplan` | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 014 floorplans, `make check-pins STAGE=2_floorplan` | met |
-| global-route overflow | none | 0 (A), 61 (B) after 30 iterations; the antenna diodes' incremental routes then left 164 routing cells over capacity in A | run 015, 7aa4906 | met in A before the antenna repair; not met in B |
-| antennas on the global routes | none | 62 (A) and 70 (B) nets left of 1,172 and 1,174 after three rounds of jumpers and diodes | run 015, 7aa4906 | not met |
-| detailed routing | no router violation | revision A: 0 after 20 iterations; revision B: 625 after 9, still running | run 015, 7aa4906 | met in A |
-| DRC, LVS, antennas | none | not run on a routed database of this design (384 antenna nets on A's detailed routes before the ECO); run 009's figures stand in `signoff/pending` | run 015 | open |
+| global-route overflow | none | 0 (A), 61 (B) after 30 iterations; the incremental routes of the repair and the antenna cells leave 223 (A) and 111 (B) | run 017, 7aa4906 | met in A before the repairs; not met in B |
+| antennas on the global routes | none | 5 (A) and 1 (B) pins left of 760 and 802 after three rounds of jumpers, diodes and buffers | run 017, 7aa4906 | not met |
+| detailed routing | no router violation | 0 in both (A after 91 minutes, B after 2 hours 29 minutes); sign-off `routing` passes in both | run 017, 7aa4906 | met |
+| DRC, LVS, antennas | none | `drc` and `lvs` pass in A (drc without density rules); B's not finished when written; `antenna` 310 nets (A) and 327 (B) | run 017, flow 6bd678a (no ECO) | met in A for DRC and LVS; antennas not met |
 | static IR drop | 3% per rail | 1.06% / 1.03% (A), 1.13% / 1.08% (B) on run 009's layout, estimate (typical SRAM views); not measured on the current arrangement | signoff `ir`, run 011 | met on run 011, open here |
 | line and branch coverage | 90% | 100% (1,033 lines), 99.5% (366 of 368 branches) | signoff `coverage`, 7aa4906 | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; survivors read in the design review, section 4 | signoff `mutants`, 7aa4906 | met |
@@ -115,31 +119,26 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- Routing: 61 global-route overflow in revision B (run 015), at the
-  mouths of the gap between `u_buffer[1]` and `u_buffer[2]`, and the
-  overflow that the antenna diodes' incremental routes add in revision A
-  (164 routing cells along the east halo edge of `u_buffer[2]` and
-  `u_buffer[5]`). Revision A's detailed route of run 015 is clean;
-  revision B's was at 625 violations (ninth iteration) and still running.
-  DRC, LVS and the sign-off routing check of this design have not been
-  run. Their last figures (run 009) are
-  of the old design and stand in `signoff/pending`.
-- Antennas: 62 (A) and 70 (B) nets left on the global routes after the
-  diode repair of run 015, on long met4 and met5 runs that diodes cannot
-  close. A buffer beside each such pin took revision A's 65 pins to none on
-  those routes (tried in a session of its own); the repair now inserts
-  them (commit eb44c7e), but no route has been made with it yet. The
-  repair after detailed routing is the ECO stage at the start of the
-  finish stage (`flow/eco.tcl`), which has not yet run on a routed database
-  of this design.
-- Timing: setup met after the tree in both levels and hold -0.018 ns in
-  revision A (run 015, the flow's repair log), but -8.55 ns of setup on
-  A's extracted routes, with 2,744 slew and 540 capacitance misses: the
-  worst nets are routed four to six times their pins' spread (run record
-  015, section 7). The flow skips its repair on global-route parasitics, so
-  nothing before the ECO stage saw the detours; the ECO's repair was
-  running when this was written. Clock slew and skew are not read on this
-  design.
+- Routing: both levels' detailed routes are clean and sign-off's
+  `routing` check passes on both (run 017); revision A's `drc` and `lvs`
+  pass on its final GDS made without the ECO. Revision B's `drc` and `lvs`
+  were running when this was written. Revision B's global route still
+  ends with 61 overflow, which detailed routing cleared.
+- ECO: the ECO at the start of the finish stage (antenna diodes and
+  buffers, timing and electrical repair on extracted parasitics, one new
+  global route and a detailed route of the changes) stops on DRT-1010
+  (non-orthogonal wires on 36 nets) in its detailed route; its cause is not
+  yet read (run record 017, section 7). Until it runs, the figures below are
+  those of the routes without repair.
+- Antennas: 310 (A) and 327 (B) nets over the rule on the final databases
+  without the ECO; on the global routes the repair took 760 (A) and 802 (B)
+  pins to 5 and 1 (run 017).
+- Timing: on the final databases without the ECO, setup -3.22 ns (A) and
+  -4.09 ns (B) at ss_100C_1v60 on the walk loop into the z-channels, hold
+  down to -0.167 ns on queue-slot scan hops; core_clk port skew 1.05 ns
+  (A) against 0.5 ns, clock slew up to 1,144 ps against 150 ps on the
+  queue slots' gated clocks; 1,483 (A) and 1,396 (B) pins over the slew
+  limit at ss_100C_1v60 (run 017).
 - Hand-off views, the read-back check (`make check-views`) and the pin
   table exist; the views were last built from run 011's databases, and the
   pin table from run 014's floorplans. Release 1.0 is not made, because no
