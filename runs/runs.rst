@@ -293,23 +293,23 @@ names the flow changes that it made.
      - 7aa4906
    * - 017
      - tmu_a
-     - global route, its repair and antenna repair; detailed route running
-     - -0.268
-     - -1.5
-     - -0.061
+     - GDS without the ECO (its detailed route stopped on DRT-1010); sign-off by groups: routing, drc, lvs pass
+     - -3.22 (sign-off, extracted)
+     - -822.3
+     - -0.167
      - 0 (223 after the incremental routes)
-     -
-     -
+     - 0
+     - not read
      - 7aa4906
    * - 017
      - tmu_b
-     - global route, its repair and antenna repair; detailed route running
-     - -0.182
-     - -0.5
-     - +0.050
+     - GDS without the ECO; sign-off by groups: routing passes, drc and lvs running when recorded
+     - -4.09 (sign-off, extracted)
+     - -559.6
+     - -0.140
      - 61 (111 after the incremental routes)
-     -
-     -
+     - 0
+     - not read
      - 7aa4906
 
 Each run has a record of its own in this folder:
@@ -363,5 +363,7 @@ Each run has a record of its own in this folder:
   and the incremental global route of revision A stopped by GRT-0229.
 * Run 017, the cause of GRT-0229 (the estimator's reroutes after each
   antenna buffer on global-route parasitics) and its fix: antennas on the
-  global routes from 760 (A) and 802 (B) pins to 5 and 1, and both levels
-  into detailed routing.
+  global routes from 760 (A) and 802 (B) pins to 5 and 1, both detailed
+  routes clean, the ECO stopped on DRT-1010, and sign-off's routing check
+  passing in both levels and drc and lvs in revision A on the routes
+  without the ECO.
