@@ -298,7 +298,7 @@ did not fit in the session. What it gave:
    * - lvs
      - passes (11 of 12 items; the twelfth is the pending row); the SRAMs
        are black boxes
-     - running when this record was written
+     - passes likewise
    * - antenna
      - 310 nets over the rule, worst ``net23954`` on met3 at ratio 1,708
        against 400
@@ -315,7 +315,10 @@ did not fit in the session. What it gave:
      - core_clk port skew 1.046 ns at ss and 0.580 ns at tt (279 of 504
        port registers over 0.5 ns); clock slew up to 1,144 ps at tt on 233
        of 12,482 register clock pins, in the z-channels' queue slots
-     - running when this record was written
+     - port skew 0.978 ns at ss and 0.550 ns at tt (282 of 500 port
+       registers over at ss, ``u_sorter``'s group registers earliest);
+       clock slew up to 969 ps at tt on 180 register clock pins, in the
+       queue slots
    * - electrical
      - at ss_100C_1v60 1,483 pins over the slew limit (worst 4.82 ns) and
        279 over the capacitance limit; at ff_n40C_1v95 34 and 42, the
@@ -331,8 +334,8 @@ STAGE=6_final`` passes in both levels (die, utilization, macro rows,
 strip, halos, pins, east pins, routing layers, supplies, 16 scan chains),
 and ``make check-pins STAGE=6_final`` passes (519 west, east and south pins
 at identical coordinates, 120 north pins in order, moved 48.96 um with the
-edge). The scan shift through every chain (``make check-scan``) was not
-run in this session.
+edge). ``make check-scan`` passes on both final databases (shift through
+all 16 chains, 12,482 scan flops).
 
 The sign-off setup figure (-3.22 ns) is worse than the ECO's own reading
 on the same routes (-2.011 ns): the two read different parasitics and
