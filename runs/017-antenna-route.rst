@@ -356,3 +356,12 @@ The layout picture of revision A's final GDS is
   are judged by the antenna check on the detailed routes.
 * Detailed routing starts on 223 (A) and 111 (B) overflow left by the
   incremental routes.
+* The ECO stops on DRT-1010 in its detailed route; its cause is not read,
+  so the antenna, timing, clock and electrical figures above are those of
+  the routes without any repair after detailed routing.
+* The sign-off figures come from runs by groups (``--only``), not from a
+  whole run, and the final databases were made with ``SKIP_ECO=1``, which
+  a release run does not use.
+* The ECO's control flow was first tried as a dry run with its heavy
+  commands stubbed, and that dry run set an environment variable that the
+  finish stage does not have; a dry run is no stand-in for the stage.
