@@ -294,7 +294,7 @@ did not fit in the session. What it gave:
    * - drc
      - passes (3 of 4 items; the fourth is the pending row); density not
        checked, SRAMs black boxes
-     - running when this record was written
+     - passes likewise (20 minutes)
    * - lvs
      - passes (11 of 12 items; the twelfth is the pending row); the SRAMs
        are black boxes

@@ -303,7 +303,7 @@ names the flow changes that it made.
      - 7aa4906
    * - 017
      - tmu_b
-     - GDS without the ECO; sign-off by groups: routing passes, drc and lvs running when recorded
+     - GDS without the ECO; sign-off by groups: routing, drc, lvs pass
      - -4.09 (sign-off, extracted)
      - -559.6
      - -0.140

@@ -47,9 +47,8 @@ violation (A in 91 minutes, B in 2 hours 29 minutes). The ECO on the routed
 database stopped on DRT-1010 in its detailed route, so the final
 databases and GDS of run 017 were made without it (`make finish
 SKIP_ECO=1`, commit 6bd678a), and the sign-off command was run on them by
-groups. On this design, for the first time, `routing` and `lvs` pass in
-both revisions, and `drc` in revision A (B's was running when this was
-written). Antennas (310 nets in A, 327 in B), slack (setup -3.22
+groups. On this design, for the first time, `routing`, `drc` and `lvs`
+pass in both revisions. Antennas (310 nets in A, 327 in B), slack (setup -3.22
 ns in A and -4.09 ns in B at ss_100C_1v60, hold down to -0.167 ns), clocks
 (core_clk port skew 1.05 ns in A, clock slew up to 1,144 ps) and
 electrical limits stay open: they are what the ECO should repair. Nothing
@@ -81,7 +80,7 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | global-route overflow | none | 0 (A), 61 (B) after 30 iterations; the incremental routes of the repair and the antenna cells leave 223 (A) and 111 (B) | run 017, 7aa4906 | met in A before the repairs; not met in B |
 | antennas on the global routes | none | 5 (A) and 1 (B) pins left of 760 and 802 after three rounds of jumpers, diodes and buffers | run 017, 7aa4906 | not met |
 | detailed routing | no router violation | 0 in both (A after 91 minutes, B after 2 hours 29 minutes); sign-off `routing` passes in both | run 017, 7aa4906 | met |
-| DRC, LVS, antennas | none | `lvs` passes in both, `drc` in A (without density rules), B's not finished when written; `antenna` 310 nets (A) and 327 (B) | run 017, flow 6bd678a (no ECO) | LVS met; DRC met in A; antennas not met |
+| DRC, LVS, antennas | none | `drc` (without density rules) and `lvs` pass in both; `antenna` 310 nets (A) and 327 (B) | run 017, flow 6bd678a (no ECO) | DRC and LVS met; antennas not met |
 | static IR drop | 3% per rail | 1.06% / 1.03% (A), 1.13% / 1.08% (B) on run 009's layout, estimate (typical SRAM views); not measured on the current arrangement | signoff `ir`, run 011 | met on run 011, open here |
 | line and branch coverage | 90% | 100% (1,033 lines), 99.5% (366 of 368 branches) | signoff `coverage`, 7aa4906 | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; survivors read in the design review, section 4 | signoff `mutants`, 7aa4906 | met |
@@ -119,10 +118,9 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- Routing: both levels' detailed routes are clean and sign-off's
-  `routing` and `lvs` checks pass on both (run 017); revision A's `drc`
-  passes on its final GDS made without the ECO, and revision B's was
-  running when this was written. Revision B's global route still
+- Routing: both levels' detailed routes are clean, and sign-off's
+  `routing`, `drc` and `lvs` checks pass on both final GDS made without
+  the ECO (run 017); `drc` runs without the kit's density rules. Revision B's global route still
   ends with 61 overflow, which detailed routing cleared.
 - ECO: the ECO at the start of the finish stage (antenna diodes and
   buffers, timing and electrical repair on extracted parasitics, one new
