@@ -255,9 +255,23 @@ overflow. Its detailed route then stopped at once, before its first pass:
    Error: density_fill.tcl, 18 DRT-1010
 
 The wires named are short diagonal steps on nets that kept their wires.
-Their cause was not read in this session: whether the detailed route writes
-them, or the repair's buffer insertion on routed nets leaves them, is the
-next question. Commit 6bd678a adds ``make finish SKIP_ECO=1``, which makes
+Their cause was not found in this session. One was read afterwards: the
+first net named, ``_044862_``, is orthogonal in revision A's final DEF
+made without the ECO (from the same detailed route), with its corner at
+(52.21, 882.13) um:
+
+.. code-block:: text
+
+   - _044862_ ( _108839_ A ) ( _108830_ B ) ( _108829_ Y ) + USE SIGNAL
+     + ROUTED met1 ( 50370 882130 ) ( 52210 * )
+     NEW met1 ( 52210 882130 ) ( * 882470 0 )
+
+So the detailed route did not write the diagonal; a step of the ECO before
+its detailed route changed the wire, and the router then read it without
+its corner. The steps that can change a kept wire are the antenna repair's
+and the timing repair's buffer insertion and resizing, since the placement
+locks the other cells and the wires of changed nets are destroyed whole.
+This is the next thing to test. Commit 6bd678a adds ``make finish SKIP_ECO=1``, which makes
 the final database and GDS from the routed database without the ECO, so
 that sign-off can judge the route itself; the figures of that are in the
 sections that follow.
