@@ -115,7 +115,7 @@ KEYS    := $(WORK)/keys
 ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-CONFIG      := flow/config.mk flow/$(LEVEL)/config.mk flow/setup.tcl
+CONFIG      := flow/config.mk flow/$(LEVEL)/config.mk flow/setup.tcl flow/layer_rc.tcl flow/layer_rc_fit.tcl
 CONSTRAINTS := constraints/suva_tmu.sdc
 
 $(KEYS)/floorplan.key: $(NETLIST) $(VIEWS) $(CONFIG) $(CONSTRAINTS) \
@@ -173,6 +173,16 @@ $(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk f
 
 $(RESULTS)/6_final.gds: $(KEYS)/finish.key
 	$(ORFS) $(if $(filter 1,$(SKIP_ECO)),POST_DENSITY_FILL_TCL=) do-finish do-gds
+
+# The flow's wire parasitics, fitted again to a routed level: its final DEF
+# and sign-off's extraction of it at the slow and the fast corner (the
+# parasitics folder of a sign-off run of that level).
+LAYER_RC_SIGNOFF ?= build/signoff/$(LEVEL)/parasitics
+.PHONY: layer-rc
+layer-rc:
+	$(PYTHON_EXE) scripts/fit_layer_rc.py $(RESULTS)/6_final.def \
+	  slow=$(LAYER_RC_SIGNOFF)/ss_100C_1v60.spef fast=$(LAYER_RC_SIGNOFF)/ff_n40C_1v95.spef > flow/layer_rc_fit.tcl.new
+	mv flow/layer_rc_fit.tcl.new flow/layer_rc_fit.tcl
 
 .PHONY: floorplan globalplace place cts globalroute route finish
 floorplan:   $(RESULTS)/2_floorplan.odb

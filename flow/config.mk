@@ -80,6 +80,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export TMU_SDC                = constraints/suva_tmu.sdc
+# Wire parasitics of the estimates, fitted to sign-off's extraction
+# (flow/layer_rc.tcl, make layer-rc)
+export LAYER_PARASITICS_FILE  = $(FLOW_DIR)/layer_rc.tcl
 export SETUP_SLACK_MARGIN     = 0.10
 export HOLD_SLACK_MARGIN      = 0.05
 

@@ -224,7 +224,14 @@ proc ::tmu::repair_antenna_pins {report} {
             error "timing graph has no pin $inst_name/$pin_name or net $net_name"
         }
         set box [$iterm getBBox]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins [list $pin] \
+        # A clock net gets a clock buffer, whose rise and fall are balanced:
+        # run 017's repair put buf_8 cells into three clock nets, the
+        # register tree's root among them.
+        set cell sky130_fd_sc_hd__buf_8
+        if {[[$block findNet $net_name] getSigType] eq "CLOCK"} {
+            set cell sky130_fd_sc_hd__clkbuf_8
+        }
+        insert_buffer -buffer_cell $cell -net $net -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
             -buffer_name tmu_antenna_buffer -net_name tmu_antenna_net
         set short [$iterm getNet]

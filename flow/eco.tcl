@@ -77,14 +77,80 @@ proc ::tmu::eco_detailed_route {tag} {
 # -4.49 ns on extracted and wire-load values mixed, after the extraction's
 # -8.55 ns). Placement estimates are set first as that source, and the
 # extracted parasitics are then read over them.
-proc ::tmu::eco_extract {} {
-    estimate_parasitics -placement
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(RESULTS_DIR) eco.spef]
-    write_spef $spef
-    read_spef $spef
+#
+# The extraction runs in a session of its own on a written copy of the
+# database. Extraction reorders every net's wire in the database it reads:
+# in run 017's ECO of revision A, net _044862_ came out of extract_parasitics
+# with its corner at (52.21, 882.13) dropped, and the ECO's detailed route
+# then stopped on 36 such nets (DRT-1010, unsupported non-orthogonal wire).
+# The wires of this session are left as the detailed router wrote them.
+#
+# Each analysis corner gets the kit's extraction rules of its own extreme
+# (the slow corner the maximum rules, the fast corner the minimum) and the
+# kit's resistance per cut. Run 017's ECO extracted with the platform's
+# rcx_patterns.rules (the platform's RCX_RULES, which overrides the one in
+# flow/config.mk at this stage) and read setup -2.011 ns where sign-off read
+# -3.22 ns on the same routes.
+set ::tmu::eco_rules [dict create \
+    slow [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.max.calibre] \
+    fast [file join $::env(PDK_ROOT) sky130A libs.tech openlane rules.openrcx.sky130A.min.calibre]]
+set ::tmu::eco_cut_ohms [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38]
+dict for {corner rules} $::tmu::eco_rules {
+    if {![file readable $rules]} {
+        error "ECO: no extraction rules for corner $corner at $rules"
+    }
 }
+
+proc ::tmu::eco_extract {tag} {
+    estimate_parasitics -placement
+    set odb [file join $::env(RESULTS_DIR) eco_$tag.odb]
+    write_db $odb
+    set exe openroad
+    if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
+        set exe $::env(OPENROAD_EXE)
+    }
+    dict for {corner rules} $::tmu::eco_rules {
+        set spef [file join $::env(RESULTS_DIR) eco_${tag}_$corner.spef]
+        set tcl  [file join $::env(RESULTS_DIR) eco_${tag}_$corner.extract.tcl]
+        set log  [file join $::env(LOG_DIR) eco_${tag}_$corner.extract.log]
+        file delete -force $spef
+        set channel [open $tcl w]
+        puts $channel "# Written by flow/eco.tcl: extraction of the ECO's database ($tag) for corner $corner"
+        puts $channel [list read_db $odb]
+        puts $channel "set tech \[ord::get_db_tech\]"
+        dict for {cut ohms} $::tmu::eco_cut_ohms {
+            puts $channel "\[\$tech findLayer $cut\] setResistance $ohms"
+        }
+        puts $channel "define_process_corner -ext_model_index 0 X"
+        puts $channel [list extract_parasitics -ext_model_file $rules]
+        puts $channel [list write_spef $spef]
+        close $channel
+        if {[catch {exec $exe -exit -no_init -threads $::env(NUM_CORES) $tcl >& $log} result]} {
+            error "ECO extraction ($tag, $corner) failed, see $log: $result"
+        }
+        if {![file exists $spef]} {
+            error "ECO extraction ($tag, $corner) wrote no SPEF, see $log"
+        }
+        read_spef -corner $corner $spef
+    }
+    file delete -force $odb
+}
+
+# The fill cells of the route stage, named from the database: the finish
+# stage's environment does not hold FILL_CELLS (the flow gives it to the
+# route stage only), which stopped run 018's ECO of revision A at its last
+# step, after both rounds of rerouting.
+set ::tmu::fill_masters {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::tmu::fill_masters} {
+        lappend ::tmu::fill_masters [$master getName]
+    }
+}
+if {[llength $::tmu::fill_masters] == 0} {
+    error "ECO: the routed database holds no fill cells"
+}
+utl::report "ECO fill cells: [lsort $::tmu::fill_masters]"
 
 remove_fillers
 set_propagated_clock [all_clocks]
@@ -99,7 +165,8 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 
-# Nets whose pins changed or moved since the snapshot lose their wires;
+# Nets whose pins changed or moved since the snapshot, or whose cells took
+# another master (their pin shapes change with it), lose their wires;
 # returns their count
 proc ::tmu::eco_unroute_changed {before nets_before} {
     set rerouted 0
@@ -111,7 +178,9 @@ proc ::tmu::eco_unroute_changed {before nets_before} {
         if {!$moved} {
             foreach iterm [$net getITerms] {
                 set inst_name [[$iterm getInst] getName]
-                if {[lindex [dict get $before $inst_name] 1] ne [[$iterm getInst] getLocation]} {
+                if {![dict exists $before $inst_name]
+                    || [lindex [dict get $before $inst_name] 1] ne [[$iterm getInst] getLocation]
+                    || [lindex [dict get $before $inst_name] 0] ne [[$iterm getInst] getMaster]} {
                     set moved 1
                     break
                 }
@@ -138,7 +207,7 @@ utl::report "ECO antenna round 1: $antenna_cells cells"
 # 2 Timing and electrical repair
 # ----------------------------------------------------------------------------
 
-::tmu::eco_extract
+::tmu::eco_extract before
 set setup_wns [sta::worst_slack -max]
 set hold_wns  [sta::worst_slack -min]
 set slew_misses [sta::max_slew_violation_count]
@@ -183,7 +252,7 @@ if {$repaired || $antenna_cells > 0} {
     ::tmu::eco_global_route repair
     ::tmu::eco_detailed_route repair
 
-    ::tmu::eco_extract
+    ::tmu::eco_extract after
     utl::report [format "ECO after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
         [sta::worst_slack -max] [sta::worst_slack -min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
@@ -214,6 +283,8 @@ if {$placed > 0} {
     utl::report "ECO antenna round 2: rerouting $rerouted nets"
     ::tmu::eco_global_route antennas2
     ::tmu::eco_detailed_route antennas2
+    # Kept so that a fault in the fill does not lose the second reroute
+    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_antennas.odb]
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
@@ -221,7 +292,7 @@ check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 # Fill and write
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $::tmu::fill_masters
 global_connect
 if {![design_is_routed]} {
     error "ECO left unrouted nets"
