@@ -244,8 +244,10 @@ check-pins:
 # The pin table for the chip owner comes from the final databases.
 .PHONY: pins-doc
 pins-doc: STAGE = 6_final
+# PIN_RUN names the run whose databases the table is read from
+pins-doc: PIN_RUN ?=
 pins-doc:
-	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) TMU_PIN_TABLE=doc/pins.rst $(OPENROAD) scripts/pin_table.tcl
+	TMU_ODB_A=$(PINS_ODB_A) TMU_ODB_B=$(PINS_ODB_B) TMU_PIN_TABLE=doc/pins.rst TMU_PIN_RUN="$(PIN_RUN)" $(OPENROAD) scripts/pin_table.tcl
 
 # Each check runs once on a copy of a placed database with planted faults,
 # and must name every one of them.
