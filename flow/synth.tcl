@@ -28,10 +28,23 @@ yosys delete {t:$print}
 # Generic synthesis, one module at a time
 # ----------------------------------------------------------------------------
 
+# The AXI slave's response registers stay apart: the RTL loads s_axi_rresp
+# and s_axi_bresp alike, and run 018's netlist held one flip-flop for bit 1
+# of both, which sign-off's comparison with the RTL could not pair.
+yosys proc
+set response_flops [list tmu_axi_slave*/w:s_axi_rresp tmu_axi_slave*/w:s_axi_bresp %u %ci1 {t:$dff} %i]
+select -assert-count 2 {*}$response_flops
+setattr -set keep 1 {*}$response_flops
+
 # The hierarchy is kept through mapping, so that equal registers of separate
 # lanes are not merged into one flop that serves the whole die.
-synth -top $top -run :fine
-synth -top $top -run fine: -noabc
+# -nordff: no register is merged into a read port of a constant table. Run
+# 018's netlist had the register file's address register retimed into the
+# read ports of the MAPPED and SETTINGS tables (memory_dff), which left two
+# flip-flops without an RTL name, and sign-off's comparison with the RTL
+# could not pair them.
+synth -top $top -run :fine -nordff
+synth -top $top -run fine: -noabc -nordff
 opt -purge
 
 # Flops are named after the registers they hold, so that equivalence and

@@ -311,6 +311,26 @@ names the flow changes that it made.
      - 0
      - not read
      - 7aa4906
+   * - 018
+     - tmu_a
+     - ECO on run 017's routes (two reroutes, stopped at the fill); whole sign-off run on run 017's final database without the ECO: SIGNOFF FAIL (rtl), 24 checks pass
+     - -3.22 (sign-off); -6.78 after the ECO's reroute (ECO's own extraction)
+     - -822.3
+     - -0.167
+     - 308 (ECO's global route)
+     - 1 and 2 (ECO's detailed routes)
+     - not read
+     - 7aa4906
+   * - 018
+     - tmu_b
+     - whole sign-off run on run 017's final database without the ECO: SIGNOFF FAIL (rtl), 24 checks pass; ECO stopped in its first detailed route
+     - -4.09 (sign-off)
+     - -559.6
+     - -0.140
+     - -
+     - -
+     - not read
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -367,3 +387,9 @@ Each run has a record of its own in this folder:
   routes clean, the ECO stopped on DRT-1010, and sign-off's routing check
   passing in both levels and drc and lvs in revision A on the routes
   without the ECO.
+* Run 018, the cause of DRT-1010 (extraction rewrites the wires of the
+  database it reads) and the ECO's extraction matched to sign-off's; the
+  ECO's reroute making setup worse; whole sign-off runs of both levels
+  (24 checks pass, ``rtl`` fails on two synthesis effects that the
+  synthesis script now avoids); the flow's wire values fitted to
+  sign-off's extraction.
