@@ -227,9 +227,13 @@ both stops ``opt_merge``). The new netlist has no flip-flop without a name
 (run 018's had 2), 12,481 flip-flops (12,482) and both response
 registers. A probe run of ``rtl`` on a floorplan database of the new
 netlist failed on 12,461 registers: the scan flops of a floorplan database
-are swapped but not yet stitched, so that database is no stand-in, and the
-check is to be run on a routed database of the new netlist. ``rtl`` stays
-in the pending list until then.
+are swapped but not yet stitched, so that database is no stand-in. A
+second probe on the globally placed database of the new netlist (run 020's
+``3_3_place_gp.odb``, scan chains stitched), by ``signoff run`` of a copy
+of revision A's configuration with that database as the layout and
+``--only rtl``, passed all six items; only the pending row, under which
+nothing then failed, was reported. ``rtl`` stays in the pending list until
+a final database of the new netlist has passed it in a whole run.
 
 7 Wire parasitics of the flow's estimates
 =========================================
@@ -310,8 +314,8 @@ from synthesis on (run record 019).
   40 iterations without progress; the stage has no bound on them.
 * The sign-off figures of section 5 are of routes without any repair after
   detailed routing.
-* The synthesis change of section 6 is checked only by the netlist's
-  flip-flop names and count; ``rtl`` has not yet run on a layout of it.
+* The synthesis change of section 6 is checked by ``rtl`` on a globally
+  placed database only, not yet on a final one.
 * Three clock nets in run 017's revision A carry a buf_8 from the antenna
   repair; the repair now uses clkbuf_8 on clock nets (commit 4cd44e6),
   untested until a route stage runs.
