@@ -384,26 +384,32 @@ table below.
      - 8, 12
 
 The static IR drop is limited to 3% on each rail, counted from these feed
-points with 6 mW per SRAM macro (Suva-TMU specification, section 7). Sign-off
-last measured it in run 009, on the earlier macro arrangement with the
-tables in the rows east of the buffers and on the netlist of the frozen RTL,
-with the results in the table below. The drop has not been measured on the
-current arrangement and netlist yet. The figures rest on the SRAMs' typical
-views and the assumed macro power, so they are estimates.
+points with 6 mW per SRAM macro (Suva-TMU specification, section 7).
+Sign-off's ``ir`` check measured it in run 018, on run 017's final
+databases of both revisions (current macro arrangement and netlist), with
+the results in the table below. Sign-off takes each SRAM's power from its
+typical Liberty view under the bench's workload: 90.8 mW for the ten macros
+together, about 9.1 mW each, which is above the 6 mW of the specification,
+so the figures bound the specified case from above. They rest on the SRAMs'
+typical views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - rail
-     - ``tmu_a``, run 009
-     - ``tmu_b``, run 009
+     - ``tmu_a``, run 018
+     - ``tmu_b``, run 018
    * - ``VPWR``
-     - 1.06% (19.2 mV), estimate
-     - 1.13% (20.3 mV), estimate
+     - 0.84% (15.1 mV), estimate
+     - 0.85% (15.3 mV), estimate
    * - ``VGND``
-     - 1.03% (18.6 mV), estimate
-     - 1.08% (19.4 mV), estimate
+     - 0.70% (12.6 mV), estimate
+     - 0.71% (12.8 mV), estimate
+
+The block's total power in that workload is 158.9 mW (A) and 158.7 mW (B)
+at tt_025C_1v80, of which the SRAMs take 90.8 mW (sign-off's ``power``
+check, run 018, estimate).
 
 The drop of the chip grid up to the feed points adds to the block's own, so
 the chip's IR-drop limit is shared between the two levels. The chip owner

@@ -19,44 +19,37 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 of runs 008 to 012: the z-channels pass one walked window from channel to
 channel to the match unit, the setting registers sit in the units that use
 them on a 16-bit settings bus, and the queue slots are written through
-clock gates (77,102 cells, RTL of commit 7aa4906). The four tables stand at
-the east core edge, which leaves a middle of full core height between the
-buffer and table columns. Run 015 lifted the south macro row so that its
-read-port edges stand 0.8 um into the global router's cells, and placed
-every antenna diode with this flow's own legalization: revision A's global
-route ended without overflow and revision B's with 61 (run 014: 45 and 51),
-and no diode was left without a site. Revision A's detailed route (run
-015, commit 4ec1065) then ended without a violation after 20 iterations,
-the first clean detailed route of this block; revision B's was at 625
-violations after its ninth iteration when this README was written. On A's
-clean routes, with extracted parasitics, setup is -8.55 ns: the worst nets
-are routed four to six times their pins' spread, detours of the global
-route's congestion iterations that no repair saw before the ECO stage,
-whose repair was running. The GDS and a whole sign-off run of this design
-are still to come, so every item that rests on a routed database is open.
-Run 016 (commit 8c26d51) turned on the flow's repair on the global-route
-parasitics: setup on the global routes went from -3.48 ns (A) and -2.03 ns
-(B) to -0.27 ns and -0.18 ns before detailed routing, but revision A's
-stage then stopped on GRT-0229 (run record 016). Run 017 found its cause,
-the parasitic estimator's reroutes after each antenna buffer, and with
-placement parasitics during the antenna repair (commit 58b8ca5) both
-levels passed the stage: antennas on the global routes went from 760 (A)
-and 802 (B) pins to 5 and 1, and both levels went into detailed routing
-(run record 017). Both levels' detailed routes then ended without a
-violation (A in 91 minutes, B in 2 hours 29 minutes). The ECO on the routed
-database stopped on DRT-1010 in its detailed route, so the final
-databases and GDS of run 017 were made without it (`make finish
-SKIP_ECO=1`, commit 6bd678a), and the sign-off command was run on them by
-groups. On this design, for the first time, `routing`, `drc` and `lvs`
-pass in both revisions. Antennas (310 nets in A, 327 in B), slack (setup -3.22
-ns in A and -4.09 ns in B at ss_100C_1v60, hold down to -0.167 ns), clocks
-(core_clk port skew 1.05 ns in A, clock slew up to 1,144 ps) and
-electrical limits stay open: they are what the ECO should repair. Nothing
-is signed off.
-The last whole `signoff run` (run 011, on the frozen netlist and the old
-macro arrangement) gave `SIGNOFF OPEN` with 22 checks passing; run 017's
-checks were run by groups, not as a whole run. See "Closed and open"
-below.
+clock gates (77,092 cells after synthesis, RTL of commit 7aa4906). The four
+tables stand at the east core edge. Both levels route clean (run 017: A in
+91 minutes, B in 2 hours 29 minutes), and run 018's whole sign-off runs on
+run 017's final databases, made without the ECO, give `SIGNOFF FAIL` in
+both levels with 24 checks passing (among them `routing`, `drc`, `lvs`,
+`crossings`, `equiv`, `gatesim`, `ir`, `power`, `bench`, `coverage` and
+`mutants`); `rtl` fails, and `antenna`, `slack`, `clocks`, `electrical`
+and `record` are open:
+
+- `rtl`: synthesis merged `s_axi_rresp[1]` into `s_axi_bresp[1]` and moved
+  the register file's address register into two constant tables' read
+  ports, so 49 points had no RTL partner. The synthesis script now avoids
+  both (commit bc566e8), and `rtl` passes on a globally placed database of
+  the new netlist (run 018, probe); no final database of it exists yet.
+- `slack`: setup -3.22 ns (A) and -4.09 ns (B) at ss_100C_1v60 on the walk
+  loop, hold down to -0.167 ns on queue-slot endpoints. The flow read -0.27
+  ns before detailed routing: its wire values per um were lighter than
+  sign-off's extraction (clock wire resistance by a factor of 7), and
+  routed nets are longer than their global routes. The flow now takes wire
+  values fitted to sign-off's extraction (commit 4cd44e6; run 019).
+- The ECO after detailed routing no longer stops on DRT-1010 (the
+  extraction rewrote the wires it read; it now runs in a session of its
+  own, with sign-off's rules, and reads -3.223 ns where sign-off reads
+  -3.22 ns), but its reroute of the 1,818 changed nets made setup worse
+  (-6.78 ns), so no final database carries it (run record 018).
+- `clocks`: core_clk port skew 1.05 ns (A) and 0.98 ns (B) against 0.5
+  ns; clock slew up to 1,144 ps against 150 ps behind the queue slots'
+  clock gates. `electrical`: about 1,400 to 1,500 slew pins at ss.
+  `antenna`: 310 (A) and 327 (B) nets.
+
+Nothing is signed off. See "Closed and open" below and run record 018.
 
 ## Targets and results
 
@@ -72,7 +65,7 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 017, RTL 7aa4906, flow 6bd678a | not met |
+| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 018 (whole runs on run 017's databases), RTL 7aa4906, flow 6bd678a | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.3% (A), 58.3% (B) | run 014, `make check-floorplan` | met |
@@ -80,8 +73,9 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | global-route overflow | none | 0 (A), 61 (B) after 30 iterations; the incremental routes of the repair and the antenna cells leave 223 (A) and 111 (B) | run 017, 7aa4906 | met in A before the repairs; not met in B |
 | antennas on the global routes | none | 5 (A) and 1 (B) pins left of 760 and 802 after three rounds of jumpers, diodes and buffers | run 017, 7aa4906 | not met |
 | detailed routing | no router violation | 0 in both (A after 91 minutes, B after 2 hours 29 minutes); sign-off `routing` passes in both | run 017, 7aa4906 | met |
-| DRC, LVS, antennas | none | `drc` (without density rules) and `lvs` pass in both; `antenna` 310 nets (A) and 327 (B) | run 017, flow 6bd678a (no ECO) | DRC and LVS met; antennas not met |
-| static IR drop | 3% per rail | 1.06% / 1.03% (A), 1.13% / 1.08% (B) on run 009's layout, estimate (typical SRAM views); not measured on the current arrangement | signoff `ir`, run 011 | met on run 011, open here |
+| DRC, LVS, antennas | none | `drc` (without density rules) and `lvs` pass in both; `antenna` 310 nets (A) and 327 (B) | run 018 (whole runs on run 017's databases), flow 6bd678a (no ECO) | DRC and LVS met; antennas not met |
+| final netlist against the RTL | proved | `rtl` fails: 1 output and 48 registers (two synthesis effects, fixed in the synthesis script of commit bc566e8; passes on a globally placed database of the new netlist) | run 018 | not met on a final database |
+| static IR drop | 3% per rail | 0.84% / 0.70% (A), 0.85% / 0.71% (B), estimate: the SRAMs' typical Liberty power (about 9.1 mW each, above the specified 6 mW) | signoff `ir`, run 018 on run 017's databases | met (estimate) |
 | line and branch coverage | 90% | 100% (1,033 lines), 99.5% (366 of 368 branches) | signoff `coverage`, 7aa4906 | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; survivors read in the design review, section 4 | signoff `mutants`, 7aa4906 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 7aa4906 | met |
@@ -123,11 +117,14 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   the ECO (run 017); `drc` runs without the kit's density rules. Revision B's global route still
   ends with 61 overflow, which detailed routing cleared.
 - ECO: the ECO at the start of the finish stage (antenna diodes and
-  buffers, timing and electrical repair on extracted parasitics, one new
-  global route and a detailed route of the changes) stops on DRT-1010
-  (non-orthogonal wires on 36 nets) in its detailed route; its cause is not
-  yet read (run record 017, section 7). Until it runs, the figures below are
-  those of the routes without repair.
+  buffers, timing and electrical repair on parasitics extracted as
+  sign-off extracts them, one new global route and a detailed route of the
+  changes) ran through both reroutes on revision A in run 018 and took its
+  antennas from 310 nets to 12, but its reroute made setup worse (-3.22 to
+  -6.78 ns: the changed nets come back with detours), its detailed routes
+  ended with 1 and 2 violations, and it stopped at the fill (fixed in
+  commit 4cd44e6, not yet run). No final database carries it; the figures
+  below are those of the routes without repair (run record 018).
 - Antennas: 310 (A) and 327 (B) nets over the rule on the final databases
   without the ECO; on the global routes the repair took 760 (A) and 802 (B)
   pins to 5 and 1 (run 017).
@@ -136,11 +133,17 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   down to -0.167 ns on queue-slot scan hops; core_clk port skew 1.05 ns
   (A) against 0.5 ns, clock slew up to 1,144 ps against 150 ps on the
   queue slots' gated clocks; 1,483 (A) and 1,396 (B) pins over the slew
-  limit at ss_100C_1v60 (run 017).
+  limit at ss_100C_1v60 (run 018's whole runs on run 017's databases).
+  The flow's wire values are now fitted to sign-off's extraction (commit
+  4cd44e6), so that the repairs before detailed routing see the wires that
+  sign-off sees (run 019).
+- Comparison with the RTL (`rtl`): fails on run 017's netlist; the
+  synthesis script of commit bc566e8 removes both causes, and passes
+  `rtl` on a globally placed database (run 018); run 020 takes that
+  netlist through the flow.
 - Hand-off views, the read-back check (`make check-views`) and the pin
-  table exist; the views were last built from run 011's databases, and the
-  pin table from run 014's floorplans. Release 1.0 is not made, because no
-  level is signed off.
+  table exist; the pin table is read from run 017's final databases (`make
+  pins-doc`). Release 1.0 is not made, because no level is signed off.
 - CI runs its steps in three groups side by side (`make ci`). On commit
   04d022f it passed 13 of 13 steps from an empty build folder and an empty
   HOME in 33 minutes, at low priority beside two flow runs; its time alone
