@@ -410,7 +410,18 @@ dict for {group pattern} $groups {
     if {[llength $unconstrained]} {
         append detail ", no slack at [first_names $unconstrained]"
     }
-    lappend summary [list [expr {[llength $objects] && ![llength $unconstrained]}] $detail]
+    # The ports meet the budgets only with no negative slack on either side.
+    set negative 0
+    foreach side {max min} {
+        set value [worst [dict get $slacks $side]]
+        if {$value ne "none" && $value < 0} {
+            set negative 1
+        }
+    }
+    if {$negative} {
+        append detail ", a budget missed"
+    }
+    lappend summary [list [expr {[llength $objects] && ![llength $unconstrained] && !$negative}] $detail]
 }
 sta::redirect_file_end
 foreach line $summary {

@@ -141,9 +141,18 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   synthesis script of commit bc566e8 removes both causes, and passes
   `rtl` on a globally placed database (run 018); run 020 takes that
   netlist through the flow.
-- Hand-off views, the read-back check (`make check-views`) and the pin
-  table exist; the pin table is read from run 017's final databases (`make
-  pins-doc`). Release 1.0 is not made, because no level is signed off.
+- Hand-off views: built from run 017's final databases (not signed off)
+  in run 018 by `make handoff`. The read-back check (`make check-views`)
+  passes the abstract, netlist, pin edges, common synthesis, Liberty and
+  SDC items in both levels, and now fails the timing items, which it had
+  passed with negative slack shown: in the timing models the link inputs
+  miss their hold budget by up to 0.33 ns (A, ss_100C_1v60) and the AXI
+  inputs by up to 0.15 ns, where sign-off's flat timing finds no hold miss
+  at those ports. The models' hold arcs are not yet reconciled with the
+  flat timing. `make check-views-case` still names the moved pin and the
+  missing corner. The pin table is read from run 017's final databases
+  (`make pins-doc`). Release 1.0 is not made, because no level is signed
+  off.
 - CI runs its steps in three groups side by side (`make ci`). On commit
   04d022f it passed 13 of 13 steps from an empty build folder and an empty
   HOME in 33 minutes, at low priority beside two flow runs; its time alone
