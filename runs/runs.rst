@@ -331,6 +331,36 @@ names the flow changes that it made.
      - -
      - not read
      - 7aa4906
+   * - 019
+     - tmu_a
+     - GDS without the ECO, wire values fitted to sign-off's extraction; whole sign-off run: SIGNOFF FAIL (rtl, the same netlist as run 017)
+     - -3.88 (sign-off, extracted); -1.335 at global route after repair
+     - -508.6
+     - -0.036 (tt, ff; met at ss)
+     - 0
+     - 0
+     - not read
+     - 7aa4906
+   * - 020
+     - tmu_a
+     - synthesis without unnamed or merged response registers (commit bc566e8) and the fitted wire values; global route and repair, detailed route running at the session's end
+     - -2.967 at global route after repair
+     - -446.5
+     - +0.030 (global route)
+     - 91
+     - running
+     - not read
+     - 7aa4906
+   * - 020
+     - tmu_b
+     - started from the floorplan with 4 threads near the session's end
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not read
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -393,3 +423,8 @@ Each run has a record of its own in this folder:
   (24 checks pass, ``rtl`` fails on two synthesis effects that the
   synthesis script now avoids); the flow's wire values fitted to
   sign-off's extraction.
+* Run 019, revision A with the flow's wire values fitted to sign-off's
+  extraction: hold, clock slew, port skew and the electrical limits much
+  nearer their limits, setup not (-3.88 ns), and the few repair-made nets
+  whose global routes detour around the filled map.
+* Run 020, the corrected synthesis through the flow (under way).

@@ -13,7 +13,7 @@ slave loads windows, thresholds and tables. It is one flat sky130hd block with
 ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 `tmu_a` (full outline) and `tmu_b` (a strip along the north edge ceded).
 
-![Revision A, registers by unit, with the detailed router's violations after its fifth iteration in red, run 015](runs/015-tmu_a-drt5.png)
+![Revision A's final GDS of run 019 (ten SRAMs, the top metals over the core)](runs/019-tmu_a-layout.png)
 
 **Status: not signed off.** The RTL was reworked after the routing reports
 of runs 008 to 012: the z-channels pass one walked window from channel to
@@ -38,7 +38,13 @@ and `record` are open:
   ns before detailed routing: its wire values per um were lighter than
   sign-off's extraction (clock wire resistance by a factor of 7), and
   routed nets are longer than their global routes. The flow now takes wire
-  values fitted to sign-off's extraction (commit 4cd44e6; run 019).
+  values fitted to sign-off's extraction (commit 4cd44e6). Run 019 took
+  revision A through on them (same netlist, final database without the
+  ECO): hold is met at ss and misses by 0.036 ns on one endpoint at tt and
+  ff, port skew fell to 0.86 ns, clock slew to 721 ps, slew misses at ss
+  from 1,483 to 387 pins, but setup is -3.88 ns: 16 nets, 14 of them made
+  by the repair, are routed more than three times their pins' spread, and
+  the worst path crosses one of them (4,493 um for 719 um, run record 019).
 - The ECO after detailed routing no longer stops on DRT-1010 (the
   extraction rewrote the wires it read; it now runs in a session of its
   own, with sign-off's rules, and reads -3.223 ns where sign-off reads
@@ -49,7 +55,10 @@ and `record` are open:
   clock gates. `electrical`: about 1,400 to 1,500 slew pins at ss.
   `antenna`: 310 (A) and 327 (B) nets.
 
-Nothing is signed off. See "Closed and open" below and run record 018.
+Nothing is signed off. See "Closed and open" below and run records 018 and
+019. Run 020 (the corrected synthesis on the fitted wire values, both
+levels) was under way at the end of this session: revision A in detailed
+routing, revision B in placement.
 
 ## Targets and results
 
@@ -65,7 +74,7 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 018 (whole runs on run 017's databases), RTL 7aa4906, flow 6bd678a | not met |
+| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 018 (whole runs on run 017's databases), RTL 7aa4906, flow 6bd678a; run 019 (A, fitted wire values, flow 4cd44e6): setup -3.88 ns, hold -0.036 ns at tt and ff on one endpoint, met at ss | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.3% (A), 58.3% (B) | run 014, `make check-floorplan` | met |
