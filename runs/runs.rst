@@ -353,7 +353,7 @@ names the flow changes that it made.
      - 7aa4906
    * - 020
      - tmu_b
-     - started from the floorplan with 4 threads near the session's end
+     - started from the floorplan with 4 threads near the session's end; in its global route at the end
      - -
      - -
      - -

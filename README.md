@@ -58,7 +58,7 @@ and `record` are open:
 Nothing is signed off. See "Closed and open" below and run records 018 and
 019. Run 020 (the corrected synthesis on the fitted wire values, both
 levels) was under way at the end of this session: revision A in detailed
-routing, revision B in placement.
+routing, revision B in its global route.
 
 ## Targets and results
 
