@@ -147,6 +147,15 @@ Whether the repair's own estimate of ``net27061`` held the detour was not
 read in this session; the flow's -1.335 ns against sign-off's -3.88 ns
 suggests that it did not.
 
+The project's own checks on this run's final database: ``make check-scan
+LEVEL=tmu_a WORK_ROOT=build/run019`` passes (shift through all 16 chains,
+12,482 scan flops) and ``make check-floorplan LEVEL=tmu_a
+WORK_ROOT=build/run019 STAGE=6_final`` passes every item (die 4,238,310
+um2, starting utilization 42.3%, macro rows, strip, halos, pins, east
+pins, routing layers, supplies, 16 scan chains). The pin comparison
+between the revisions was not run, since revision B has no final database
+of this run.
+
 The layout picture of this run's final GDS is ``019-tmu_a-layout.png``
 (``scripts/layout_picture.py``).
 
