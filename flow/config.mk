@@ -56,6 +56,13 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # run 005 packed the band's east part, around the tables and the east end,
 # and global routing overflowed there.
 export PLACE_DENSITY          = 0.50
+# The placer stops at 7% overflow instead of its default 10%. At 10%, on
+# the netlist with the named response registers and the fitted wire values,
+# revision B's first placement reached 60.1% in the 100 um bin at
+# (1822, 1060), in the gap between the north row's u_buffer[5] and
+# u_pid_weights[1] where the z-channels spill north (CI floorplan check),
+# against the 60% limit of the first placement.
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.07
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
