@@ -485,7 +485,7 @@ next whole run.
 No region may exceed 60% cell density at the first placement, measured as
 the cell area over the free area of 100 um bins that are at least a quarter
 free. The global placer runs at a target density of 0.50 with timing-driven
-net weights. Its timing repair is virtual, so that no buffer is kept from an
+net weights and stops at 7% overflow instead of its default 10%. Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
 the target density in the west and east ends of the earlier arrangement
 above 0.7. On the first netlist the placement peaked at 55.9% in revision A
@@ -511,6 +511,13 @@ close to the limit. On the current netlist the global placement of run 014
 peaks at 58.3% in revision A, at (1,722, 1,260) in the strip above the
 middle, and at 58.3% in revision B, at (1,922, 60) at the south edge of the
 middle.
+On the netlist with the named response registers (commit 17de22c) and the
+fitted wire values, the default stop at 10% overflow left revision B at
+60.1% in the bin at (1,822, 1,060), in the gap between the north row's
+``u_buffer[5]`` and ``u_pid_weights[1]`` where the z-channels spill north
+(CI on commit 7de12c7). Stopping at 7%, the first placements of run 021
+peak at 58.8% in revision A, at (222, 460), and at 59.2% in revision B, at
+(3,022, 560).
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to
@@ -520,3 +527,31 @@ synchronizer's first stage is placed right in front of its second stage, so
 that no chain ends on it. Each chain has its own scan enable buffer, which
 drives one leaf buffer per 32 flops. The global placement of run 014 gives
 chains of 825 to 827 flops on ``core_clk`` and 95 flops on ``axi_clk``.
+
+6 Clock tree
+============
+
+The flow's tree builder builds the tree of ``clk`` through the 150 clock
+gates (specification, section 6.4) and the tree of ``aclk``, with sink
+clustering and balanced levels. The SRAM clock pins leave the clock nets
+before the tree is built and join the nearest leaf of the register tree
+of the same source afterwards, since the builder would give the macros a
+tree of their own and clock them far earlier than the registers.
+
+The builder balances the gated branches against the ungated one coarsely.
+After run 020's tree (revision A, placement parasitics, slow corner) the
+mean clock arrival behind each gate ran from 5.74 ns (a z-channel's queue
+gate, 716 registers) to 7.23 ns (slot gates of layer 4), with the
+trigger's east gate at 5.79 ns and the ungated registers at about 6.7 ns.
+The walk loop launches on the ungated tree and is captured behind the
+queue gates, and run 019's worst setup path lost 1.15 ns to that skew;
+the trigger's port registers were the earliest of the port skew (run
+record 019). After the tree, the flow therefore puts a chain of
+``clkbuf_2`` at the clock input of each gate whose registers arrive more
+than 0.1 ns before the ungated registers' mean, sized from the measured
+arrivals in up to four rounds (``::tmu::balance_gates`` in
+``flow/cts.tcl``), ahead of the timing repair. A gate whose registers
+arrive late keeps its delay; the chains only add. In run 021 this put 112
+buffers in revision A and 120 in revision B; no gate is left more than
+0.1 ns early, and the latest gate's registers stand 0.90 ns (A) and
+0.81 ns (B) after the ungated mean.

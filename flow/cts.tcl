@@ -66,6 +66,134 @@ proc ::tmu::center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ----------------------------------------------------------------------------
+# Latency balance across the clock gates
+# ----------------------------------------------------------------------------
+# The tree builder balances the gated branches against the free one
+# coarsely. On the netlist of run 020 (revision A, after the tree, placement
+# parasitics, slow corner) the mean clock arrival of the registers behind
+# each gate ran from 5.74 ns (a z-channel's queue gate, 716 registers) to
+# 7.23 ns (slot gates of layer 4), the trigger's east gate at 5.79 ns and the
+# ungated registers at about 6.8 ns. The walk loop launches on the ungated
+# tree and is captured behind the queue gates, so it lost about 1.15 ns to
+# skew (run record 019, worst path), and the trigger's port registers were
+# the earliest of the port skew. Each gate whose registers arrive earlier
+# than the ungated registers' mean gets a chain of clock buffers at its
+# clock input, sized from the measured arrivals, in up to four rounds.
+
+# Register and macro clock pins behind a net, through buffers and
+# inverters; a clock gate met on the way is returned apart.
+proc ::tmu::clock_loads {net} {
+    set pins {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkinv|inv|clkdlybuf4s[0-9]+|dlygate[0-9a-z]+)_[0-9]+$} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lassign [::tmu::clock_loads [$out getNet]] p g
+                    lappend pins {*}$p
+                    lappend gates {*}$g
+                }
+            }
+        } elseif {[string match sky130_fd_sc_hd__*dlclkp_* $master]} {
+            lappend gates $inst
+        } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1}} {
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return [list $pins $gates]
+}
+
+proc ::tmu::mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || ![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} { return "" }
+    return [expr {$sum / $count}]
+}
+
+proc ::tmu::balance_gates {port tolerance buffer} {
+    set root [[[::tmu::block] findBTerm $port] getNet]
+    lassign [::tmu::clock_loads $root] free gates
+    set target [::tmu::mean_arrival $free]
+    if {$target eq ""} {
+        error "no timed register behind $port outside the clock gates"
+    }
+    puts [format "tmu: balance %s: %d ungated clock pins, mean arrival %.3f ns, %d gates" \
+              $port [llength $free] $target [llength $gates]]
+    set step 0.0
+    set inserted 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set moves {}
+        set before {}
+        foreach gate $gates {
+            lassign [::tmu::clock_loads [[$gate findITerm GCLK] getNet]] pins inner
+            if {[llength $inner]} {
+                error "clock gate [$gate getName] drives another gate; the balance handles one level"
+            }
+            set mean [::tmu::mean_arrival $pins]
+            if {$mean eq ""} continue
+            set deficit [expr {$target - $mean}]
+            if {$deficit > $tolerance} {
+                lappend moves [list $gate $deficit]
+            }
+            dict set before [$gate getName] $mean
+        }
+        puts [format "tmu: balance round %d: %d of %d gates earlier than %.3f - %.3f ns" \
+                  $round [llength $moves] [llength $gates] $target $tolerance]
+        if {![llength $moves]} break
+        # First round: one buffer each, to measure a buffer's delay.
+        foreach move $moves {
+            lassign $move gate deficit
+            set count [expr {$round == 1 ? 1 : max(1, int(floor($deficit / $step)))}]
+            for {set i 0} {$i < $count} {incr i} {
+                set clk [$gate findITerm CLK]
+                lassign [::tmu::center [$gate getBBox]] x y
+                insert_buffer -buffer_cell $buffer -net [get_nets [[$clk getNet] getName]] \
+                    -load_pins [get_pins "[$gate getName]/CLK"] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name clkbal_$inserted -net_name clkbal_net_$inserted
+                incr inserted
+            }
+        }
+        estimate_parasitics -placement
+        if {$round == 1} {
+            set gained 0.0
+            foreach move $moves {
+                lassign $move gate deficit
+                lassign [::tmu::clock_loads [[$gate findITerm GCLK] getNet]] pins inner
+                set gained [expr {$gained + [::tmu::mean_arrival $pins] - [dict get $before [$gate getName]]}]
+            }
+            set step [expr {$gained / [llength $moves]}]
+            puts [format "tmu: balance: one %s adds %.3f ns on average" $buffer $step]
+            if {$step < 0.02} {
+                error "a $buffer adds only $step ns; the balance cannot size its chains"
+            }
+        }
+    }
+    set worst_early 0.0
+    set worst_late 0.0
+    foreach gate $gates {
+        lassign [::tmu::clock_loads [[$gate findITerm GCLK] getNet]] pins inner
+        set mean [::tmu::mean_arrival $pins]
+        if {$mean eq ""} continue
+        set worst_early [expr {max($worst_early, $target - $mean)}]
+        set worst_late [expr {max($worst_late, $mean - $target)}]
+    }
+    puts [format "tmu: balance %s: %d buffers; gated means from %.3f ns before to %.3f ns after the ungated mean %.3f ns" \
+              $port $inserted $worst_early $worst_late $target]
+}
+
 if {![info exists ::tmu::sram_clocks]} {
 
     # ------------------------------------------------------------------------
@@ -125,6 +253,7 @@ if {![info exists ::tmu::sram_clocks]} {
     source $::env(TMU_SDC)
 
     estimate_parasitics -placement
+    ::tmu::balance_gates clk 0.10 sky130_fd_sc_hd__clkbuf_2
     repair_timing_helper
     # Repair puts buffers along long wires, over the tables too, where the
     # nearest row can lie 480 um away (DPL-0036 in run 014).
