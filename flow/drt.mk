@@ -6,13 +6,16 @@
 # Detailed route
 # ============================================================================
 
-# Detailed routing runs to convergence, and the stage writes its database
-# on it. The antennas that it leaves are repaired by the ECO at the start of
-# the finish stage: run 017's repair inside this stage (drt.tcl, with the
-# router's incremental route) stopped revision A on GRT-0183 after a clean
-# detailed route of 95 minutes, and the stage writes nothing on a fault.
-export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/drt.tcl
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing runs to convergence. The antennas that it leaves are
+# repaired in this stage by the flow's diodes and incremental detailed
+# routes, with the clock nets' non-default rules taken off first (drt.tcl):
+# run 017's repair here stopped on GRT-0183 in a clock net. The ECO on the
+# routed database repaired revision A's antennas in run 018 (310 to 12
+# nets), but its reroute of the timing repair's nets set setup back from
+# -3.22 to -6.78 ns, so the antennas no longer wait for it.
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_DIR)/drt.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
 # ============================================================================
 # ECO on the routed database

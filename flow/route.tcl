@@ -109,6 +109,42 @@ if {![grt::have_routes]} {
     }
     utl::report "Non-default rule kept on $ndr_nets nets"
 } else {
+    # The flow's last timing repair comes before its last incremental
+    # routes: those of the repaired nets themselves, and the antenna rounds'
+    # jumpers and diodes. The flow times none of them. In run 019 the worst
+    # setup paths at sign-off crossed nets made by that repair and routed up
+    # to six times their pins' spread (run record 019). One more repair
+    # round on the routes as they stand (slew, capacitance and fanout, then
+    # setup and hold), with its own incremental route, and the slack before
+    # and after it in the log.
+    proc ::tmu::report_route_timing {label} {
+        estimate_parasitics -global_routing
+        utl::report "tmu: global route $label:"
+        report_worst_slack -max -digits 3
+        report_tns -digits 1
+        report_worst_slack -min -digits 3
+    }
+    ::tmu::report_route_timing "before the last repair"
+    # The same sequence as the flow's own repair on global routes: each
+    # repair with no incremental route open (the estimator reroutes the
+    # nets it changes), then the legalization inside an incremental route.
+    # With an incremental route opened ahead of repair_design, run 021's
+    # first attempt at this round repaired 2,000 of 88,564 nets in 18
+    # minutes and was stopped.
+    foreach step {repair_design_helper repair_timing_helper} {
+        # A failed repair leaves the routes as they stand: the stage goes
+        # on and says so.
+        if {[catch {$step} message]} {
+            utl::warn FLW 9001 "tmu: $step in the last repair on global routes stopped: $message"
+        }
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_last_$step.rpt]
+        estimate_parasitics -global_routing
+    }
+    ::tmu::report_route_timing "after the last repair"
+
     # The flow has repaired antennas by then (jumpers, then diodes beside
     # the gates); what is left is reported. Repaired in this hook instead,
     # after the flow had written its guides and on a route with overflow,
