@@ -120,13 +120,25 @@ in buffers and cannot be compared with each other. ``make handoff`` therefore
 writes into each view folder the hash of the synthesized netlist that the
 level's floorplan took, and the check compares these records.
 
-The check does not judge the sign of the slack. In sign-off the port budgets
-are counted from the mean clock arrival of the block's own tree, and at the
-top from the clock pin, so the printed slack is no sign-off figure. The
-protection inputs, address bits 1 and 0 and bit 0 of both responses have no
-arcs in the model and are counted apart. The GDS is not compared with the
-abstract, and neither the parasitics nor the view's own constraints are
-read. ``make check-views-case`` runs the check on a copy of revision A's
+A negative slack fails the timing item. In sign-off the port budgets are
+counted from the mean clock arrival of the block's own tree (the register
+of mean arrival as reference pin); at the top they count from the model's
+clock pin, so the read-back times the ports against budgets that sign-off
+does not use, and its slack is no sign-off figure. On run 017's views the
+link inputs read -0.33 ns of hold at ss_100C_1v60 and the AXI inputs
+-0.10 ns, where a flat session on run 019's final database of revision A
+with sign-off's ss parasitics, under the same functional constraints
+(``scripts/flat_ports.tcl``), reads +0.40 ns at the link inputs and +0.24 ns at the AXI inputs (setup
++3.19 and +8.22 ns; at the outputs +5.78 and +11.43 ns setup, +0.20 and
++1.01 ns hold). Moving the budgets onto the model's clock pin by the mean
+of its two clock tree path arcs was tried in the check and gave -0.80 ns
+setup at the links and -3.32 ns hold at the results, which agrees with
+neither reading, so it was not kept: how the models' constraint arcs and
+clock tree path arcs combine at the top is not settled, and the timing
+items stay failed. The protection inputs, address bits 1 and 0 and bit 0
+of both responses have no arcs in the model and are counted apart. The
+GDS is not compared with the abstract, and neither the parasitics nor the
+view's own constraints are read. ``make check-views-case`` runs the check on a copy of revision A's
 views with ``link4_valid`` moved to the east edge of the abstract and the
 ff_n40C_1v95 model left out, and passes only when the check names both.
 
