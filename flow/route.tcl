@@ -125,6 +125,9 @@ if {![grt::have_routes]} {
         report_worst_slack -min -digits 3
     }
     ::tmu::report_route_timing "before the last repair"
+    # The routes as the flow left them, for reading the antenna rounds'
+    # effect on the worst paths
+    write_db [file join $::env(RESULTS_DIR) 5_1_grt_before_last_repair.odb]
     # The same sequence as the flow's own repair on global routes: each
     # repair with no incremental route open (the estimator reroutes the
     # nets it changes), then the legalization inside an incremental route.
