@@ -343,22 +343,42 @@ names the flow changes that it made.
      - 7aa4906
    * - 020
      - tmu_a
-     - synthesis without unnamed or merged response registers (commit bc566e8) and the fitted wire values; global route and repair, detailed route running at the session's end
+     - synthesis without unnamed or merged response registers (commit bc566e8) and the fitted wire values; detailed route stopped unconverged after 18 passes, no final database
      - -2.967 at global route after repair
      - -446.5
      - +0.030 (global route)
      - 91
-     - running
+     - 599 (pass 18, stopped)
      - not read
      - 7aa4906
    * - 020
      - tmu_b
-     - started from the floorplan with 4 threads near the session's end; in its global route at the end
+     - stopped after the tree (run 021 took both levels on)
      - -
      - -
      - -
      - -
      - -
+     - not read
+     - 7aa4906
+   * - 021
+     - tmu_a
+     - placement's 7% stop, clock balance across the gates, repair round after the antenna rounds; detailed route with the antenna repair in the stage
+     - -3.418 at global route after the last repair (-1.690 after the flow's repair, -4.824 after its antenna rounds)
+     - -451.1
+     - -0.182 (global route)
+     - 0
+     - see run record 021
+     - not read
+     - 7aa4906
+   * - 021
+     - tmu_b
+     - as revision A
+     - -2.512 at global route after the last repair (-2.370 after the flow's repair, -8.196 after its antenna rounds)
+     - -258.2
+     - -0.100 (global route)
+     - 0
+     - see run record 021
      - not read
      - 7aa4906
 
@@ -427,4 +447,10 @@ Each run has a record of its own in this folder:
   extraction: hold, clock slew, port skew and the electrical limits much
   nearer their limits, setup not (-3.88 ns), and the few repair-made nets
   whose global routes detour around the filled map.
-* Run 020, the corrected synthesis through the flow (under way).
+* Run 020, the corrected synthesis through the flow: revision A's global
+  route with 91 overflow and a detailed route that did not converge; no
+  final database.
+* Run 021, both levels with the clock balance across the clock gates, the
+  placement's 7% stop and a repair round after the antenna rounds: both
+  global routes without overflow, and the antenna rounds found to cost
+  3.1 ns (A) and 5.8 ns (B) of setup that the flow never timed.

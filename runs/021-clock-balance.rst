@@ -1,0 +1,150 @@
+.. ============================================================================
+.. 021-clock-balance.rst  Both levels with the clock balance and the last repair
+.. ============================================================================
+
+=====================================================================
+Run 021: both levels, clock balance and a repair after the antennas
+=====================================================================
+
+1 Run
+=====
+
+Run 021 takes the netlist of run 020 (the corrected synthesis of commit
+17de22c, byte for byte the same file) through both levels on the flow of
+commits 6f5ec36 to 26e10c1, four threads a level up to global routing:
+
+.. code-block:: text
+
+   make globalplace LEVEL=tmu_a WORK_ROOT=build/run021 NETLIST_READY=1 NUM_CORES=4
+   make globalroute LEVEL=tmu_a WORK_ROOT=build/run021 NETLIST_READY=1 NUM_CORES=4
+   (the same for tmu_b, side by side)
+
+Against run 020 the flow changed in four places, each for a cause read in
+the runs before:
+
+* Placement stops at 7% overflow (commit 6f5ec36). Revision B's first
+  placement of run 020's netlist reached 60.1% in one 100 um bin, over the
+  60% limit (CI's floorplan check on commit 7de12c7).
+* Clock latency balance across the 150 clock gates after the tree (commit
+  2361719, floorplan chapter, section 6): run 019's worst setup path lost
+  1.15 ns to the skew between the ungated registers and the queue gates'
+  registers, and the trigger's port registers were the earliest of the
+  port skew.
+* One more repair round on the global routes after the flow's antenna
+  rounds (commits 2155514 and 26e10c1, section 3).
+* Antennas repaired again inside the detailed-route stage, with the clock
+  nets' non-default rules taken off first (commit 2155514, section 4).
+
+2 Placement and tree
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - revision A
+     - revision B
+   * - densest 100 um bin of the first placement
+     - 58.8% at (222, 460)
+     - 59.2% at (3,022, 560)
+   * - clock balance: gates that got a chain, buffers
+     - 54, 112
+     - 48, 120
+   * - ungated registers' mean arrival (ss, placement parasitics)
+     - 6.244 ns
+     - 6.410 ns
+   * - latest gate's registers after that mean
+     - 0.902 ns
+     - 0.814 ns
+   * - after the tree's repair
+     - setup -0.026 ns, hold +0.050 ns (608 hold buffers)
+     - setup +0.047 ns, hold +0.050 ns (888 hold buffers)
+
+Run 020's tree of revision A, without the balance, needed 837 hold buffers
+and ended at -0.267 ns; run 019's needed 2,825. No gate is left more than
+0.1 ns before the ungated mean; the latest gates' registers (slot gates of
+the z-channels' layer 4, behind the builder's own delay buffers) keep
+their delay, since the chains only add. The placement by unit is
+``021-tmu_a-units.png`` and ``021-tmu_b-units.png`` (``scripts/unit_map.py``
+on the databases after the tree).
+
+3 Global route
+==============
+
+Both levels route globally without overflow after 30 congestion
+iterations: 6,413,467 um in revision A and 6,303,660 um in revision B
+(run 020's revision A: 91 overflow, 6,533,423 um).
+
+The first global route of this run showed where the setup that sign-off
+reads is lost. The flow's repair on the global routes ended at -1.690 ns
+(A) and -2.370 ns (B); the flow then ran its three antenna rounds (jumpers,
+then 722 diodes and 78 buffers in A in the first round, 79 and 82 in the
+second, 3 and 3 in the third; B alike), each rerouted incrementally, and
+timed nothing after them. Timed on the routes as they then stood, setup
+was -4.824 ns (TNS -972.4 ns) in A and -8.196 ns (TNS -687.8 ns) in B, and
+hold -0.676 and -0.100 ns. Run 019's flow had likewise read -1.335 ns
+after its repair, and sign-off read -3.88 ns on its final database. The
+round added after the antenna rounds repairs what they left; its first
+version opened an incremental route ahead of the repair, which then took
+18 minutes for 2,000 of 88,564 nets, and both levels were stopped and run
+again from the tree's database with the flow's own sequence (commit
+2155514).
+
+On the second start, which repeated the first up to the added round
+exactly (the same overflow, wire length and slack before the round):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - global route, step
+     - revision A
+     - revision B
+   * - flow's repair: setup, hold
+     - -1.690 ns, -0.430 ns
+     - -2.370 ns, -0.079 ns
+   * - after the flow's antenna rounds (timed by the added round)
+     - -4.824 ns (TNS -972.4), hold -0.676 ns
+     - -8.196 ns (TNS -687.8), hold -0.100 ns
+   * - added round: repair_design
+     - 22 resized, 172 buffers on 144 nets (106 s)
+     - 35 resized, 181 buffers on 160 nets (111 s)
+   * - added round: repair_timing's own last reading
+     - -4.010 ns, 494 endpoints (2,000 s)
+     - -0.787 ns, 326 endpoints (1,552 s)
+   * - after its incremental routes (the stage's database)
+     - setup -3.418 ns (TNS -451.1), hold -0.182 ns
+     - setup -2.512 ns (TNS -258.2), hold -0.100 ns
+   * - antenna check at the end of the stage
+     - 177 nets, 230 pins
+     - 201 nets, 271 pins
+
+The round takes back 1.4 ns (A) and 5.7 ns (B) of what the antenna rounds
+cost, but neither level returns to the flow's own reading before them.
+During the round the repair's reading moved up and down (A reached
+-1.28 ns at its 1,686th move and ended at -4.01 ns): each move has the
+estimator reroute the changed nets, and the reroutes through the crowded
+band change the neighbouring nets' routes too. B's repair ended at
+-0.787 ns, and its incremental route of the changed nets put it at
+-2.512 ns. The nets that the repair makes are routed after the others,
+around a map that the first route and the antenna cells have filled, and
+these late routes are where the slack goes: the cause named in run record
+019 (repair-made nets routed up to six times their spread) holds, and the
+antenna rounds are the largest of the late reroutes. The new nets leave
+177 and 201 antenna nets for the repair after detailed routing.
+
+4 Detailed route
+================
+
+Both levels' detailed routes started at 09:53 (B) and 09:58 (A) UTC on 7
+threads each, with the antenna repair of the stage after convergence. At
+11:48 UTC they stood at 33 (A, after 22 passes) and 27 (B, after 17)
+violations:
+
+.. code-block:: text
+
+   A: 81476 41990 39408 12687 5806 3168 1691 1116 852 726 351 215 177 85 52 39 39 44 35 34 33 33
+   B: 79934 40695 38636 12829 5466 3080 1789 1271 1022 598 230 136 79 68 63 63 27
+
+The sections that follow are added as the stages end.

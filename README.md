@@ -15,50 +15,48 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 
 ![Revision A's final GDS of run 019 (ten SRAMs, the top metals over the core)](runs/019-tmu_a-layout.png)
 
-**Status: not signed off.** The RTL was reworked after the routing reports
-of runs 008 to 012: the z-channels pass one walked window from channel to
-channel to the match unit, the setting registers sit in the units that use
-them on a 16-bit settings bus, and the queue slots are written through
-clock gates (77,092 cells after synthesis, RTL of commit 7aa4906). The four
-tables stand at the east core edge. Both levels route clean (run 017: A in
-91 minutes, B in 2 hours 29 minutes), and run 018's whole sign-off runs on
-run 017's final databases, made without the ECO, give `SIGNOFF FAIL` in
-both levels with 24 checks passing (among them `routing`, `drc`, `lvs`,
-`crossings`, `equiv`, `gatesim`, `ir`, `power`, `bench`, `coverage` and
+**Status: not signed off.** No level has a `SIGNOFF PASS`. The RTL was
+reworked after the routing reports of runs 008 to 012: the z-channels pass
+one walked window from channel to channel to the match unit, the setting
+registers sit in the units that use them on a 16-bit settings bus, and the
+queue slots are written through clock gates (77,092 cells after synthesis,
+RTL of commit 7aa4906). The four tables stand at the east core edge.
+
+The last whole sign-off runs are run 018's, on run 017's final databases
+(made without the ECO, netlist before the synthesis fix): `SIGNOFF FAIL`
+in both levels with 24 checks passing (among them `routing`, `drc`, `lvs`,
+`crossings`, `equiv`, `gatesim`, `ir`, `power`, `bench`, `coverage`,
 `mutants`); `rtl` fails, and `antenna`, `slack`, `clocks`, `electrical`
-and `record` are open:
+and `record` are open. Run 019 (revision A on the flow's wire values
+fitted to sign-off's extraction, same netlist) reads setup -3.88 ns,
+hold -0.036 ns at tt and ff, port skew 0.86 ns, clock slew 721 ps, 387
+slew pins at ss and 295 antenna nets in a whole sign-off run.
 
-- `rtl`: synthesis merged `s_axi_rresp[1]` into `s_axi_bresp[1]` and moved
-  the register file's address register into two constant tables' read
-  ports, so 49 points had no RTL partner. The synthesis script now avoids
-  both (commit bc566e8), and `rtl` passes on a globally placed database of
-  the new netlist (run 018, probe); no final database of it exists yet.
-- `slack`: setup -3.22 ns (A) and -4.09 ns (B) at ss_100C_1v60 on the walk
-  loop, hold down to -0.167 ns on queue-slot endpoints. The flow read -0.27
-  ns before detailed routing: its wire values per um were lighter than
-  sign-off's extraction (clock wire resistance by a factor of 7), and
-  routed nets are longer than their global routes. The flow now takes wire
-  values fitted to sign-off's extraction (commit 4cd44e6). Run 019 took
-  revision A through on them (same netlist, final database without the
-  ECO): hold is met at ss and misses by 0.036 ns on one endpoint at tt and
-  ff, port skew fell to 0.86 ns, clock slew to 721 ps, slew misses at ss
-  from 1,483 to 387 pins, but setup is -3.88 ns: 16 nets, 14 of them made
-  by the repair, are routed more than three times their pins' spread, and
-  the worst path crosses one of them (4,493 um for 719 um, run record 019).
-- The ECO after detailed routing no longer stops on DRT-1010 (the
-  extraction rewrote the wires it read; it now runs in a session of its
-  own, with sign-off's rules, and reads -3.223 ns where sign-off reads
-  -3.22 ns), but its reroute of the 1,818 changed nets made setup worse
-  (-6.78 ns), so no final database carries it (run record 018).
-- `clocks`: core_clk port skew 1.05 ns (A) and 0.98 ns (B) against 0.5
-  ns; clock slew up to 1,144 ps against 150 ps behind the queue slots'
-  clock gates. `electrical`: about 1,400 to 1,500 slew pins at ss.
-  `antenna`: 310 (A) and 327 (B) nets.
+Run 021 (this session's, both levels, the corrected synthesis of commit
+17de22c, flow of commits 6f5ec36 to 26e10c1) is the current attempt:
 
-Nothing is signed off. See "Closed and open" below and run records 018 and
-019. Run 020 (the corrected synthesis on the fitted wire values, both
-levels) was under way at the end of this session: revision A in detailed
-routing, revision B in its global route.
+- First placement within the 60% density bar again (58.8% A, 59.2% B;
+  the placer now stops at 7% overflow, which mended CI's floorplan check
+  of revision B at 60.1%). The same placement comes out bit for bit at
+  CI's 7 threads as at the run's 4.
+- The clock tree now gets a buffer chain at each clock gate whose
+  registers arrive early (floorplan chapter, section 6): no gate more than
+  0.1 ns before the ungated registers' mean, and the tree's hold repair
+  needs 608 (A) and 888 (B) buffers where run 019's needed 2,825.
+- Global routes without overflow in both levels (run 020: 91 in A).
+- The largest loss of setup is found: the flow's antenna rounds after its
+  repair on the global routes (jumpers, diodes and buffers, each rerouted
+  incrementally) took setup from -1.690 to -4.824 ns in A and from -2.370
+  to -8.196 ns in B, and the flow timed nothing after them. A repair round
+  added after them ends the stage at -3.418 ns (A) and -2.512 ns (B),
+  hold -0.182 and -0.100 ns (run record 021, section 3). The nets that
+  the repairs make are routed last, around the filled map, and detour.
+- Antennas are repaired again inside the detailed-route stage (with the
+  clock nets' non-default rules taken off first, the cause of run 017's
+  GRT-0183).
+
+Run 021's detailed routes and sign-off are recorded in run record 021 as
+far as they ran; see "Closed and open" below.
 
 ## Targets and results
 
@@ -77,9 +75,9 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 018 (whole runs on run 017's databases), RTL 7aa4906, flow 6bd678a; run 019 (A, fitted wire values, flow 4cd44e6): setup -3.88 ns, hold -0.036 ns at tt and ff on one endpoint, met at ss | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
-| density at first placement | no bin over 60% | 58.3% (A), 58.3% (B) | run 014, `make check-floorplan` | met |
+| density at first placement | no bin over 60% | 58.8% (A), 59.2% (B); CI on commit 7de12c7 had failed B at 60.1% before the placer's 7% stop | run 021 (netlist of 17de22c), `make check-floorplan STAGE=3_3_place_gp`, commit 6f5ec36 | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 017 final databases, `make check-pins STAGE=6_final` | met |
-| global-route overflow | none | 0 (A), 61 (B) after 30 iterations; the incremental routes of the repair and the antenna cells leave 223 (A) and 111 (B) | run 017, 7aa4906 | met in A before the repairs; not met in B |
+| global-route overflow | none | 0 (A), 0 (B) after 30 iterations, at 42% and 47% starting utilization | run 021, netlist of 17de22c, flow 26e10c1 | met |
 | antennas on the global routes | none | 5 (A) and 1 (B) pins left of 760 and 802 after three rounds of jumpers, diodes and buffers | run 017, 7aa4906 | not met |
 | detailed routing | no router violation | 0 in both (A after 91 minutes, B after 2 hours 29 minutes); sign-off `routing` passes in both | run 017, 7aa4906 | met |
 | DRC, LVS, antennas | none | `drc` (without density rules) and `lvs` pass in both; `antenna` 310 nets (A) and 327 (B) | run 018 (whole runs on run 017's databases), flow 6bd678a (no ECO) | DRC and LVS met; antennas not met |
@@ -157,15 +155,21 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   passed with negative slack shown: in the timing models the link inputs
   miss their hold budget by up to 0.33 ns (A, ss_100C_1v60) and the AXI
   inputs by up to 0.15 ns, where sign-off's flat timing finds no hold miss
-  at those ports. The models' hold arcs are not yet reconciled with the
-  flat timing. `make check-views-case` still names the moved pin and the
+  at those ports: a flat session on run 019's final database
+  (`scripts/flat_ports.tcl`) reads +0.40 ns at the links and +0.24 ns at
+  the AXI inputs. The read-back counts the budgets from the model's clock
+  pin, sign-off from the register of mean clock arrival; a shift by the
+  models' clock tree path arcs agreed with neither reading and was not
+  kept (integration notes, section 1.1), so the models' arcs are not
+  reconciled with flat timing. `make check-views-case` still names the moved pin and the
   missing corner. The pin table is read from run 017's final databases
   (`make pins-doc`). Release 1.0 is not made, because no level is signed
   off.
 - CI runs its steps in three groups side by side (`make ci`). On commit
-  04d022f it passed 13 of 13 steps from an empty build folder and an empty
-  HOME in 33 minutes, at low priority beside two flow runs; its time alone
-  is not measured, so the 20-minute aim is not shown.
+  7de12c7 it ran in 945 s and failed its floorplan check of revision B
+  (density 60.1%, mended in commit 6f5ec36: 59.2% in run 021, and the
+  same placement at CI's 7 threads). It was not run again in this
+  session before landing.
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Mutant survivor 98 (the sorter's group-ready term) is proven invisible at the
