@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Sourced before detailed routing. The tie cells keep their padding through
-# the stage, and the antennas that detailed routing leaves are repaired in
-# it (drt.mk).
+# the stage. The wrapper below serves the flow's antenna repair after
+# detailed routing, which drt.mk leaves off since run 021.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
