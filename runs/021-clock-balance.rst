@@ -138,13 +138,87 @@ antenna rounds are the largest of the late reroutes. The new nets leave
 ================
 
 Both levels' detailed routes started at 09:53 (B) and 09:58 (A) UTC on 7
-threads each, with the antenna repair of the stage after convergence. At
-11:48 UTC they stood at 33 (A, after 22 passes) and 27 (B, after 17)
-violations:
+threads each, with the flow's antenna repair after them (drt.mk of commit
+2155514):
 
 .. code-block:: text
 
-   A: 81476 41990 39408 12687 5806 3168 1691 1116 852 726 351 215 177 85 52 39 39 44 35 34 33 33
-   B: 79934 40695 38636 12829 5466 3080 1789 1271 1022 598 230 136 79 68 63 63 27
+   A: 81476 41990 39408 12687 5806 3168 1691 1116 852 726 351 215 177 85 52
+      39 39 44 35 34 33 33, then 2 in every pass to the 64th
+   B: 79934 40695 38636 12829 5466 3080 1789 1271 1022 598 230 136 79 68 63
+      63 27 27 27 12 12 5 ... 2 ... 1 1 1 0 (46 passes)
 
-The sections that follow are added as the stages end.
+Revision A ended with two shorts of one net
+(``u_tracklet_path.g_projection[1].u_projection.partial_pid[0]$_DFF_P_.Q``)
+to the met5 straps. The antenna repair after the route then inserted 2,299
+diodes in A (the 30% margin counts nets near the limit too), and the
+flow's detailed route after them started over on the whole design: 75,896
+violations in its first pass, about 100 minutes a round for up to three
+rounds. It was stopped at 12:15 UTC. In B the repair stopped the stage on
+DPL-0036 (a diode without a legal site within reach) after a clean route.
+In both levels the route written before the repair
+(``5_2_route_pre_antenna.odb``, drt.tcl) was taken on as the stage's
+database, and the flow's fill, route and finish targets made the final
+databases without the ECO:
+
+.. code-block:: text
+
+   cp 5_2_route_pre_antenna.odb 5_2_route.odb
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/tmu_X/config.mk WORK_HOME=build/run021/tmu_X \
+        NUM_CORES=7 do-5_3_fillcell do-5_route do-5_route.sdc
+   make -f ... POST_DENSITY_FILL_TCL= do-finish do-gds
+
+The antenna repair inside the stage is off again (commit e44fea5).
+
+5 Sign-off of revision A
+========================
+
+``signoff run`` on a copy of revision A's configuration whose synthesis and
+layout paths name this run's folder (``-j 7``, 12:20 to 12:39 UTC), on the
+final database with the two shorts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - check
+     - run 019 (A, run 017's netlist)
+     - run 021 (A)
+   * - ``slack``
+     - setup -3.88 ns, 484 endpoints, TNS -508.6 ns; hold -0.036 ns (tt, ff)
+     - setup -1.94 ns, 256 endpoints, TNS -181.6 ns (``walk_last`` to
+       ``g_channel[1]``'s ``stay_high[28]``); hold -0.067 (ss), -0.136
+       (tt), -0.102 ns (ff) on 3 endpoints, a queue slot's scan input
+       from another slot, func and shift
+   * - ``clocks``
+     - port skew 0.864 ns (ss, 280 of 503 port registers over); clock
+       slew 721 ps on 128 pins
+     - port skew 1.099 ns (ss) and 0.616 ns (tt), but only 2 and 1 of 506
+       port registers over (the latest queue slots, 7.32 ns against a
+       mean of 6.22 ns); clock slew 863 ps on 188 pins
+   * - ``electrical``
+     - ss: 387 slew and 90 capacitance pins
+     - ss: 264 slew (worst 4.64 ns) and 92 capacitance pins (the SRAMs'
+       ``dout0``, up to 336 fF); tt 30 and 42; ff 20 and 40
+   * - ``antenna``
+     - 295 nets
+     - 395 nets
+   * - ``routing``, ``lvs``
+     - pass
+     - fail on the two shorts of the net above
+   * - ``rtl``
+     - fails (run 017's netlist)
+     - every comparison item passes; the check fails only because the
+       pending row ``tmu_*:rtl`` now covers nothing (row removed)
+   * - ``ir``, ``power``
+     - 0.84% / 0.70%
+     - 0.84% / 0.71%, 160.8 mW (90.8 mW in the macros)
+
+The verdict is ``SIGNOFF FAIL tmu_a_run021 (not signed off): 22 passed;
+failed: rtl, routing, lvs; open: antenna, slack, clocks, electrical,
+record``. Setup is half of run 019's miss and TNS a third: the clock
+balance and the repair after the antennas moved the worst path, but it is
+still the walk loop. The port skew now fails on one or two late
+registers only, where run 019 had 280 over. ``make check-scan`` (16
+chains, 12,481 scan flops) and ``make check-floorplan STAGE=6_final``
+pass on this database. The layout picture is ``021-tmu_a-layout.png``.
