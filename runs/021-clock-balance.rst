@@ -222,3 +222,13 @@ still the walk loop. The port skew now fails on one or two late
 registers only, where run 019 had 280 over. ``make check-scan`` (16
 chains, 12,481 scan flops) and ``make check-floorplan STAGE=6_final``
 pass on this database. The layout picture is ``021-tmu_a-layout.png``.
+
+Two attempts at rerouting the shorted net on the routed database were
+made in a session of its own (a script kept outside the repository, not
+committed): the net's wire destroyed, then (1) an incremental global route
+and ``detailed_route``, (2) ``detailed_route`` along the net's stored
+guides only. Both routers read 1,269 to 1,273 violations in their first
+passes on a database whose flow route had ended with 2, and both were
+stopped after two passes; why a fresh router session reads the routed
+database so differently was not found. No final database without the
+shorts exists.
