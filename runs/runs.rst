@@ -364,21 +364,21 @@ names the flow changes that it made.
    * - 021
      - tmu_a
      - placement's 7% stop, clock balance across the gates, repair round after the antenna rounds; detailed route with the antenna repair in the stage
-     - -3.418 at global route after the last repair (-1.690 after the flow's repair, -4.824 after its antenna rounds)
-     - -451.1
-     - -0.182 (global route)
+     - -1.94 (sign-off, extracted); -3.418 at global route after the last repair (-1.690 after the flow's repair, -4.824 after its antenna rounds)
+     - -181.6
+     - -0.136 (tt)
      - 0
-     - see run record 021
+     - 2 (shorts to met5)
      - not read
      - 7aa4906
    * - 021
      - tmu_b
      - as revision A
-     - -2.512 at global route after the last repair (-2.370 after the flow's repair, -8.196 after its antenna rounds)
-     - -258.2
-     - -0.100 (global route)
+     - -1.83 (sign-off, extracted); -2.512 at global route after the last repair (-2.370 after the flow's repair, -8.196 after its antenna rounds)
+     - -101.9
+     - -0.126 (tt)
      - 0
-     - see run record 021
+     - 0
      - not read
      - 7aa4906
 
@@ -452,5 +452,6 @@ Each run has a record of its own in this folder:
   final database.
 * Run 021, both levels with the clock balance across the clock gates, the
   placement's 7% stop and a repair round after the antenna rounds: both
-  global routes without overflow, and the antenna rounds found to cost
-  3.1 ns (A) and 5.8 ns (B) of setup that the flow never timed.
+  global routes without overflow, the antenna rounds found to cost 3.1 ns
+  (A) and 5.8 ns (B) of setup that the flow never timed, and whole
+  sign-off runs at -1.94 ns (A) and -1.83 ns (B) setup, ``rtl`` passing.

@@ -55,8 +55,26 @@ Run 021 (this session's, both levels, the corrected synthesis of commit
   clock nets' non-default rules taken off first, the cause of run 017's
   GRT-0183).
 
-Run 021's detailed routes and sign-off are recorded in run record 021 as
-far as they ran; see "Closed and open" below.
+Run 021's whole sign-off runs (final databases without the ECO; run
+record 021, sections 5 and 6): `SIGNOFF FAIL` in revision A and
+revision B's verdict in the record, with `rtl`
+passing on a final database for the first time (its pending row is
+removed) and:
+
+- `slack`: setup -1.94 ns (A, 256 endpoints) and -1.83 ns (B, 296) at
+  ss_100C_1v60, half of run 019's miss, still on the walk loop
+  (`walk_last`/`walk_tag` into the z-channels); hold -0.136 ns (A) and
+  -0.126 ns (B) at tt on 3 queue-slot scan endpoints.
+- `clocks`: port skew over on 2 (A) and 1 (B) of about 505 port
+  registers (1.10 and 0.64 ns at ss; run 019 had 280 over); clock slew
+  863 ps on 188 pins (A) and 332 ps on 236 pins (B) against 150 ps.
+- `electrical`: 264 (A) and 197 (B) slew pins and 92 and 87 capacitance
+  pins at ss (SRAM `dout0` outputs among the worst).
+- `antenna`: 395 (A) and 429 (B) nets; the repair inside the detailed-route
+  stage restarted the whole route after 2,299 diodes and was stopped.
+- `routing` and `lvs`: pass in B; fail in A on two shorts of one net to
+  the met5 straps that A's detailed route left (two reroute attempts on
+  the routed database failed).
 
 ## Targets and results
 
@@ -72,21 +90,21 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on the final databases without the ECO: setup -3.22 ns (A, 657 endpoints) and -4.09 ns (B, 595) at ss_100C_1v60; hold -0.167 ns (A) and -0.140 ns (B), 4 to 18 endpoints per corner, func and shift | run 018 (whole runs on run 017's databases), RTL 7aa4906, flow 6bd678a; run 019 (A, fitted wire values, flow 4cd44e6): setup -3.88 ns, hold -0.036 ns at tt and ff on one endpoint, met at ss | not met |
+| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on run 021's final databases (without the ECO): setup -1.94 ns (A, 256 endpoints, TNS -181.6 ns) and -1.83 ns (B, 296, TNS -101.9 ns) at ss_100C_1v60 on the walk loop; hold -0.136 ns (A) and -0.126 ns (B) at tt on 3 queue-slot scan endpoints, func and shift | run 021, netlist of 17de22c, flow e44fea5 (finish without the ECO) | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.8% (A), 59.2% (B); CI on commit 7de12c7 had failed B at 60.1% before the placer's 7% stop | run 021 (netlist of 17de22c), `make check-floorplan STAGE=3_3_place_gp`, commit 6f5ec36 | met |
-| west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 017 final databases, `make check-pins STAGE=6_final` | met |
+| west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 021 final databases, `make check-pins STAGE=6_final WORK_ROOT=build/run021` | met |
 | global-route overflow | none | 0 (A), 0 (B) after 30 iterations, at 42% and 47% starting utilization | run 021, netlist of 17de22c, flow 26e10c1 | met |
-| antennas on the global routes | none | 5 (A) and 1 (B) pins left of 760 and 802 after three rounds of jumpers, diodes and buffers | run 017, 7aa4906 | not met |
-| detailed routing | no router violation | 0 in both (A after 91 minutes, B after 2 hours 29 minutes); sign-off `routing` passes in both | run 017, 7aa4906 | met |
-| DRC, LVS, antennas | none | `drc` (without density rules) and `lvs` pass in both; `antenna` 310 nets (A) and 327 (B) | run 018 (whole runs on run 017's databases), flow 6bd678a (no ECO) | DRC and LVS met; antennas not met |
-| final netlist against the RTL | proved | `rtl` fails: 1 output and 48 registers (two synthesis effects, fixed in the synthesis script of commit bc566e8; passes on a globally placed database of the new netlist) | run 018 | not met on a final database |
-| static IR drop | 3% per rail | 0.84% / 0.70% (A), 0.85% / 0.71% (B), estimate: the SRAMs' typical Liberty power (about 9.1 mW each, above the specified 6 mW) | signoff `ir`, run 018 on run 017's databases | met (estimate) |
+| antennas on the global routes | none | 5 (A) and 5 (B) nets after three rounds; the repair round after them leaves 177 (A) and 201 (B) | run 021 | not met |
+| detailed routing | no router violation | B: 0 after 46 passes; A: 2 (two shorts of one net to the met5 straps) after 64 passes | run 021 | met in B, not in A |
+| DRC, LVS, antennas | none | A: `drc` passes, `lvs` and `routing` fail on the two shorts; B: `routing` and `lvs` pass (`drc` in run record 021); `antenna` 395 (A) and 429 (B) nets | run 021 whole sign-off runs | not met |
+| final netlist against the RTL | proved | `rtl` passes on both levels' final databases (scan_en = 0; scan outputs not compared) | run 021, netlist of 17de22c | met |
+| static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate: the SRAMs' typical Liberty power (about 9.1 mW each, above the specified 6 mW); total 160.8 mW (A) | signoff `ir` and `power`, run 021 | met (estimate) |
 | line and branch coverage | 90% | 100% (1,033 lines), 99.5% (366 of 368 branches) | signoff `coverage`, 7aa4906 | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; survivors read in the design review, section 4 | signoff `mutants`, 7aa4906 | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 7aa4906 | met |
-| scan chains | 16 chains | 16 chains of 825 to 827 (clk) and 95 (aclk) flops; shift through every chain passes on both final databases (12,482 scan flops) | run 017, `make check-floorplan STAGE=6_final`, `make check-scan` | met |
+| scan chains | 16 chains | 16 chains of 825 to 826 (clk) and 96 (aclk) flops; shift through every chain passes on both final databases (12,481 scan flops) | run 021, `make check-scan`, `make check-floorplan STAGE=6_final` | met |
 
 The design is one flat block, so no hierarchical timing applies: every
 timing figure is of the flat netlist.
@@ -119,35 +137,28 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- Routing: both levels' detailed routes are clean, and sign-off's
-  `routing`, `drc` and `lvs` checks pass on both final GDS made without
-  the ECO (run 017); `drc` runs without the kit's density rules. Revision B's global route still
-  ends with 61 overflow, which detailed routing cleared.
-- ECO: the ECO at the start of the finish stage (antenna diodes and
-  buffers, timing and electrical repair on parasitics extracted as
-  sign-off extracts them, one new global route and a detailed route of the
-  changes) ran through both reroutes on revision A in run 018 and took its
-  antennas from 310 nets to 12, but its reroute made setup worse (-3.22 to
-  -6.78 ns: the changed nets come back with detours), its detailed routes
-  ended with 1 and 2 violations, and it stopped at the fill (fixed in
-  commit 4cd44e6, not yet run). No final database carries it; the figures
-  below are those of the routes without repair (run record 018).
-- Antennas: 310 (A) and 327 (B) nets over the rule on the final databases
-  without the ECO; on the global routes the repair took 760 (A) and 802 (B)
-  pins to 5 and 1 (run 017).
-- Timing: on the final databases without the ECO, setup -3.22 ns (A) and
-  -4.09 ns (B) at ss_100C_1v60 on the walk loop into the z-channels, hold
-  down to -0.167 ns on queue-slot scan hops; core_clk port skew 1.05 ns
-  (A) against 0.5 ns, clock slew up to 1,144 ps against 150 ps on the
-  queue slots' gated clocks; 1,483 (A) and 1,396 (B) pins over the slew
-  limit at ss_100C_1v60 (run 018's whole runs on run 017's databases).
-  The flow's wire values are now fitted to sign-off's extraction (commit
-  4cd44e6), so that the repairs before detailed routing see the wires that
-  sign-off sees (run 019).
-- Comparison with the RTL (`rtl`): fails on run 017's netlist; the
-  synthesis script of commit bc566e8 removes both causes, and passes
-  `rtl` on a globally placed database (run 018); run 020 takes that
-  netlist through the flow.
+- Routing: run 021's detailed route of revision B is clean and its
+  `routing` and `lvs` checks pass; revision A's route ended with two
+  shorts of one net to the met5 straps after 64 passes, which fail its
+  `routing` and `lvs`, and two reroutes of that net on the routed
+  database failed (run record 021, section 4). `drc` runs without the
+  kit's density rules.
+- ECO: no final database carries the ECO (run 018: antennas of A from 310
+  to 12 nets, but its reroute set setup from -3.22 to -6.78 ns). Run 021
+  finds the same mechanism in the flow itself: nets rerouted late, around
+  the filled band, detour.
+- Antennas: 395 (A) and 429 (B) nets on run 021's final databases. The
+  flow's repair inside the detailed-route stage was tried in run 021 and
+  is off again: 2,299 diodes made the router start over on the whole
+  design (A), and a diode without a site stopped B (DPL-0036).
+- Timing (run 021, sign-off): setup -1.94 ns (A) and -1.83 ns (B) on the
+  walk loop, hold -0.136 and -0.126 ns on 3 scan endpoints; port skew
+  over on 1 or 2 late queue-slot registers; clock slew 863 ps (A) and
+  332 ps (B) against 150 ps behind the slot gates; 264 (A) and 197 (B)
+  slew pins at ss. Three attempts at the setup cause (runs 016, 019, 021)
+  have missed it; what limits it is the nets that the repairs and the
+  antenna cells add late, routed with detours, on a one-cycle loop that
+  spans the three z-channels (run record 021, section 3).
 - Hand-off views: built from run 017's final databases (not signed off)
   in run 018 by `make handoff`. The read-back check (`make check-views`)
   passes the abstract, netlist, pin edges, common synthesis, Liberty and
@@ -162,8 +173,8 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   models' clock tree path arcs agreed with neither reading and was not
   kept (integration notes, section 1.1), so the models' arcs are not
   reconciled with flat timing. `make check-views-case` still names the moved pin and the
-  missing corner. The pin table is read from run 017's final databases
-  (`make pins-doc`). Release 1.0 is not made, because no level is signed
+  missing corner. The views were not rebuilt from run 021's databases.
+  The pin table is read from run 021's final databases (`make pins-doc`). Release 1.0 is not made, because no level is signed
   off.
 - CI runs its steps in three groups side by side (`make ci`). On commit
   7de12c7 it ran in 945 s and failed its floorplan check of revision B
