@@ -262,6 +262,10 @@ route:
    * - ``routing``, ``lvs``, ``rtl``, ``ir``, ``power``
      - pass
 
+The verdict is ``SIGNOFF OPEN tmu_b_run021 (not signed off): 25 passed;
+open: antenna, slack, clocks, electrical, record``, with ``drc`` passing
+(1,138 s): every failure stands in the pending list.
+
 The project's own checks on B's final database: ``make check-scan`` passes
 (16 chains, 12,481 scan flops), ``make check-floorplan STAGE=6_final``
 passes (die 4,084,517 um2 against 4,091,000), and the pin comparison of

@@ -13,7 +13,7 @@ slave loads windows, thresholds and tables. It is one flat sky130hd block with
 ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 `tmu_a` (full outline) and `tmu_b` (a strip along the north edge ceded).
 
-![Revision A's final GDS of run 019 (ten SRAMs, the top metals over the core)](runs/019-tmu_a-layout.png)
+![Revision A's final GDS of run 021, not signed off (ten SRAMs, the top metals over the core)](runs/021-tmu_a-layout.png)
 
 **Status: not signed off.** No level has a `SIGNOFF PASS`. The RTL was
 reworked after the routing reports of runs 008 to 012: the z-channels pass
@@ -56,8 +56,10 @@ Run 021 (this session's, both levels, the corrected synthesis of commit
   GRT-0183).
 
 Run 021's whole sign-off runs (final databases without the ECO; run
-record 021, sections 5 and 6): `SIGNOFF FAIL` in revision A and
-revision B's verdict in the record, with `rtl`
+record 021, sections 5 and 6): `SIGNOFF FAIL` in revision A (22 passed;
+failed `rtl` on its then stale pending row, `routing` and `lvs` on two
+shorts) and `SIGNOFF OPEN` in revision B (25 passed; open `antenna`,
+`slack`, `clocks`, `electrical`, `record`), with `rtl`
 passing on a final database for the first time (its pending row is
 removed) and:
 
