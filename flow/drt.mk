@@ -28,3 +28,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 # then repairs timing where the extracted routes miss, and the antennas that
 # detailed routing left, and writes its result as that step's database.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
+# Rounds of extraction, repair and reroute: the second repairs what the
+# first round's reroute changed (run 018's reroute took setup from -3.2 to
+# -6.8 ns in revision A).
+export ECO_ROUNDS            = 2

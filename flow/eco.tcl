@@ -5,62 +5,61 @@
 # Sourced after the density-fill step (POST_DENSITY_FILL_TCL), which has
 # loaded 5_route.odb and copied it to 6_1_fill.odb unchanged. This script
 # mends what detailed routing left, on the routed database, and writes the
-# result over 6_1_fill.odb, from which the final report and the GDS are made:
+# result over 6_1_fill.odb, from which the final report and the GDS are made.
 #
-# 1. Antennas on the detailed routes: a diode of this flow, or on a net
-#    that holds one already a buffer, beside each pin that check_antennas
-#    marks violated (diodes.tcl).
-# 2. Timing and electrical repair, only where the extracted routes show a
-#    miss: repair_design and the flow's repair_timing on parasitics
-#    extracted with the kit's maximum rules.
-# 3. New and resized cells placed with every other cell locked, the nets
-#    whose pins changed or moved rerouted, once for both repairs.
-# 4. A second antenna round on the new routes, rerouted likewise.
+# Each round (ECO_ROUNDS of them, drt.mk):
 #
-# Each round of rerouting is a new global route of the whole database, which
-# gives the changed nets their guides, and a detailed route of the whole
-# database, which routes the nets that lost their wires. The router's
-# incremental route in a session that read its routes from the database
-# stopped run 017's repair after detailed routing in revision A
-# (GRT-0183, heap underflow during 3D maze routing, after 368 diodes and 66
-# buffers had gone in); the full route is the flow's ordinary path and
-# takes about 11 minutes.
+# 1. Parasitics extracted from the routes as they stand, with the kit's
+#    rules of each corner's extreme, in a session of its own.
+# 2. Repairs, only where the extracted routes show a miss: repair_design
+#    (slew, capacitance, fanout), then setup and hold (the flow's
+#    repair_timing_helper). In the first round also the antenna pins that
+#    check_antennas marks (a diode of this flow beside the gate, or on a
+#    net that holds one already a buffer; diodes.tcl), and the signal nets
+#    that the route stage's violation report names.
+# 3. Only new and resized cells move: every other cell is LOCKED while
+#    detailed_placement legalizes them.
+# 4. Only the nets whose pins changed or moved, and the nets of step 2's
+#    violation report, lose their wires: inside an incremental global
+#    route, opened after the repairs, they are made anew, so that the
+#    router gives them new guides while every other net keeps its guides
+#    and its wires. The detailed route then routes the unrouted nets among
+#    the kept wires.
+#
+# A last antenna round on the rerouted nets follows, then the fill.
+#
+# History: until run 021 this stage ran a full global route of the whole
+# database for each reroute. That route treats the kept wires as
+# obstacles, left 308 overflow on the rerouted nets and gave new guides to
+# every net: run 018's ECO of revision A read setup -3.223 ns before its
+# repair and -6.783 ns after the reroute, whose detailed route began at
+# 33,111 violations (run record 018, section 4). The incremental route here
+# follows 'signoff help closing' (ECOs). The incremental route had stopped
+# run 017's repair on GRT-0183 (heap underflow) in a clock net; that fault
+# follows the clock tree's non-default rules, so they are taken off while
+# the incremental route is open and put back before the detailed route, so
+# that the kept clock wires keep their double spacing against the new ones.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
 
 ::tmu::pad_tie_cells
 set block [ord::get_db_block]
-
-# The global route stage's options, read from route.mk: the finish stage's
-# environment does not hold GLOBAL_ROUTE_ARGS (the flow erases the other
-# stages' variables), which stopped run 017's first ECO of revision A.
-set ::tmu::flow_dir [file dirname [file normalize [info script]]]
-proc ::tmu::global_route_args {} {
-    set channel [open [file join $::tmu::flow_dir route.mk]]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^export GLOBAL_ROUTE_ARGS\s*=\s*(.+)$} $text -> args]} {
-        error "route.mk holds no GLOBAL_ROUTE_ARGS"
-    }
-    return [string trim $args]
+if {![info exists ::env(ECO_ROUNDS)]} {
+    error "ECO: ECO_ROUNDS is not set (drt.mk)"
+}
+set ::tmu::eco_rounds $::env(ECO_ROUNDS)
+if {![string is integer -strict $::tmu::eco_rounds] || $::tmu::eco_rounds < 1} {
+    error "ECO_ROUNDS must be a positive integer, not '$::tmu::eco_rounds'"
 }
 
 # The layer reserves of the global route stage (route.tcl), set again so
-# that the guides of this stage's routes keep the same room on met1 and met2
-proc ::tmu::eco_global_route {tag} {
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.0
-    set_global_routing_layer_adjustment met4 0.0
-    set_global_routing_layer_adjustment met5 0.0
-    set args [concat [list -congestion_report_file [file join $::env(REPORTS_DIR) eco_$tag.congestion.rpt]] \
-        [::tmu::global_route_args]]
-    if {"-allow_congestion" ni $args} {
-        lappend args -allow_congestion
-    }
-    log_cmd global_route {*}$args
-}
+# that the guides of the rerouted nets keep the same room on met1 and met2
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
+set_global_routing_layer_adjustment met5 0.0
 
 proc ::tmu::eco_detailed_route {tag} {
     set args [list -output_drc [file join $::env(REPORTS_DIR) eco_$tag.drc.rpt] -verbose 1]
@@ -69,6 +68,9 @@ proc ::tmu::eco_detailed_route {tag} {
     append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
     append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     log_cmd detailed_route {*}$args
+    set left [detailed_route_num_drvs]
+    utl::report "ECO detailed route ($tag): $left violations left"
+    return $left
 }
 
 # The repair estimates the nets it changes from the source that
@@ -136,6 +138,14 @@ proc ::tmu::eco_extract {tag} {
     file delete -force $odb
 }
 
+proc ::tmu::eco_timing {label} {
+    set figures [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    utl::report [format "ECO %s: setup WNS %.3f ns (TNS %.1f ns), hold WNS %.3f ns, %d slew and %d capacitance misses" \
+        $label {*}$figures]
+    return $figures
+}
+
 # The fill cells of the route stage, named from the database: the finish
 # stage's environment does not hold FILL_CELLS (the flow gives it to the
 # route stage only), which stopped run 018's ECO of revision A at its last
@@ -150,31 +160,42 @@ foreach inst [$block getInsts] {
 if {[llength $::tmu::fill_masters] == 0} {
     error "ECO: the routed database holds no fill cells"
 }
-utl::report "ECO fill cells: [lsort $::tmu::fill_masters]"
+utl::report "ECO fill cells: [lsort $::tmu::fill_masters]; $::tmu::eco_rounds rounds"
 
 remove_fillers
 set_propagated_clock [all_clocks]
 
-# Instances (master, place) and net pins before the repairs
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+# Instances (master, place) and net pins, before a round's edits
+proc ::tmu::eco_snapshot {} {
+    set insts [dict create]
+    foreach inst [[::tmu::block] getInsts] {
+        dict set insts [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    }
+    set nets [dict create]
+    foreach net [[::tmu::block] getNets] {
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+    return [list $insts $nets]
 }
 
 # Nets whose pins changed or moved since the snapshot, or whose cells took
-# another master (their pin shapes change with it), lose their wires;
-# returns their count
-proc ::tmu::eco_unroute_changed {before nets_before} {
-    set rerouted 0
-    foreach net [[::tmu::block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+# another master (their pin shapes change with it), and the named nets,
+# lose their wires and are made anew with the same name, type and pins;
+# returns their names. Called inside an incremental global route: the
+# router routes the nets made while it is open. A net that the repairs
+# made before the route was opened is otherwise unknown to it and gets no
+# guide (a probe on run 021's routed database of revision B: a new
+# buffer's output net got none, and after being made anew it got seven).
+proc ::tmu::eco_unroute_changed {snapshot {named {}}} {
+    lassign $snapshot before nets_before
+    set block [::tmu::block]
+    set changed {}
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
         set name [$net getName]
         set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-        set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+        set moved [expr {$name in $named || ![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
         if {!$moved} {
             foreach iterm [$net getITerms] {
                 set inst_name [[$iterm getInst] getName]
@@ -186,56 +207,48 @@ proc ::tmu::eco_unroute_changed {before nets_before} {
                 }
             }
         }
-        if {$moved && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+        if {$moved && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend changed $net
         }
     }
-    return $rerouted
-}
-
-# ----------------------------------------------------------------------------
-# 1 Antennas on the detailed routes
-# ----------------------------------------------------------------------------
-
-set report [file join $::env(REPORTS_DIR) eco_antennas_round1.log]
-check_antennas -report_file $report
-set antenna_cells [::tmu::repair_antenna_pins $report]
-utl::report "ECO antenna round 1: $antenna_cells cells"
-
-# ----------------------------------------------------------------------------
-# 2 Timing and electrical repair
-# ----------------------------------------------------------------------------
-
-::tmu::eco_extract before
-set setup_wns [sta::worst_slack -max]
-set hold_wns  [sta::worst_slack -min]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
-utl::report [format "ECO before repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
-    $setup_wns $hold_wns $slew_misses $cap_misses]
-
-set repaired 0
-if {$setup_wns < 0 || $hold_wns < 0 || $slew_misses > 0 || $cap_misses > 0} {
-    if {$slew_misses > 0 || $cap_misses > 0} {
-        repair_design
+    foreach net $changed {
+        set name   [$net getName]
+        set type   [$net getSigType]
+        set iterms [$net getITerms]
+        set bterms [$net getBTerms]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm $iterms { $iterm disconnect }
+        foreach bterm $bterms { $bterm disconnect }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        foreach iterm $iterms { $iterm connect $net }
+        foreach bterm $bterms { $bterm connect $net }
+        lappend names $name
     }
-    # Run 015's ECO stayed on one endpoint from its 120th move to its
-    # 3,000th; the bound keeps the stage's time.
-    repair_timing_helper -max_iterations 3000
-    set repaired 1
-} else {
-    utl::report "ECO timing repair: nothing to repair"
+    return $names
 }
 
-# ----------------------------------------------------------------------------
-# 3 Placement and one reroute for both repairs
-# ----------------------------------------------------------------------------
+# Every net of the list holds a global-route guide after the incremental
+# route; returns the count of those that hold none
+proc ::tmu::eco_unguided {names} {
+    set missing 0
+    foreach name $names {
+        set net [[::tmu::block] findNet $name]
+        if {$net eq "NULL" || [llength [$net getGuides]] == 0} {
+            incr missing
+        }
+    }
+    return $missing
+}
 
-if {$repaired || $antenna_cells > 0} {
-    # Only new and resized cells move: the others are locked while placing.
+# Legalizes the new and resized cells with every other placed cell locked
+proc ::tmu::eco_place {snapshot} {
+    set before [lindex $snapshot 0]
     set unchanged {}
-    foreach inst [$block getInsts] {
+    foreach inst [[::tmu::block] getInsts] {
         set name [$inst getName]
         if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getMaster]
             && [$inst getPlacementStatus] eq "PLACED"} {
@@ -247,46 +260,140 @@ if {$repaired || $antenna_cells > 0} {
     foreach inst $unchanged {
         $inst setPlacementStatus PLACED
     }
-    set rerouted [::tmu::eco_unroute_changed $before $nets_before]
-    utl::report "ECO repairs: rerouting $rerouted nets"
-    ::tmu::eco_global_route repair
-    ::tmu::eco_detailed_route repair
-
-    ::tmu::eco_extract after
-    utl::report [format "ECO after repair: setup WNS %.3f ns, hold WNS %.3f ns, %d slew and %d capacitance misses" \
-        [sta::worst_slack -max] [sta::worst_slack -min] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# The database after the repairs, kept so that a fault in the second
-# antenna round does not lose it
-orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_repair.odb]
+# The clock tree's non-default rules are off while an incremental global
+# route is open (GRT-0183 in run 017) and on again before detailed routing
+proc ::tmu::eco_ndr_off {} {
+    variable eco_ndr [dict create]
+    foreach net [[::tmu::block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set eco_ndr [$net getName] $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    utl::report "ECO: non-default rule off [dict size $eco_ndr] nets during the incremental global route"
+}
+proc ::tmu::eco_ndr_on {} {
+    variable eco_ndr
+    dict for {name rule} $eco_ndr {
+        set net [[::tmu::block] findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: net $name of a non-default rule has gone"
+        }
+        $net setNonDefaultRule $rule
+    }
+}
+
+# Signal nets that the route stage's violation report names (revision A of
+# run 021: two shorts of one net to the met5 straps)
+proc ::tmu::route_violation_nets {} {
+    set report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+    if {![file readable $report]} {
+        error "ECO: no violation report of the route stage at $report"
+    }
+    set names {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+            # The report spells names as the database does, with the
+            # brackets of flattened hierarchy escaped.
+            set net [[::tmu::block] findNet $name]
+            if {$net eq "NULL"} {
+                error "ECO: the route stage's violation report names net $name, which is not in the database"
+            }
+            if {[$net getSigType] ni {POWER GROUND}} {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
+}
 
 # ----------------------------------------------------------------------------
-# 4 Second antenna round
+# Rounds of repair and reroute
 # ----------------------------------------------------------------------------
 
-set report [file join $::env(REPORTS_DIR) eco_antennas_round2.log]
+set violation_nets [::tmu::route_violation_nets]
+utl::report "ECO: [llength $violation_nets] signal nets named by the route stage's violation report: [join $violation_nets {, }]"
+
+for {set round 1} {$round <= $::tmu::eco_rounds} {incr round} {
+    ::tmu::eco_extract round$round
+    lassign [::tmu::eco_timing "round $round before repair"] setup_wns setup_tns hold_wns slew_misses cap_misses
+
+    set snapshot [::tmu::eco_snapshot]
+    set changed 0
+    set named {}
+    if {$round == 1} {
+        set named $violation_nets
+        incr changed [llength $named]
+        set report [file join $::env(REPORTS_DIR) eco_antennas_round1.log]
+        check_antennas -report_file $report
+        set antenna_cells [::tmu::repair_antenna_pins $report]
+        utl::report "ECO antenna round 1: $antenna_cells cells"
+        incr changed $antenna_cells
+    }
+    if {$slew_misses > 0 || $cap_misses > 0} {
+        repair_design
+        incr changed
+    }
+    if {$setup_wns < 0 || $hold_wns < 0} {
+        # Run 015's ECO stayed on one endpoint from its 120th move to its
+        # 3,000th; the bound keeps the stage's time.
+        repair_timing_helper -max_iterations 3000
+        incr changed
+    }
+    if {!$changed} {
+        utl::report "ECO round $round: nothing to repair"
+        break
+    }
+    ::tmu::eco_timing "round $round after repair (estimates on the changed nets)"
+    ::tmu::eco_place $snapshot
+    # The repairs run with no incremental global route open: with one open,
+    # repair_timing stopped on GRT-0703 in the first version of this stage
+    # (revision B, run 022).
+    ::tmu::eco_ndr_off
+    global_route -start_incremental
+    set rerouted [::tmu::eco_unroute_changed $snapshot $named]
+    utl::report "ECO round $round: rerouting [llength $rerouted] nets"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file [file join $::env(REPORTS_DIR) eco_round$round.congestion.rpt]
+    utl::report "ECO round $round: [::tmu::eco_unguided $rerouted] rerouted nets without a guide"
+    ::tmu::eco_ndr_on
+    ::tmu::eco_detailed_route round$round
+    # Kept so that a fault in a later step does not lose the round
+    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_round$round.odb]
+}
+
+# ----------------------------------------------------------------------------
+# Last antenna round on the rerouted nets
+# ----------------------------------------------------------------------------
+
+set report [file join $::env(REPORTS_DIR) eco_antennas_last.log]
 check_antennas -report_file $report
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-}
+set snapshot [::tmu::eco_snapshot]
 set placed [::tmu::repair_antenna_pins $report]
-utl::report "ECO antenna round 2: $placed cells"
+utl::report "ECO last antenna round: $placed cells"
 if {$placed > 0} {
-    set rerouted [::tmu::eco_unroute_changed $before $nets_before]
-    utl::report "ECO antenna round 2: rerouting $rerouted nets"
-    ::tmu::eco_global_route antennas2
-    ::tmu::eco_detailed_route antennas2
-    # Kept so that a fault in the fill does not lose the second reroute
+    ::tmu::eco_ndr_off
+    global_route -start_incremental
+    set rerouted [::tmu::eco_unroute_changed $snapshot]
+    utl::report "ECO last antenna round: rerouting [llength $rerouted] nets"
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file [file join $::env(REPORTS_DIR) eco_antennas.congestion.rpt]
+    utl::report "ECO last antenna round: [::tmu::eco_unguided $rerouted] rerouted nets without a guide"
+    ::tmu::eco_ndr_on
+    ::tmu::eco_detailed_route antennas
     orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_antennas.odb]
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+
+# The timing that the ECO leaves, on its own extraction
+::tmu::eco_extract final
+::tmu::eco_timing "final"
 
 # ----------------------------------------------------------------------------
 # Fill and write
