@@ -16,7 +16,8 @@
 #    repair_timing_helper). In the first round also the antenna pins that
 #    check_antennas marks (a diode of this flow beside the gate, or on a
 #    net that holds one already a buffer; diodes.tcl), and the signal nets
-#    that the route stage's violation report names.
+#    that the route stage's violation report names. In every round, a clock
+#    buffer beside the register clock pins whose slew is over the bound.
 # 3. Only new and resized cells move: every other cell is LOCKED while
 #    detailed_placement legalizes them.
 # 4. Only the nets whose pins changed or moved, and the nets of step 2's
@@ -313,6 +314,71 @@ proc ::tmu::route_violation_nets {} {
     return [lsort -unique $names]
 }
 
+# Register clock pins whose slew at the slow corner is over the bound get a
+# clock buffer of their own, beside them: sign-off's clocks check holds
+# every register clock pin to 150 ps at the typical corner, and run 021
+# read up to 863 ps (A, 188 pins on 31 nets) and 332 ps (B), mostly at the
+# far registers of queue-slot gates, whose tree buffers drive up to 384 fF
+# across a queue's spread. The worst of those pins read 1.252 ns at the
+# slow corner (a ratio of 1.45), so 150 ps at the typical corner stands
+# near 0.22 ns at the slow one, and the bound here is 0.20 ns. Each net's
+# pins over the bound are gathered in groups no more than 100 um across
+# (Manhattan from the group's first pin), and each group gets one
+# clkbuf_8 at its pins' mean place. Returns the buffers inserted.
+set ::tmu::eco_clock_slew_ns 0.20
+proc ::tmu::eco_clock_leaves {} {
+    set block [::tmu::block]
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max_rise]
+        if {$slew eq "" || $slew <= $::tmu::eco_clock_slew_ns} continue
+        set net [get_nets -of_objects $pin]
+        lassign [sta::sta_to_db_pin $pin] iterm
+        if {$iterm in {"" NULL}} {
+            error "ECO clock leaves: no database pin for [get_full_name $pin]"
+        }
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [get_full_name $net] [list $pin $x $y]
+    }
+    set inserted 0
+    dict for {net_name pins} $groups {
+        set net [get_nets $net_name]
+        set clusters {}
+        foreach item [lsort -integer -index 1 $pins] {
+            lassign $item pin x y
+            set placed 0
+            for {set i 0} {$i < [llength $clusters]} {incr i} {
+                lassign [lindex $clusters $i 0] first_x first_y
+                if {abs($x - $first_x) + abs($y - $first_y) <= [::tmu::dbu 100]} {
+                    lset clusters $i 1 [concat [lindex $clusters $i 1] [list $item]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend clusters [list [list $x $y] [list $item]]
+            }
+        }
+        foreach cluster $clusters {
+            set items [lindex $cluster 1]
+            set sum_x 0
+            set sum_y 0
+            foreach item $items {
+                incr sum_x [lindex $item 1]
+                incr sum_y [lindex $item 2]
+            }
+            set count [llength $items]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net \
+                -load_pins [lmap item $items {lindex $item 0}] \
+                -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+                -buffer_name tmu_clock_leaf -net_name tmu_clock_leaf_net
+            incr inserted
+        }
+    }
+    utl::report "ECO clock leaves: [dict size $groups] clock nets with register pins over [format %.2f $::tmu::eco_clock_slew_ns] ns at the slow corner, $inserted clock buffers"
+    return $inserted
+}
+
 # ----------------------------------------------------------------------------
 # Rounds of repair and reroute
 # ----------------------------------------------------------------------------
@@ -336,6 +402,7 @@ for {set round 1} {$round <= $::tmu::eco_rounds} {incr round} {
         utl::report "ECO antenna round 1: $antenna_cells cells"
         incr changed $antenna_cells
     }
+    incr changed [::tmu::eco_clock_leaves]
     if {$slew_misses > 0 || $cap_misses > 0} {
         repair_design
         incr changed
