@@ -206,6 +206,17 @@ power-sources: $(RESULTS)/2_floorplan.odb
 
 # The ECO on the routed database is the first step of the finish stage
 # (flow/eco.tcl, hooked after density fill): `make finish` repeats it.
+# A finish stage stopped after an ECO round resumes from that round's
+# checkpoint and ends as `make finish` does (flow/eco_resume.tcl):
+#   make eco-resume LEVEL=tmu_a ECO_RESUME_ROUND=2
+ECO_RESUME_ROUND ?= 2
+.PHONY: eco-resume
+eco-resume:
+	test -f $(RESULTS)/6_1_eco_round$(shell expr $(ECO_RESUME_ROUND) - 1).odb
+	rm -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) ECO_RESUME_ROUND=$(ECO_RESUME_ROUND) RUN_SCRIPT=$(abspath flow/eco_resume.tcl) RUN_LOG_NAME_STEM=6_1_eco_resume run
+	test -f $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Both levels

@@ -28,7 +28,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
 # then repairs timing where the extracted routes miss, and the antennas that
 # detailed routing left, and writes its result as that step's database.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
-# Rounds of extraction, repair and reroute: the second repairs what the
-# first round's reroute changed (run 018's reroute took setup from -3.2 to
-# -6.8 ns in revision A).
-export ECO_ROUNDS            = 2
+# Rounds of extraction, repair and reroute. Each round's detailed route
+# takes about an hour on either level (run 022: the first pass of round 1
+# read 50,835 violations in A and 42,271 in B, and the passes took about
+# four minutes each), so one round and the last antenna round fit the
+# stage's time; a second round would repair what the first one's reroute
+# changed (run 018's reroute took setup from -3.2 to -6.8 ns in A).
+export ECO_ROUNDS            = 1

@@ -151,19 +151,24 @@ proc ::tmu::eco_timing {label} {
 # stage's environment does not hold FILL_CELLS (the flow gives it to the
 # route stage only), which stopped run 018's ECO of revision A at its last
 # step, after both rounds of rerouting.
-set ::tmu::fill_masters {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::tmu::fill_masters} {
-        lappend ::tmu::fill_masters [$master getName]
+# A run resumed from a round's checkpoint (flow/eco_resume.tcl) has set
+# ::tmu::eco_resume_round, the first round still to do, and the fill cells.
+if {![info exists ::tmu::eco_resume_round]} {
+    set ::tmu::eco_resume_round 1
+    set ::tmu::fill_masters {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::tmu::fill_masters} {
+            lappend ::tmu::fill_masters [$master getName]
+        }
     }
+    remove_fillers
 }
 if {[llength $::tmu::fill_masters] == 0} {
     error "ECO: the routed database holds no fill cells"
 }
-utl::report "ECO fill cells: [lsort $::tmu::fill_masters]; $::tmu::eco_rounds rounds"
+utl::report "ECO fill cells: [lsort $::tmu::fill_masters]; $::tmu::eco_rounds rounds from round $::tmu::eco_resume_round"
 
-remove_fillers
 set_propagated_clock [all_clocks]
 
 # Instances (master, place) and net pins, before a round's edits
@@ -386,7 +391,7 @@ proc ::tmu::eco_clock_leaves {} {
 set violation_nets [::tmu::route_violation_nets]
 utl::report "ECO: [llength $violation_nets] signal nets named by the route stage's violation report: [join $violation_nets {, }]"
 
-for {set round 1} {$round <= $::tmu::eco_rounds} {incr round} {
+for {set round $::tmu::eco_resume_round} {$round <= $::tmu::eco_rounds} {incr round} {
     ::tmu::eco_extract round$round
     lassign [::tmu::eco_timing "round $round before repair"] setup_wns setup_tns hold_wns slew_misses cap_misses
 
