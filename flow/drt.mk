@@ -35,3 +35,11 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl
 # stage's time; a second round would repair what the first one's reroute
 # changed (run 018's reroute took setup from -3.2 to -6.8 ns in A).
 export ECO_ROUNDS            = 1
+# The ECO's edits. Run 022's first start took all four (569 antenna cells,
+# 167 clock buffers, the electrical and timing repairs; 2,389 nets
+# rerouted in A, 1,736 in B): its detailed route read 50,835 violations
+# (A) and 42,271 (B) in its first pass and still 8,936 and 4,698 after
+# eleven, the last pass taking 16 minutes, and was stopped. The antenna
+# cells and clock buffers are left out until a smaller change is seen to
+# route.
+export ECO_STEPS             = design timing

@@ -50,6 +50,17 @@ if {![info exists ::env(ECO_ROUNDS)]} {
     error "ECO: ECO_ROUNDS is not set (drt.mk)"
 }
 set ::tmu::eco_rounds $::env(ECO_ROUNDS)
+# The ECO's edits (drt.mk): antennas (both antenna rounds), clock_leaves,
+# design (repair_design) and timing (setup and hold)
+if {![info exists ::env(ECO_STEPS)]} {
+    error "ECO: ECO_STEPS is not set (drt.mk)"
+}
+set ::tmu::eco_steps $::env(ECO_STEPS)
+foreach step $::tmu::eco_steps {
+    if {$step ni {antennas clock_leaves design timing}} {
+        error "ECO: unknown step '$step' in ECO_STEPS"
+    }
+}
 if {![string is integer -strict $::tmu::eco_rounds] || $::tmu::eco_rounds < 1} {
     error "ECO_ROUNDS must be a positive integer, not '$::tmu::eco_rounds'"
 }
@@ -167,7 +178,7 @@ if {![info exists ::tmu::eco_resume_round]} {
 if {[llength $::tmu::fill_masters] == 0} {
     error "ECO: the routed database holds no fill cells"
 }
-utl::report "ECO fill cells: [lsort $::tmu::fill_masters]; $::tmu::eco_rounds rounds from round $::tmu::eco_resume_round"
+utl::report "ECO fill cells: [lsort $::tmu::fill_masters]; $::tmu::eco_rounds rounds from round $::tmu::eco_resume_round; steps: $::tmu::eco_steps"
 
 set_propagated_clock [all_clocks]
 
@@ -401,18 +412,22 @@ for {set round $::tmu::eco_resume_round} {$round <= $::tmu::eco_rounds} {incr ro
     if {$round == 1} {
         set named $violation_nets
         incr changed [llength $named]
+    }
+    if {$round == 1 && "antennas" in $::tmu::eco_steps} {
         set report [file join $::env(REPORTS_DIR) eco_antennas_round1.log]
         check_antennas -report_file $report
         set antenna_cells [::tmu::repair_antenna_pins $report]
         utl::report "ECO antenna round 1: $antenna_cells cells"
         incr changed $antenna_cells
     }
-    incr changed [::tmu::eco_clock_leaves]
-    if {$slew_misses > 0 || $cap_misses > 0} {
+    if {"clock_leaves" in $::tmu::eco_steps} {
+        incr changed [::tmu::eco_clock_leaves]
+    }
+    if {"design" in $::tmu::eco_steps && ($slew_misses > 0 || $cap_misses > 0)} {
         repair_design
         incr changed
     }
-    if {$setup_wns < 0 || $hold_wns < 0} {
+    if {"timing" in $::tmu::eco_steps && ($setup_wns < 0 || $hold_wns < 0)} {
         # Run 015's ECO stayed on one endpoint from its 120th move to its
         # 3,000th; the bound keeps the stage's time.
         repair_timing_helper -max_iterations 3000
@@ -444,22 +459,24 @@ for {set round $::tmu::eco_resume_round} {$round <= $::tmu::eco_rounds} {incr ro
 # Last antenna round on the rerouted nets
 # ----------------------------------------------------------------------------
 
-set report [file join $::env(REPORTS_DIR) eco_antennas_last.log]
-check_antennas -report_file $report
-set snapshot [::tmu::eco_snapshot]
-set placed [::tmu::repair_antenna_pins $report]
-utl::report "ECO last antenna round: $placed cells"
-if {$placed > 0} {
-    ::tmu::eco_ndr_off
-    global_route -start_incremental
-    set rerouted [::tmu::eco_unroute_changed $snapshot]
-    utl::report "ECO last antenna round: rerouting [llength $rerouted] nets"
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file [file join $::env(REPORTS_DIR) eco_antennas.congestion.rpt]
-    utl::report "ECO last antenna round: [::tmu::eco_unguided $rerouted] rerouted nets without a guide"
-    ::tmu::eco_ndr_on
-    ::tmu::eco_detailed_route antennas
-    orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_antennas.odb]
+if {"antennas" in $::tmu::eco_steps} {
+    set report [file join $::env(REPORTS_DIR) eco_antennas_last.log]
+    check_antennas -report_file $report
+    set snapshot [::tmu::eco_snapshot]
+    set placed [::tmu::repair_antenna_pins $report]
+    utl::report "ECO last antenna round: $placed cells"
+    if {$placed > 0} {
+        ::tmu::eco_ndr_off
+        global_route -start_incremental
+        set rerouted [::tmu::eco_unroute_changed $snapshot]
+        utl::report "ECO last antenna round: rerouting [llength $rerouted] nets"
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file [file join $::env(REPORTS_DIR) eco_antennas.congestion.rpt]
+        utl::report "ECO last antenna round: [::tmu::eco_unguided $rerouted] rerouted nets without a guide"
+        ::tmu::eco_ndr_on
+        ::tmu::eco_detailed_route antennas
+        orfs_write_db [file join $::env(RESULTS_DIR) 6_1_eco_antennas.odb]
+    }
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
 
