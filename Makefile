@@ -164,8 +164,13 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key
 # SKIP_ECO=1 makes the final database and GDS from the routed database as it
 # is, without the ECO hook, so that sign-off can read the route itself
 # (run 017, where the ECO's detailed route stopped on DRT-1010). It is kept
-# in the finish key, so a change of it redoes the stage.
-SKIP_ECO ?= 0
+# in the finish key, so a change of it redoes the stage. The ECO is off by
+# default since run 022: its repair took revision A's setup from -1.94 to
+# -0.66 ns on its estimates, but the repaired nets came back from the
+# incremental global route, which ended with congestion, with detours (one
+# new buffer's net at 1.16 pF), and the final database read -14.52 ns.
+# `make finish SKIP_ECO=0` runs it.
+SKIP_ECO ?= 1
 $(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk flow/eco.tcl flow/diodes.tcl FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "SKIP_ECO=$(SKIP_ECO)"; } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; fi

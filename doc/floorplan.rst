@@ -555,3 +555,45 @@ arrive late keeps its delay; the chains only add. In run 021 this put 112
 buffers in revision A and 120 in revision B; no gate is left more than
 0.1 ns early, and the latest gate's registers stand 0.90 ns (A) and
 0.81 ns (B) after the ungated mean.
+
+7 ECO on the routed database
+============================
+
+The finish stage begins with an ECO on the routed database
+(``flow/eco.tcl``, hooked after the density-fill step; settings in
+``flow/drt.mk``). It times the routes as they are, with parasitics
+extracted in a session of its own with the kit's maximum and minimum rules
+and cut resistances (the slow and the fast corner), which read the same
+setup figures as sign-off's extraction on run 021's databases. It then:
+
+* repairs, with no incremental global route open, what the extraction
+  shows: slew, capacitance and fanout (``repair_design``), then setup and
+  hold (the flow's ``repair_timing_helper``, with the flow's margins);
+  the antenna pins and the clock pins over a slew bound have steps of
+  their own, which ``ECO_STEPS`` leaves out at present (run record 022);
+* legalizes the new and resized cells with every other cell locked;
+* opens an incremental global route, makes every net whose pins changed
+  or moved anew (name, type and pins kept; the wire gone), together with
+  the signal nets that the route stage's violation report names, and
+  closes the route, so that only those nets get new guides;
+* puts the clock tree's non-default rules, which are off while the
+  incremental route is open, back on, and routes the unrouted nets in
+  detail among the kept wires;
+* extracts again and reports the timing it leaves, places the fill and
+  writes the finish stage's database.
+
+Each round's detailed route reroutes far more than the changed nets, since
+the router's first pass routes every net of a window that holds an
+unrouted one: in run 022, 2,389 changed nets in revision A began at 50,835
+violations and did not converge in eleven passes, while 1,673 began at
+21,298. ``ECO_ROUNDS`` sets the rounds (one), and ``make eco-resume``
+finishes a stage that was stopped after a round from that round's
+checkpoint.
+
+The ECO is off by default (``SKIP_ECO ?= 1`` in the Makefile) since run
+022: on revision A its repair reached -0.655 ns on its own estimates, but
+the rerouted nets came back with detours and the final database read
+-14.52 ns of setup against -1.94 ns without the ECO (run record 022,
+section 4). The next step is to judge the incremental global route's
+guides of the changed nets against their pin spread before any detailed
+routing.

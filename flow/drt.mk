@@ -43,3 +43,7 @@ export ECO_ROUNDS            = 1
 # cells and clock buffers are left out until a smaller change is seen to
 # route.
 export ECO_STEPS             = design timing
+# The flow's barred cells, for the ECO's repairs (the finish stage's
+# environment does not carry DONT_USE_CELLS; expanded when the stage runs,
+# after the platform's configuration has added its list)
+export ECO_DONT_USE_CELLS    = $(DONT_USE_CELLS)

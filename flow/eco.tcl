@@ -56,6 +56,16 @@ if {![info exists ::env(ECO_STEPS)]} {
     error "ECO: ECO_STEPS is not set (drt.mk)"
 }
 set ::tmu::eco_steps $::env(ECO_STEPS)
+# The cells that the flow never uses (the platform's list: probe cells,
+# whose metal shapes reach every layer, and the lpflow cells) are barred
+# here too. The finish stage's environment does not hold DONT_USE_CELLS,
+# and run 022's repair in revision A resized rebuffer30739 to
+# sky130_fd_sc_hd__probec_p_8, which sign-off's lvs then read as a short
+# and an open.
+if {![info exists ::env(ECO_DONT_USE_CELLS)] || [llength $::env(ECO_DONT_USE_CELLS)] == 0} {
+    error "ECO: ECO_DONT_USE_CELLS is not set (drt.mk)"
+}
+set_dont_use $::env(ECO_DONT_USE_CELLS)
 foreach step $::tmu::eco_steps {
     if {$step ni {antennas clock_leaves design timing}} {
         error "ECO: unknown step '$step' in ECO_STEPS"

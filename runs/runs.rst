@@ -381,6 +381,26 @@ names the flow changes that it made.
      - 0
      - not read
      - 7aa4906
+   * - 022
+     - tmu_a
+     - ECO on run 021's routed database (electrical and timing repair, incremental reroute of 1,673 nets), to GDS
+     - -14.52 (ECO's extraction of the final routes); -0.655 on the repair's estimates, -1.942 before
+     - -3623.5
+     - +0.003 (ECO, slow and fast)
+     - congestion (incremental)
+     - 6 (shorts to met5)
+     - see record
+     - 7aa4906
+   * - 022
+     - tmu_b
+     - as revision A (1,116 nets); detailed route not finished in the session
+     - -0.103 on the repair's estimates, -1.830 before
+     - -0.3 (estimates)
+     - +0.002 (estimates)
+     - congestion (incremental)
+     - 209 at the 14th pass
+     - not run
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -455,3 +475,10 @@ Each run has a record of its own in this folder:
   global routes without overflow, the antenna rounds found to cost 3.1 ns
   (A) and 5.8 ns (B) of setup that the flow never timed, and whole
   sign-off runs at -1.94 ns (A) and -1.83 ns (B) setup, ``rtl`` passing.
+* Run 022, the ECO on run 021's routed databases rewritten to reroute only
+  the changed nets by an incremental global route: its repair on extracted
+  parasitics took setup from -1.94 to -0.66 ns (A) and from -1.83 to
+  -0.10 ns (B) on its own estimates, but revision A's rerouted nets came
+  back with detours and its final database read -14.52 ns; with antenna
+  cells and clock buffers as well, the detailed route did not converge;
+  revision A's met5 shorts found to lie over an SRAM.

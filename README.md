@@ -78,6 +78,18 @@ removed) and:
   the met5 straps that A's detailed route left (two reroute attempts on
   the routed database failed).
 
+Run 022 (the ECO on run 021's routed databases, commits edb0991 to
+08fde08; run record 022) rewrote the ECO to reroute only the nets that it
+changes, inside an incremental global route, with every other cell
+locked. Its repair on extracted parasitics reached setup -0.655 ns (A) and
+-0.103 ns (B) on its own estimates, from -1.942 and -1.830 ns, but
+revision A's 1,673 rerouted nets came back with detours (the nets that the
+ECO made: 51,014 um of wire for 16,251 um of pin spread) and its final
+database read -14.52 ns. The finish stage therefore runs without the ECO
+by default again (`SKIP_ECO ?= 1`); run 021's final databases stay the
+best. The two met5 shorts of revision A lie over an SRAM (`u_buffer[2]`),
+where only met5 is free between the straps (run record 022, section 6).
+
 ## Targets and results
 
 Each row names the run and the RTL commit its figure comes from. SRAM
@@ -92,7 +104,7 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on run 021's final databases (without the ECO): setup -1.94 ns (A, 256 endpoints, TNS -181.6 ns) and -1.83 ns (B, 296, TNS -101.9 ns) at ss_100C_1v60 on the walk loop; hold -0.136 ns (A) and -0.126 ns (B) at tt on 3 queue-slot scan endpoints, func and shift | run 021, netlist of 17de22c, flow e44fea5 (finish without the ECO) | not met |
+| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on run 021's final databases (without the ECO): setup -1.94 ns (A, 256 endpoints, TNS -181.6 ns) and -1.83 ns (B, 296, TNS -101.9 ns) at ss_100C_1v60 on the walk loop; hold -0.136 ns (A) and -0.126 ns (B) at tt on 3 queue-slot scan endpoints, func and shift; run 022's ECO on those routes: -14.52 ns (A, ECO's own extraction) after its reroute | run 021, netlist of 17de22c, flow e44fea5 (finish without the ECO); run 022, flow 08fde08 | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.8% (A), 59.2% (B); CI on commit 7de12c7 had failed B at 60.1% before the placer's 7% stop | run 021 (netlist of 17de22c), `make check-floorplan STAGE=3_3_place_gp`, commit 6f5ec36 | met |
@@ -143,12 +155,22 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   `routing` and `lvs` checks pass; revision A's route ended with two
   shorts of one net to the met5 straps after 64 passes, which fail its
   `routing` and `lvs`, and two reroutes of that net on the routed
-  database failed (run record 021, section 4). `drc` runs without the
+  database failed (run record 021, section 4). Run 022's ECO reroute left
+  six met5 shorts in the same window, which lies over the SRAM
+  `u_buffer[2]`: routes planned across a macro have only met5 between the
+  straps (run record 022, section 6); a met5 adjustment over the macros in
+  the global route is the fix to try. `drc` runs without the
   kit's density rules.
-- ECO: no final database carries the ECO (run 018: antennas of A from 310
-  to 12 nets, but its reroute set setup from -3.22 to -6.78 ns). Run 021
-  finds the same mechanism in the flow itself: nets rerouted late, around
-  the filled band, detour.
+- ECO: no final database carries the ECO, and the finish stage runs
+  without it by default. Run 018's ECO (a full global route for each
+  reroute) took A's antennas from 310 to 12 nets but setup from -3.22 to
+  -6.78 ns; run 022's (an incremental route of the changed nets only)
+  took A's setup to -0.655 ns on its estimates and to -14.52 ns after the
+  reroute, and with antenna cells and clock buffers as well its detailed
+  route did not converge (run record 022). Run 021 finds the same
+  mechanism in the flow itself: nets rerouted late, around the filled
+  band, detour. The next step is to judge the rerouted nets' guides at
+  the global route, before any detailed routing.
 - Antennas: 395 (A) and 429 (B) nets on run 021's final databases. The
   flow's repair inside the detailed-route stage was tried in run 021 and
   is off again: 2,299 diodes made the router start over on the whole
@@ -219,7 +241,8 @@ Other targets:
     scripts/run_bench.sh                  every bench run on the RTL
     scripts/xcheck.sh                     four-state run in Icarus
     make synth                            synthesis into build/synth
-    make finish LEVEL=tmu_a               floorplan to GDS for one revision, the ECO stage included
+    make finish LEVEL=tmu_a               floorplan to GDS for one revision (SKIP_ECO=0 adds the ECO)
+    make eco-resume LEVEL=tmu_a           a stopped finish stage, from its ECO round's checkpoint
     make check-floorplan LEVEL=tmu_a      floorplan and scan targets
     make check-pins                       pins of the two revisions compared
     make signoff                          both levels to GDS, sign-off, own checks
