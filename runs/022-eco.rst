@@ -188,8 +188,9 @@ violations, all shorts on met5; the ECO stage took 6,556 s in all:
 
    A: 21298 6545 5710 1658 1006 676 520 461 423 398 336 274 238 162 111 107
       107 119 97 97 95 95 32 32 32 34 34 19 19 19 8 8 7 8 8 7 ... 6 11 11 11 6 6 6
-   B: 19318 6408 5253 2207 1483 1084 917 782 650 515 363 257 257 209 ...
-      (still routing at 17:55 UTC; see section 7)
+   B: 19318 6408 5253 2207 1483 1084 917 782 650 515 363 257 257 209 131 94
+      (stopped at 18:19 UTC during its 17th pass, to free the cores for
+      CI; revision A's result had shown by then what the reroute does)
 
 4 What the reroute did to timing (revision A)
 =============================================
@@ -281,9 +282,20 @@ final database of the ECO's second start:
    * - ``grid``
      - passes
      - fails: ``rebuffer30739``'s VPWR and VGND pins are cut off
+   * - ``ir``
+     - 0.84% / 0.71%
+     - cannot run (an error): VPWR and VGND are not in one piece, for the
+       same cell
+   * - ``drc``
+     - passes
+     - passes (1,585 s; density not checked)
    * - ``rtl``, ``gatesim``, ``equiv``, ``crossings``, ``power``
      - pass
      - pass
+
+The verdict is ``SIGNOFF FAIL tmu_a_run022 (not signed off): 21 passed;
+failed: grid, routing, ir, lvs; open: antenna, slack, clocks, electrical,
+record``.
 
 ``rebuffer30739`` is a buffer that the ECO's repair resized to
 ``sky130_fd_sc_hd__probec_p_8``, a probe cell whose metal shapes reach
@@ -323,8 +335,8 @@ to try; it was not run in this session.
   (``SKIP_ECO ?= 1``); ``make finish SKIP_ECO=0`` runs it.
 * The ECO's antenna and clock-leaf steps are written but left out
   (``ECO_STEPS``); their first start did not converge in detailed routing.
-* Revision B's ECO was still in detailed routing at 17:55 UTC; its final
-  figures are not in this record unless added below.
+* Revision B's ECO was stopped in its detailed route (94 violations after
+  16 passes); it has no final database or sign-off figures.
 * The sign-off runs used a copy of the level configuration with this
   run's paths, not the committed files; the work folders were made by
   copying run 021's route-stage files, so make's keys of those stages do

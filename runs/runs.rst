@@ -383,23 +383,23 @@ names the flow changes that it made.
      - 7aa4906
    * - 022
      - tmu_a
-     - ECO on run 021's routed database (electrical and timing repair, incremental reroute of 1,673 nets), to GDS
+     - ECO on run 021's routed database (electrical and timing repair, incremental reroute of 1,673 nets), to GDS; sign-off FAIL (grid, routing, ir, lvs)
      - -14.52 (ECO's extraction of the final routes); -0.655 on the repair's estimates, -1.942 before
      - -3623.5
      - +0.003 (ECO, slow and fast)
      - congestion (incremental)
      - 6 (shorts to met5)
-     - see record
+     - not read
      - 7aa4906
    * - 022
      - tmu_b
-     - as revision A (1,116 nets); detailed route not finished in the session
+     - as revision A (1,116 nets); detailed route stopped after 16 passes
      - -0.103 on the repair's estimates, -1.830 before
      - -0.3 (estimates)
      - +0.002 (estimates)
      - congestion (incremental)
-     - 209 at the 14th pass
-     - not run
+     - 94 after 16 passes (stopped)
+     - not read
      - 7aa4906
 
 Each run has a record of its own in this folder:
