@@ -203,11 +203,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
 - CI runs its steps in three groups side by side (`make ci`). On commit
   7de12c7 it ran in 945 s and failed its floorplan check of revision B
   (density 60.1%, mended in commit 6f5ec36: 59.2% in run 021, and the
-  same placement at CI's 7 threads). `make ci` on commit 14fbf3c passed
-  15 of 15 steps on this machine in about 17 minutes (13:07 to 13:24 UTC,
+  same placement at CI's 7 threads). `make ci` on commit 0a673a2 passed
+  15 of 15 steps on this machine in about 17 minutes (18:22 to 18:39 UTC,
   beside the end of a sign-off run), in a CI folder kept from earlier
-  runs, whose synthesis and placements were redone since their inputs had
-  changed; a run from an empty folder is the CI service's.
+  runs; a run from an empty folder is the CI service's.
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Mutant survivor 98 (the sorter's group-ready term) is proven invisible at the
