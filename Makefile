@@ -143,13 +143,13 @@ $(KEYS)/place.key: $(RESULTS)/3_3_place_gp.odb $(CONFIG) flow/place.tcl FORCE
 $(RESULTS)/3_place.odb: $(KEYS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(KEYS)/cts.key: $(RESULTS)/3_place.odb $(CONFIG) $(CONSTRAINTS) flow/cts.tcl FORCE
+$(KEYS)/cts.key: $(RESULTS)/3_place.odb $(CONFIG) $(CONSTRAINTS) flow/cts.tcl flow/relocate.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	$(ORFS) do-cts
 
-$(KEYS)/grt.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.mk flow/route.tcl flow/diodes.tcl FORCE
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb $(CONFIG) flow/route.mk flow/route.tcl flow/diodes.tcl flow/clock_leaves.tcl FORCE
 	$(write_key)
 
 $(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
@@ -171,7 +171,7 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key
 # new buffer's net at 1.16 pF), and the final database read -14.52 ns.
 # `make finish SKIP_ECO=0` runs it.
 SKIP_ECO ?= 1
-$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk flow/eco.tcl flow/diodes.tcl FORCE
+$(KEYS)/finish.key: $(RESULTS)/5_route.odb $(CONFIG) flow/route.mk flow/drt.mk flow/eco.tcl flow/diodes.tcl flow/clock_leaves.tcl FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "SKIP_ECO=$(SKIP_ECO)"; } > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; fi
 

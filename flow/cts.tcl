@@ -202,6 +202,16 @@ if {![info exists ::tmu::sram_clocks]} {
 
     ::tmu::pad_tie_cells
 
+    # Launch registers of the walk loop that the placer left far from the
+    # logic they drive stand beside it before the tree is built
+    # (relocate.tcl): paths from them under 0 ns at placement, more than
+    # 4 ns to spare at their data input, a move of over 150 um. On run
+    # 021's placement of revision A this moved walk_last 1,976 um east,
+    # and its worst path went from -2.336 to -0.820 ns (placement
+    # parasitics, before the tree).
+    source [file join [file dirname [info script]] relocate.tcl]
+    ::tmu::relocate_launch_registers 0.0 4.0 150
+
     # The tree builder gives macros a tree of their own, which clocks them far
     # earlier than the registers. Their clock pins leave the clock net here
     # and join the nearest leaf of the register tree of the same source

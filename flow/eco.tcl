@@ -43,6 +43,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 ::tmu::pad_tie_cells
 set block [ord::get_db_block]
@@ -353,56 +354,7 @@ proc ::tmu::route_violation_nets {} {
 # clkbuf_8 at its pins' mean place. Returns the buffers inserted.
 set ::tmu::eco_clock_slew_ns 0.20
 proc ::tmu::eco_clock_leaves {} {
-    set block [::tmu::block]
-    set groups [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set slew [get_property $pin slew_max_rise]
-        if {$slew eq "" || $slew <= $::tmu::eco_clock_slew_ns} continue
-        set net [get_nets -of_objects $pin]
-        lassign [sta::sta_to_db_pin $pin] iterm
-        if {$iterm in {"" NULL}} {
-            error "ECO clock leaves: no database pin for [get_full_name $pin]"
-        }
-        lassign [$iterm getAvgXY] found x y
-        dict lappend groups [get_full_name $net] [list $pin $x $y]
-    }
-    set inserted 0
-    dict for {net_name pins} $groups {
-        set net [get_nets $net_name]
-        set clusters {}
-        foreach item [lsort -integer -index 1 $pins] {
-            lassign $item pin x y
-            set placed 0
-            for {set i 0} {$i < [llength $clusters]} {incr i} {
-                lassign [lindex $clusters $i 0] first_x first_y
-                if {abs($x - $first_x) + abs($y - $first_y) <= [::tmu::dbu 100]} {
-                    lset clusters $i 1 [concat [lindex $clusters $i 1] [list $item]]
-                    set placed 1
-                    break
-                }
-            }
-            if {!$placed} {
-                lappend clusters [list [list $x $y] [list $item]]
-            }
-        }
-        foreach cluster $clusters {
-            set items [lindex $cluster 1]
-            set sum_x 0
-            set sum_y 0
-            foreach item $items {
-                incr sum_x [lindex $item 1]
-                incr sum_y [lindex $item 2]
-            }
-            set count [llength $items]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net \
-                -load_pins [lmap item $items {lindex $item 0}] \
-                -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
-                -buffer_name tmu_clock_leaf -net_name tmu_clock_leaf_net
-            incr inserted
-        }
-    }
-    utl::report "ECO clock leaves: [dict size $groups] clock nets with register pins over [format %.2f $::tmu::eco_clock_slew_ns] ns at the slow corner, $inserted clock buffers"
-    return $inserted
+    return [::tmu::split_clock_leaves $::tmu::eco_clock_slew_ns sky130_fd_sc_hd__clkbuf_8 100 tmu_clock_leaf]
 }
 
 # ----------------------------------------------------------------------------

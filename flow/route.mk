@@ -20,6 +20,12 @@
 # are left are buffered before detailed routing.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose -critical_nets_percentage 10
 export SKIP_INCREMENTAL_REPAIR = 0
+# The repairs of this stage (and the ECO's) aim at 80% of the slew and
+# capacitance limits: sign-off's extraction of run 021's routes read 264
+# (A) and 197 (B) slew pins and 92 and 87 capacitance pins over the limits
+# at ss_100C_1v60, where the flow's estimates had left none.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 

@@ -5,10 +5,25 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 source [file join [file dirname [info script]] diodes.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 if {![grt::have_routes]} {
     ::tmu::pad_tie_cells
     ::tmu::macro_pin_diodes
+
+    # Register clock pins over the clock-slew bound get a clock buffer
+    # beside them (clock_leaves.tcl) before any net is routed, so that the
+    # tree's last buffers are routed with the rest and the repairs of this
+    # stage time them. The bound of 0.20 ns at the slow corner stands for
+    # the specification's 150 ps at the typical one (run 021's worst pin:
+    # 1.252 ns slow against 0.863 ns typical, a ratio of 1.45).
+    estimate_parasitics -placement
+    set leaf_buffers [::tmu::split_clock_leaves 0.20 sky130_fd_sc_hd__clkbuf_8 100 tmu_clock_leaf]
+    if {$leaf_buffers > 0} {
+        detailed_placement -max_displacement {600 600}
+        check_placement -verbose
+        global_connect
+    }
 
     # The flow's own incremental routes (after power recovery) leave out
     # -allow_congestion, so a route that the first pass left with overflow
@@ -97,6 +112,21 @@ if {![grt::have_routes]} {
     set_global_routing_layer_adjustment met3 0.0
     set_global_routing_layer_adjustment met4 0.0
     set_global_routing_layer_adjustment met5 0.0
+    # Over each SRAM only met5 is free (its obstructions cover met1 to
+    # met4), between the grid's straps, and a route planned across a macro
+    # has nowhere to leave it but met5: revision A's shorts to the straps in
+    # runs 021 and 022 all lay over u_buffer[2]'s SRAM (run record 022,
+    # section 6). Half of met5's room over the macros is kept back, so that
+    # fewer routes are planned across them. On run 021's tree of revision A
+    # the global route with this setting ended without overflow after 30
+    # iterations at 6,397,969 um, against 6,413,467 um in run 021.
+    foreach inst [::tmu::srams] {
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment \
+            [list [::tmu::microns [$box xMin]] [::tmu::microns [$box yMin]] \
+                  [::tmu::microns [$box xMax]] [::tmu::microns [$box yMax]]] \
+            -layer met5 -adjustment 0.5
+    }
 
     # The clock nets keep the tree's non-default rule (double spacing) through
     # routing. Runs 006 to 011 took it off, because the global router dropped
