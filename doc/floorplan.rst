@@ -528,6 +528,23 @@ that no chain ends on it. Each chain has its own scan enable buffer, which
 drives one leaf buffer per 32 flops. The global placement of run 014 gives
 chains of 825 to 827 flops on ``core_clk`` and 95 flops on ``axi_clk``.
 
+Before the tree is built, the launch registers that the placer left far
+from what they drive are moved beside it (``flow/relocate.tcl``, called
+from ``flow/cts.tcl``). The event control's delay lines end in registers
+that feed the three z-channels (``walk_last``, ``walk_active``;
+Suva-TMU specification, section 4), and the placer keeps the whole line
+beside its source at the west end, since the paths between the stages
+carry no timing weight: in run 021 ``walk_last`` stood at x 32 um with its
+139 loads about 1,980 um east, and sign-off's worst setup path of revision
+A began there. A register moves when its outputs have negative slack at
+placement, its data input has more than 4 ns to spare and the centre of
+its loads lies more than 150 um away; the repair buffers on its outputs
+are taken out, it goes to that centre with every other cell locked, and
+``repair_design`` buffers its nets again. On run 021's placement this
+moved ``walk_last`` 1,976 um in revision A (its worst path from -2.336 to
+-0.820 ns at placement, before the tree) and 1,915 um in revision B, and
+``walk_active`` 331 um in revision A (run record 023).
+
 6 Clock tree
 ============
 
@@ -555,6 +572,18 @@ arrive late keeps its delay; the chains only add. In run 021 this put 112
 buffers in revision A and 120 in revision B; no gate is left more than
 0.1 ns early, and the latest gate's registers stand 0.90 ns (A) and
 0.81 ns (B) after the ungated mean.
+
+The specification's clock-slew bound (150 ps at every register clock pin,
+typical corner) lies far below the cells' own transition limit (1.5 ns),
+so neither the builder's repair nor ``repair_design`` sees a leaf net
+whose registers lie far apart. Run 021's routed levels read 863 ps (A)
+and 332 ps (B), mostly behind the queue-slot gates. Before global routing
+(``flow/route.tcl``, with ``flow/clock_leaves.tcl``) every register clock
+pin over 0.20 ns at the slow corner on the tree's estimates (the ratio of
+slow to typical slew of run 021's worst pin was 1.45) gets a ``clkbuf_8``
+beside it, one for each group of such pins within 100 um of each other on
+the same net: 108 buffers on 48 nets in revision A and 110 on 46 in
+revision B in run 023.
 
 7 ECO on the routed database
 ============================
@@ -597,3 +626,22 @@ the rerouted nets came back with detours and the final database read
 section 4). The next step is to judge the incremental global route's
 guides of the changed nets against their pin spread before any detailed
 routing.
+
+8 Global routing
+================
+
+The global route keeps room on the lower layers for the cell pins and
+rails (adjustments of 0.45 on met1 and 0.35 on met2, none above; set in
+the global-route stage only, since the placer would read them too). Over
+each SRAM, whose obstructions cover met1 to met4, only met5 is free,
+between the grid's straps, and a route planned across a macro cannot leave
+it on any other layer: revision A's shorts to the straps in runs 021 and
+022 all lay over ``u_buffer[2]``'s SRAM (run record 022, section 6). Half
+of met5's room over every SRAM is therefore kept back (region adjustment
+of 0.5). On run 021's tree of revision A the route with this setting ended
+without overflow after 30 congestion iterations at 6,397,969 um (run 021:
+6,413,467 um). The repairs of the stage aim at 80% of the slew and
+capacitance limits (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20), because
+sign-off's extraction of run 021 read 264 (A) and 197 (B) slew pins and
+92 and 87 capacitance pins over the limits where the flow's estimates had
+left none.
