@@ -132,6 +132,14 @@ proc ::tmu::relocate_launch_registers {slack_ns input_slack_ns min_move_um} {
         $inst setPlacementStatus PLACED
     }
     estimate_parasitics -placement
+    # The tree stage's hook runs before the flow bars its cells
+    # (set_dont_use comes after PRE_CTS_TCL in the flow's cts.tcl): without
+    # this, repair_design picked the platform's probe cells, whose met5
+    # shapes shorted revision B's straps in run 023 (routing, lvs, grid).
+    if {![info exists ::env(DONT_USE_CELLS)] || $::env(DONT_USE_CELLS) eq ""} {
+        error "relocate: DONT_USE_CELLS is not set"
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
     repair_design
     detailed_placement -max_displacement {600 600}
     estimate_parasitics -placement
