@@ -119,21 +119,26 @@ levels route globally without overflow after 30 congestion iterations:
      - 728 + 39 + 2; 845 + 211 + 6 cells
      - 770 + 49 + 5; 761 + 186 + 6 cells
    * - after the added repair round (the stage's database)
-     - PENDING_A_GRT
+     - -4.641 ns, TNS -836.0 (-3.418, TNS -451.1); hold -0.006 ns
      - -3.211 ns, TNS -140.4 (-2.512, TNS -258.2); hold -0.028 ns
 
 The antenna rounds cost revision A 0.03 ns and revision B 1.3 ns of setup,
-against 3.1 and 5.8 ns in run 021. Revision B's added repair round read
--0.673 ns on its own estimates near its end, and the incremental route of
-the nets it changed put the stage at -3.211 ns, while its TNS fell from
--404.6 to -140.4 ns.
+against 3.1 and 5.8 ns in run 021. The added repair round then made both
+levels' worst slack worse: revision B's read -0.673 ns on its own
+estimates near its end, and the incremental route of the nets it changed
+put the stage at -3.211 ns (its TNS fell from -404.6 to -140.4 ns);
+revision A's read -1.29 ns near its end and the stage ended at -4.641 ns,
+TNS -836.0 ns. Revision A's first repair on the global routes also ended
+worse than run 021's (-3.254 against -1.690 ns).
 
-4 Revision B's worst path after global routing
-==============================================
+4 The worst paths after global routing
+======================================
 
-Read on B's global-route database in a session of its own (the routes
-loaded with the database, global-route parasitics, slow corner; it reads
-the stage's -3.211 ns): ``g_channel[1]``'s ``reference_count[0]`` to
+Read on each level's global-route database in a session of its own (the
+routes loaded with the database, global-route parasitics, slow corner; the
+sessions read the stages' -3.211 and -4.641 ns).
+
+Revision B: ``g_channel[1]``'s ``reference_count[0]`` to
 ``advance_high[42]``, inside one z-channel. Two things make up the miss:
 
 * One net of 5 pins, spread over 715 um by 147 um (x 1,054 to 1,769 um),
@@ -148,22 +153,115 @@ the stage's -3.211 ns): ``g_channel[1]``'s ``reference_count[0]`` to
   loss, from the builder's branches under ``g_layer[0]``'s queue clock
   (``clkbuf_3_7_0`` with 13 loads and 0.308 pF on one side).
 
-The walk loop no longer gives the worst path of either level at this
-stage: ``walk_last`` now stands beside the z-channels.
+Revision A: ``g_channel[0]``'s ``reference_count[1]`` to ``stay_high[41]``,
+the same kind of path: an ``a31oi_2`` takes 2.99 ns behind a slow input
+(1.63 ns slew at its output), and the launch clock arrives at 7.754 ns
+against the capture's 6.805 ns, a 0.95 ns loss.
+
+The walk loop's launch from the event control no longer gives the worst
+path of either level at this stage: ``walk_last`` stands beside the
+z-channels. What is left is the loop inside the z-channels, with its
+skew between the queue gates' subtrees and the late reroutes.
 
 A full global route of B's repaired database from scratch (the same
-settings, in a session of its own) was tried as a probe, to see whether
-the late incremental routes are the cause: PENDING_REGRT.
+settings, in a session of its own, two threads) was tried as a probe, to
+see how much the late incremental routes cost: setup -1.938 ns (TNS
+-166.0 ns) against the stage's -3.211 ns, but hold -0.439 ns, 87 overflow
+after 30 congestion iterations and their extra iterations (6,558,077 um),
+and 855 antenna nets (the jumpers of the antenna rounds are lost with the
+old routes). A fresh route therefore wins back 1.3 ns of worst slack, but
+is not ready for detailed routing as it stands.
 
 5 Detailed route
 ================
 
-PENDING_DRT
+Both detailed routes started when their global routes ended, on seven
+threads each (``make finish``), revision B at 22:17 UTC and revision A at
+23:15 UTC:
+
+.. code-block:: text
+
+   B: 80791 41279 37765 12712 5256 2305 1204 717 427 251 87 35 34 18 10 10
+      1 1 1 1 1 0   (22 passes, 1 h 50 min; run 021: 46 passes)
+   A: 84064 41658 40112 ...  (still running when this record was written)
+
+Revision B's route is clean; its fill and GDS followed without the ECO
+(``SKIP_ECO ?= 1``). Revision A's route had not ended when this session's
+work was landed; its result is for the next record.
+
+The layout picture of revision B's final GDS is ``023-tmu_b-layout.png``
+(``scripts/layout_picture.py``).
 
 6 Sign-off
 ==========
 
-PENDING_SIGNOFF
+``signoff run signoff/tmu_b.toml --out build/signoff/tmu_b_run023 -j 7``
+on revision B's final database (the committed configuration; from 00:07
+UTC):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - check
+     - run 021 (B)
+     - run 023 (B)
+   * - ``slack``
+     - setup -1.83 ns, 296 endpoints, TNS -101.9 ns (walk loop); hold
+       -0.126 ns (tt)
+     - setup -2.070 ns, 102 of 25,556 endpoints, TNS -35.48 ns
+       (``g_channel[1]``'s ``reference_count[0]`` to ``advance_high[42]``,
+       the path of section 4); hold -0.032 ns (tt, 3 endpoints) and
+       -0.015 ns (ff, 4), a queue slot's path into ``last_position[144]``'s
+       scan input, func and shift
+   * - ``clocks``
+     - port skew over on 1 of 505 port registers (0.637 ns); clock slew
+       332 ps on 236 pins (tt)
+     - port skew passes at every corner; clock slew 155.8 ps on 10 of
+       12,481 pins (tt; ``g_channel[0]``'s ``references[49]``)
+   * - ``electrical``
+     - ss: 197 slew and 87 capacitance pins
+     - ss: 48 slew pins (worst 3.67 ns) and 56 capacitance pins (the
+       SRAMs' ``dout0``, worst 287 fF at ``u_pid_weights[0]``); tt 18 and
+       55; ff 8 and 54
+   * - ``antenna``
+     - 429 nets
+     - 419 nets
+   * - ``routing``, ``lvs``, ``grid``, ``drc``, ``ir``
+     - pass
+     - fail (``ir`` in error: the supplies are not in one piece; ``drc``:
+       one m5.2 spacing error at the same place): three ``probec_p_8`` cells (``wire30250`` to ``wire30252``,
+       buffers on two address nets of ``u_coefficients``) carry met5
+       shapes that short VPWR, VGND and the nets on met5 and cut the
+       cells' rails off the grid
+   * - ``rtl``, ``equiv``, ``gatesim``, ``power``, ``crossings``,
+       ``mutants``, ``bench``, ``coverage``
+     - pass
+     - pass
+
+The probe cells came from the relocation's ``repair_design`` before the
+tree: the flow's tree stage runs its hook (``PRE_CTS_TCL``) before it bars
+the platform's cells (``set_dont_use``), so that repair could pick them
+(three in B, one in A, all named ``wire*``; none in the placement's
+database). The relocation now bars them itself (commit after 470fab0); the
+levels need the tree stage and everything after it again.
+
+Against run 021, B's clock slew fell from 332 to 156 ps and its pins over
+from 236 to 10, port skew passes, hold misses fell to 3 endpoints, the
+setup TNS to a third and the endpoints that miss from 296 to 102, and the
+slew pins from 197 to 48; the worst setup path is 0.24 ns worse, and it is
+no longer on the walk loop's launch but inside a z-channel (section 4).
+
+The verdict is ``SIGNOFF FAIL tmu_b (not signed off): 20 passed; failed:
+grid, routing, ir, drc, lvs; open: antenna, slack, clocks, electrical,
+record`` (``drc`` 1,286 s). Every failure traces to the three probe
+cells; they stand in the pending list with that cause (rows added after
+this run, so the run shows them as failures). The project's own checks on B's final database, after the sign-off run:
+``make check-scan LEVEL=tmu_b`` passes (12,481 scan flops in 16 chains);
+``make check-floorplan LEVEL=tmu_b STAGE=6_final`` fails one item,
+``supplies`` (the probe cells' rails unconnected, PSM-0069), and passes
+the others (die 4,084,517 um2 against 4,091,000, starting utilization
+47.0%, halos, strip, pin sides, east pins, scan chains).
 
 7 Weaknesses and open points
 ============================
@@ -175,3 +273,14 @@ PENDING_SIGNOFF
 * Revision B's tree needed 2,200 hold buffers after the relocation; the
   cause was not read.
 * The late incremental routes of the repairs still detour (section 4).
+* Revision B's final database carries three probe cells (section 6), and
+  revision A's tree database one (``wire30542``): both levels need the
+  tree stage and what follows it again with the corrected relocation.
+* Revision A's detailed route and sign-off are not in this record.
+* Revision A's first repair on the global routes ended 1.6 ns worse than
+  run 021's; why was not read.
+* ``make ci`` was not run on these commits; the changes lie in the tree
+  and global-route stages, which CI's flow steps (to global placement) do
+  not reach.
+* The hand-off views, the pin table and the pin comparison were not
+  rebuilt: they need both levels' final databases.

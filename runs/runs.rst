@@ -401,6 +401,26 @@ names the flow changes that it made.
      - 94 after 16 passes (stopped)
      - not read
      - 7aa4906
+   * - 023
+     - tmu_a
+     - rebuilt from an empty folder; walk registers moved before the tree, clock leaves before global routing, met5 kept back over the SRAMs, repairs at 80% of the limits; detailed route running when landed
+     - -4.641 at global route after the last repair (-3.254 after the flow's repair, -3.279 after its antenna rounds)
+     - -836.0 (global route)
+     - -0.006 (global route)
+     - 0
+     - not ended
+     - not read
+     - 7aa4906
+   * - 023
+     - tmu_b
+     - as revision A, to GDS without the ECO; sign-off FAIL (routing, lvs, grid on three probe cells)
+     - -2.070 (sign-off, extracted); -3.211 at global route after the last repair (-0.831 after the flow's repair, -2.166 after its antenna rounds)
+     - -35.5
+     - -0.032 (tt)
+     - 0
+     - 0 after 22 passes
+     - not read
+     - 7aa4906
 
 Each run has a record of its own in this folder:
 
@@ -482,3 +502,11 @@ Each run has a record of its own in this folder:
   back with detours and its final database read -14.52 ns; with antenna
   cells and clock buffers as well, the detailed route did not converge;
   revision A's met5 shorts found to lie over an SRAM.
+* Run 023, both levels rebuilt from the committed files with the walk
+  loop's launch registers moved beside the z-channels, clock buffers at
+  the slow leaf nets, met5 kept back over the SRAMs and the repairs at 80%
+  of the limits: revision B's sign-off with port skew passing, clock slew
+  156 ps on 10 pins, hold on 3 endpoints and setup TNS a third of run
+  021's, but routing, lvs and grid failing on three probe cells that the
+  relocation's repair picked; the late incremental routes found to cost
+  B 1.3 ns of worst slack at global route.

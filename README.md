@@ -90,6 +90,33 @@ by default again (`SKIP_ECO ?= 1`); run 021's final databases stay the
 best. The two met5 shorts of revision A lie over an SRAM (`u_buffer[2]`),
 where only met5 is free between the straps (run record 022, section 6).
 
+Run 023 (this session's, commits 470fab0 onwards; run record 023)
+rebuilt both levels from the committed files in an empty build folder,
+with four flow changes: the walk loop's launch registers moved beside the
+z-channels before the tree (`walk_last` 1,976 um in A, 1,915 um in B),
+clock buffers at the 46 to 48 leaf nets whose register clock pins read
+over 0.20 ns at the slow corner (108 and 110 `clkbuf_8`), half of met5
+kept back over the SRAMs in the global route, and the repairs at 80% of
+the slew and capacitance limits. Both global routes end without overflow,
+and the antenna rounds no longer cost much setup (0.03 ns in A, 1.3 ns in
+B, against 3.1 and 5.8 ns in run 021), but the last repair round's
+incremental routes leave the stages at -4.641 ns (A) and -3.211 ns (B),
+on paths inside the z-channels (a detoured net of 0.75 pF in B; launch
+clocks 0.8 to 0.95 ns late inside the queue gates' subtrees). A fresh
+global route of B's repaired database read -1.938 ns but with 87
+overflow (run record 023, section 4). Revision B's detailed route
+converged to zero violations in 22 passes, and its whole sign-off run
+(`build/signoff/tmu_b_run023`) reads setup -2.070 ns on 102 endpoints (TNS
+-35.5 ns; run 021: 296 endpoints, -101.9 ns), hold -0.032 ns on 3
+endpoints, port skew passing, clock slew 155.8 ps on 10 pins (run 021:
+332 ps on 236), 48 slew and 56 capacitance pins at ss (the SRAMs' `dout0`)
+and 419 antenna nets; `routing`, `lvs` and `grid` fail on three probe
+cells (`probec_p_8`) that the relocation's repair picked before the tree
+stage barred the platform's cells, now barred in the relocation itself
+(the levels need the tree stage and what follows it again). Revision A's
+detailed route was still running when this work landed; A's figures
+below stay run 021's.
+
 ## Targets and results
 
 Each row names the run and the RTL commit its figure comes from. SRAM
@@ -104,14 +131,14 @@ estimate. Figures of runs 009 and 011 are of the frozen netlist (commit
 | tracks fully gathered at full occupancy | stated | 81% | bench `test=workload`, 7aa4906 | stated |
 | cells | about 38,000 (estimate) | 77,102 at PREFETCH_DEPTH 4; the planned size is corrected to this figure with its per-unit derivation (specification, section 2.1) | synthesis of run 013, 7aa4906 | estimate replaced, listed |
 | core clock after the tree, ss_100C_1v60, 5% OCV | 12.5 ns, slack 0 | WNS +0.047 ns (A), +0.062 ns (B) after the tree's repair, placement parasitics (flow log); hold -0.018 ns (A), +0.050 ns (B) | run 015, 7aa4906 | met for setup; hold not met in A |
-| setup and hold, routed, every mode and corner | slack 0 | sign-off `slack` on run 021's final databases (without the ECO): setup -1.94 ns (A, 256 endpoints, TNS -181.6 ns) and -1.83 ns (B, 296, TNS -101.9 ns) at ss_100C_1v60 on the walk loop; hold -0.136 ns (A) and -0.126 ns (B) at tt on 3 queue-slot scan endpoints, func and shift; run 022's ECO on those routes: -14.52 ns (A, ECO's own extraction) after its reroute | run 021, netlist of 17de22c, flow e44fea5 (finish without the ECO); run 022, flow 08fde08 | not met |
+| setup and hold, routed, every mode and corner | slack 0 | run 023, B: setup -2.070 ns (102 endpoints, TNS -35.5 ns), hold -0.032 ns (tt, 3 endpoints); sign-off `slack` on run 021's final databases (without the ECO): setup -1.94 ns (A, 256 endpoints, TNS -181.6 ns) and -1.83 ns (B, 296, TNS -101.9 ns) at ss_100C_1v60 on the walk loop; hold -0.136 ns (A) and -0.126 ns (B) at tt on 3 queue-slot scan endpoints, func and shift; run 022's ECO on those routes: -14.52 ns (A, ECO's own extraction) after its reroute | run 023 (B), flow 470fab0; run 021, netlist of 17de22c, flow e44fea5 (finish without the ECO); run 022, flow 08fde08 | not met |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,128.92 x 1,354.56 (2.31:1), 4,238,310 um2 / 3,128.92 x 1,305.60, 4,085,118 um2; core 2.50:1 | run 014, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 41.9% / 46.5% (scan flops counted) | run 014 | met |
 | density at first placement | no bin over 60% | 58.8% (A), 59.2% (B); CI on commit 7de12c7 had failed B at 60.1% before the placer's 7% stop | run 021 (netlist of 17de22c), `make check-floorplan STAGE=3_3_place_gp`, commit 6f5ec36 | met |
 | west, east, south pins equal in A and B | none moved | 519 at identical coordinates, 120 north pins in order, moved 48.96 um with the edge | run 021 final databases, `make check-pins STAGE=6_final WORK_ROOT=build/run021` | met |
 | global-route overflow | none | 0 (A), 0 (B) after 30 iterations, at 42% and 47% starting utilization | run 021, netlist of 17de22c, flow 26e10c1 | met |
 | antennas on the global routes | none | 5 (A) and 5 (B) nets after three rounds; the repair round after them leaves 177 (A) and 201 (B) | run 021 | not met |
-| detailed routing | no router violation | B: 0 after 46 passes; A: 2 (two shorts of one net to the met5 straps) after 64 passes | run 021 | met in B, not in A |
+| detailed routing | no router violation | run 023, B: 0 after 22 passes; run 021, B: 0 after 46 passes; A: 2 (two shorts of one net to the met5 straps) after 64 passes | run 021 | met in B, not in A |
 | DRC, LVS, antennas | none | A: `drc` passes, `lvs` and `routing` fail on the two shorts; B: `routing` and `lvs` pass (`drc` in run record 021); `antenna` 395 (A) and 429 (B) nets | run 021 whole sign-off runs | not met |
 | final netlist against the RTL | proved | `rtl` passes on both levels' final databases (scan_en = 0; scan outputs not compared) | run 021, netlist of 17de22c | met |
 | static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate: the SRAMs' typical Liberty power (about 9.1 mW each, above the specified 6 mW); total 160.8 mW (A) | signoff `ir` and `power`, run 021 | met (estimate) |
@@ -175,6 +202,12 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   flow's repair inside the detailed-route stage was tried in run 021 and
   is off again: 2,299 diodes made the router start over on the whole
   design (A), and a diode without a site stopped B (DPL-0036).
+- Run 023 (revision B, sign-off): setup -2.070 ns on 102 endpoints inside
+  a z-channel, hold -0.032 ns on 3 endpoints, clock slew 155.8 ps on 10
+  pins, port skew passing, 48 slew and 56 capacitance pins; `routing`,
+  `lvs` and `grid` fail on three probe cells from the relocation's repair
+  (fixed in the flow, not yet rebuilt). Revision A's run 023 route had not
+  ended when this work landed.
 - Timing (run 021, sign-off): setup -1.94 ns (A) and -1.83 ns (B) on the
   walk loop, hold -0.136 and -0.126 ns on 3 scan endpoints; port skew
   over on 1 or 2 late queue-slot registers; clock slew 863 ps (A) and
