@@ -239,7 +239,9 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   same placement at CI's 7 threads). `make ci` on commit 0a673a2 passed
   15 of 15 steps on this machine in about 17 minutes (18:22 to 18:39 UTC,
   beside the end of a sign-off run), in a CI folder kept from earlier
-  runs; a run from an empty folder is the CI service's.
+  runs; a run from an empty folder is the CI service's. `make ci` was not
+  run again on run 023's commits (470fab0 onwards), whose changes lie in
+  the tree and global-route stages, beyond CI's flow steps.
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Mutant survivor 98 (the sorter's group-ready term) is proven invisible at the
