@@ -243,7 +243,9 @@ The probe cells came from the relocation's ``repair_design`` before the
 tree: the flow's tree stage runs its hook (``PRE_CTS_TCL``) before it bars
 the platform's cells (``set_dont_use``), so that repair could pick them
 (three in B, one in A, all named ``wire*``; none in the placement's
-database). The relocation now bars them itself (commit fac84b0); the
+database). The relocation now bars them itself (commit fac84b0): run again on B's
+placement in a session of its own, it moves the same register and leaves
+no probe cell (run 023's tree database had three); the
 levels need the tree stage and everything after it again.
 
 Against run 021, B's clock slew fell from 332 to 156 ps and its pins over
