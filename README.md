@@ -110,8 +110,8 @@ converged to zero violations in 22 passes, and its whole sign-off run
 -35.5 ns; run 021: 296 endpoints, -101.9 ns), hold -0.032 ns on 3
 endpoints, port skew passing, clock slew 155.8 ps on 10 pins (run 021:
 332 ps on 236), 48 slew and 56 capacitance pins at ss (the SRAMs' `dout0`)
-and 419 antenna nets; `routing`, `lvs` and `grid` fail on three probe
-cells (`probec_p_8`) that the relocation's repair picked before the tree
+and 419 antenna nets; `SIGNOFF FAIL` (20 passed): `grid`, `routing`,
+`ir`, `drc` and `lvs` fail, all on three probe cells (`probec_p_8`) that the relocation's repair picked before the tree
 stage barred the platform's cells, now barred in the relocation itself
 (the levels need the tree stage and what follows it again). Revision A's
 detailed route was still running when this work landed; A's figures
@@ -204,8 +204,8 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   design (A), and a diode without a site stopped B (DPL-0036).
 - Run 023 (revision B, sign-off): setup -2.070 ns on 102 endpoints inside
   a z-channel, hold -0.032 ns on 3 endpoints, clock slew 155.8 ps on 10
-  pins, port skew passing, 48 slew and 56 capacitance pins; `routing`,
-  `lvs` and `grid` fail on three probe cells from the relocation's repair
+  pins, port skew passing, 48 slew and 56 capacitance pins; `grid`,
+  `routing`, `ir`, `drc` and `lvs` fail on three probe cells from the relocation's repair
   (fixed in the flow, not yet rebuilt). Revision A's run 023 route had not
   ended when this work landed.
 - Timing (run 021, sign-off): setup -1.94 ns (A) and -1.83 ns (B) on the
