@@ -118,6 +118,11 @@ if {$tmu_mode eq "shift"} {
     # South resets and scan, a quarter of each clock's period
     # ------------------------------------------------------------------------
 
+    # aresetn also clears the slave's bvalid and rvalid flops asynchronously
+    # through an AND with the synchronizer's output. Those clear pins keep
+    # the recovery and removal checks from aresetn with this budget, and
+    # from the synchronizer within axi_clk, so no exception is set on them.
+
     set core_budget [expr {0.25 * $core_period}]
     set axi_budget  [expr {0.25 * $axi_period}]
     set core_inputs [concat [get_ports {rst_n scan_en scan_mode}] $scan_core_in]

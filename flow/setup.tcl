@@ -338,7 +338,7 @@ proc ::tmu::plan {} {
         }
         # The 20 um between the halos of the two table columns is too narrow
         # for a pair of straps, and its rows reach the grid only through the
-        # VPWR met4 strap that crosses it. The columns stand west of the east
+        # VGND met4 strap that crosses it. The columns stand west of the east
         # halo by as much as puts that strap in the middle of the gap: with a
         # strap 0.7 um from a halo, the grid's repair left four tap rows of
         # the gap unconnected (run 013).

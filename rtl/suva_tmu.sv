@@ -72,6 +72,7 @@ module suva_tmu import tmu_pkg::*; #(
   logic core_reset_pending;
   logic core_reset;
   logic axi_reset;
+  logic axi_valid_clear_n;
 
   tmu_reset_control u_reset_control (
     .clk                (clk),
@@ -81,7 +82,8 @@ module suva_tmu import tmu_pkg::*; #(
     .scan_mode          (scan_mode),
     .core_reset_pending (core_reset_pending),
     .core_reset         (core_reset),
-    .axi_reset          (axi_reset)
+    .axi_reset          (axi_reset),
+    .axi_valid_clear_n  (axi_valid_clear_n)
   );
 
   // The chains are stitched after placement
@@ -108,6 +110,7 @@ module suva_tmu import tmu_pkg::*; #(
   tmu_axi_slave u_axi_slave (
     .aclk               (aclk),
     .reset              (axi_reset),
+    .valid_clear_n      (axi_valid_clear_n),
     .core_reset_pending (core_reset_pending),
     .core_reset         (core_reset),
     .s_axi_awaddr       (s_axi_awaddr[15:2]),

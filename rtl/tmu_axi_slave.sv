@@ -5,6 +5,7 @@
 module tmu_axi_slave (
   input  logic        aclk,
   input  logic        reset,
+  input  logic        valid_clear_n,
 
   // Core reset state, sampled on aclk edges
   input  logic        core_reset_pending,
@@ -51,6 +52,8 @@ module tmu_axi_slave (
   } state_t;
 
   state_t state;
+  logic   bvalid_next;
+  logic   rvalid_next;
   logic   core_blocked;
   logic   accept_write;
   logic   accept_read;
@@ -67,7 +70,8 @@ module tmu_axi_slave (
 
   // The core raises acknowledge when it takes the request and loads its
   // response one or two clk cycles later, so the response is collected one
-  // aclk edge after the acknowledge is seen.
+  // aclk edge after the acknowledge is seen. bvalid and rvalid take their
+  // next values here and are registered below.
   always_ff @(posedge aclk) begin
     if (reset) begin
       state         <= IDLE;
@@ -75,9 +79,7 @@ module tmu_axi_slave (
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= OKAY;
-      s_axi_rvalid  <= 1'b0;
       s_axi_rresp   <= OKAY;
       s_axi_rdata   <= '0;
     end else begin
@@ -100,9 +102,7 @@ module tmu_axi_slave (
           end else if (core_blocked) begin
             // Not taken before the core reset: answered without effect
             request      <= 1'b0;
-            s_axi_bvalid <= request_write;
             s_axi_bresp  <= SLVERR;
-            s_axi_rvalid <= !request_write;
             s_axi_rresp  <= SLVERR;
             s_axi_rdata  <= '0;
             state        <= RESPOND;
@@ -110,9 +110,7 @@ module tmu_axi_slave (
         end
 
         COLLECT: begin
-          s_axi_bvalid <= request_write;
           s_axi_bresp  <= response_error ? SLVERR : OKAY;
-          s_axi_rvalid <= !request_write;
           s_axi_rresp  <= response_error ? SLVERR : OKAY;
           s_axi_rdata  <= response_data;
           state        <= RESPOND;
@@ -120,12 +118,45 @@ module tmu_axi_slave (
 
         RESPOND: begin
           if (response_done) begin
-            s_axi_bvalid <= 1'b0;
-            s_axi_rvalid <= 1'b0;
-            state        <= IDLE;
+            state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // ==========================================================================
+  // Response valid
+  // ==========================================================================
+
+  // A response is presented when the state enters RESPOND and withdrawn
+  // when it is taken. AXI4 requires bvalid and rvalid low during reset, so
+  // these two registers are cleared asynchronously by valid_clear_n, which
+  // falls with aresetn and rises only with the synchronized release
+  // (tmu_reset_control). The synchronous reset above reaches them through
+  // the same input, which is low whenever reset is high.
+  always_comb begin
+    bvalid_next = s_axi_bvalid;
+    rvalid_next = s_axi_rvalid;
+    if (state == WAIT_CORE && !acknowledge && core_blocked) begin
+      bvalid_next = request_write;
+      rvalid_next = !request_write;
+    end else if (state == COLLECT) begin
+      bvalid_next = request_write;
+      rvalid_next = !request_write;
+    end else if (state == RESPOND && response_done) begin
+      bvalid_next = 1'b0;
+      rvalid_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk or negedge valid_clear_n) begin
+    if (!valid_clear_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+    end else begin
+      s_axi_bvalid <= bvalid_next;
+      s_axi_rvalid <= rvalid_next;
     end
   end
 

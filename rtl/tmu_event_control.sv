@@ -31,6 +31,7 @@ module tmu_event_control
   output logic [1:0]                             walk_tag,
   output logic                                   next_walk_active,
   output logic [1:0]                             next_walk_tag,
+  output logic [5:0]                             next_walk_cycle,
   // A discard and a flush loss arrive one cycle after the cycle they count,
   // and the discard's tag in that cycle itself
   input  logic                                   reference_discarded,
@@ -379,12 +380,14 @@ module tmu_event_control
 
   // The walk slot repeats the read slot eight cycles later, so every walk
   // slot ends seven cycles after its read slot's fixed end. The same line
-  // gives the slot tag and entry index of the stream at the z-channels.
+  // gives the slot tag and entry index of the stream at the z-channels, and
+  // the number of the walk slot's next cycle (0 in its first), which is the
+  // highest reference index that must be walked by the end of that cycle.
   logic [WALK_DELAY:1]         line_active;
   logic [WALK_DELAY:1]         line_last;
   logic [WALK_DELAY:1][1:0]    line_tag;
   logic [WALK_DELAY:1][7:0]    line_event;
-  logic [STREAM_DELAY:1][5:0]  line_index;
+  logic [WALK_DELAY-1:1][5:0]  line_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -399,7 +402,7 @@ module tmu_event_control
   always_ff @(posedge clk) begin
     line_tag   <= {line_tag[WALK_DELAY-1:1], sequence_tag};
     line_event <= {line_event[WALK_DELAY-1:1], sequence_event};
-    line_index <= {line_index[STREAM_DELAY-1:1], sequence_entry};
+    line_index <= {line_index[WALK_DELAY-2:1], sequence_entry};
   end
 
   assign next_stream_tag  = line_tag[STREAM_DELAY-1];
@@ -410,6 +413,7 @@ module tmu_event_control
   assign walk_tag         = line_tag[WALK_DELAY];
   assign next_walk_active = line_active[WALK_DELAY-1];
   assign next_walk_tag    = line_tag[WALK_DELAY-1];
+  assign next_walk_cycle  = line_index[WALK_DELAY-1];
 
   // ==========================================================================
   // Lost references and slot end

@@ -10,7 +10,8 @@ module tmu_reset_control (
   input  logic scan_mode,
   output logic core_reset_pending,
   output logic core_reset,
-  output logic axi_reset
+  output logic axi_reset,
+  output logic axi_valid_clear_n
 );
 
   // ==========================================================================
@@ -51,5 +52,10 @@ module tmu_reset_control (
   );
 
   assign axi_reset = !axi_reset_n_sync;
+
+  // Asynchronous clear of the slave's bvalid and rvalid: asserted with
+  // aresetn and released only by the synchronizer, two aclk edges after
+  // aresetn has risen. In scan mode both terms are the aresetn pin.
+  assign axi_valid_clear_n = aresetn && axi_reset_n_sync;
 
 endmodule

@@ -84,6 +84,7 @@ module tmu_tracklet_path
   logic [1:0]          walk_tag;
   logic                next_walk_active;
   logic [1:0]          next_walk_tag;
+  logic [5:0]          next_walk_cycle;
   logic                reference_discarded;
   logic                flush_lost;
 
@@ -109,6 +110,7 @@ module tmu_tracklet_path
     .walk_tag            (walk_tag),
     .next_walk_active    (next_walk_active),
     .next_walk_tag       (next_walk_tag),
+    .next_walk_cycle     (next_walk_cycle),
     .reference_discarded (reference_discarded),
     .discarded_tag       (stream_tag),
     .flush_lost          (flush_lost),
@@ -291,6 +293,7 @@ module tmu_tracklet_path
       .walk_tag            (walk_tag),
       .next_walk_active    (next_walk_active),
       .next_walk_tag       (next_walk_tag),
+    .next_walk_cycle     (next_walk_cycle),
       .layer_current       (layer_current),
       .hit_valid           (hit_valid),
       .hit                 (hit),
