@@ -816,26 +816,32 @@ package tmu_model_pkg;
       bit       ready [CHANNELS];
       int       walker = -1;
       int       arriving;
+      int       slot_cycle;
       int       passed = -1;
       bit       reference_done;
 
       if (stream.size() > 0 && cycle >= stream[0].stream_start + WALK_LAG) current = stream[0];
       if (current != null) begin
         arriving       = cycle - current.stream_start;
+        slot_cycle     = arriving - WALK_LAG;
         reference_done = arriving >= current.count(REFERENCE_LAYER);
         passed         = ((arriving - 1 < current.count(REFERENCE_LAYER)) ? arriving - 1
                                                                           : current.count(REFERENCE_LAYER) - 1);
         if (passed < WALK_LAG) passed = -1;
       end
 
-      // Classify, hold and force
+      // Classify, hold, force and due
       for (int channel = 0; channel < CHANNELS; channel++) begin
         int reference_position = 0;
         bit hold   = 0;
         bit forced = 0;
+        bit due    = 0;
         has_reference[channel] = (current != null) && (reference_queue[channel].size() > 0) &&
                                  (reference_queue[channel][0].tag == current.tag);
-        if (has_reference[channel]) reference_position = reference_queue[channel][0].position;
+        if (has_reference[channel]) begin
+          reference_position = reference_queue[channel][0].position;
+          due                = reference_queue[channel][0].index <= slot_cycle;
+        end
 
         for (int layer = 0; layer < LAYERS; layer++) begin
           int compared;
@@ -872,7 +878,7 @@ package tmu_model_pkg;
                          reference_position + window_position(layer);
           if (unfinished && !any_above) hold = 1;
         end
-        ready[channel] = has_reference[channel] && (!hold || forced);
+        ready[channel] = has_reference[channel] && (due || !hold || forced);
       end
 
       if (current != null && current.number == trace_event) trace_cycle(cycle, current, has_reference, ready);

@@ -219,6 +219,19 @@ package tmu_stimulus_pkg;
       sort_frame();
     endfunction
 
+    // One reference walked at once and three that layer 0's stream holds
+    // until its last entry has passed, so that they walk in the last three
+    // cycles of a 64-cycle walk slot. The 60 references between them are in
+    // row 15, which no channel's reference rows may hold, so that the last
+    // three have indices 61 to 63 and are due in those cycles.
+    function void held_tail_event();
+      clear_frame();
+      add_hit(REFERENCE_LAYER, level_pid(9), 8, 0, -4000);
+      for (int index = 0; index < 60; index++) add_hit(REFERENCE_LAYER, level_pid(2), 15, 0, -3900 + 10 * index);
+      for (int index = 0; index < 3; index++) add_hit(REFERENCE_LAYER, level_pid(9), 3, 0, 3000 + index);
+      for (int hit = 0; hit < SLOT_ENTRIES; hit++) add_hit(0, level_pid(5), 15, 0, -3000 + 80 * hit);
+    endfunction
+
     function int frame_length();
       int longest = 1;
       for (int layer = 0; layer < LAYERS; layer++)
@@ -550,6 +563,8 @@ module tmu_tb;
   logic [15:0] expect_mask [int];
   logic [15:0] expect_value [int];
   int          expect_seen [int];
+  logic [15:0] pin_mask [int];
+  logic [15:0] pin_value [int];
 
   function automatic void schedule_access(tmu_access access, int edge_number);
     scheduled.push_back(access);
@@ -560,6 +575,14 @@ module tmu_tb;
     expect_mask[number]  = mask;
     expect_value[number] = value;
     expect_seen[number]  = 0;
+  endfunction
+
+  // A trigger word fixed at an exact edge is checked on the pins as they
+  // are recorded, ahead of the model, so that it holds even where the
+  // model and the design share a fault.
+  function automatic void expect_pins(int edge_number, logic [15:0] mask, logic [15:0] value);
+    pin_mask[edge_number]  = mask;
+    pin_value[edge_number] = value;
   endfunction
 
   function automatic void record_edge();
@@ -585,6 +608,13 @@ module tmu_tb;
       else index++;
     end
     records.push_back(item);
+    if (pin_mask.exists(clk_edge)) begin
+      if (trg_valid !== 1'b1 || (trg_word & pin_mask[clk_edge]) !== pin_value[clk_edge])
+        fail($sformatf("trigger word on the pins valid=%0b word=%04h, the case needs %04h under mask %04h (%s)",
+                       trg_valid, trg_word, pin_value[clk_edge], pin_mask[clk_edge], describe_word(trg_word)));
+      pin_mask.delete(clk_edge);
+      pin_value.delete(clk_edge);
+    end
     if (trg_valid === 1'b1 && clk_edge >= compare_from) begin
       word_edges.push_back(clk_edge);
       dut_words++;
@@ -693,6 +723,17 @@ module tmu_tb;
                       s_axi_arready === 1'bx))
         fail("an AXI control output is unknown");
     end
+  end
+
+  // bvalid and rvalid must be low at every instant while aresetn is low,
+  // not only at clock edges. Each change is checked one picosecond later,
+  // because the clear follows aresetn within the same time step and no
+  // other event falls in between.
+  always @(aresetn or s_axi_bvalid or s_axi_rvalid) begin
+    #1ps;
+    if (!failed && aresetn === 1'b0 && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      fail($sformatf("bvalid %0b and rvalid %0b while aresetn is low (at %0t ps)",
+                     s_axi_bvalid, s_axi_rvalid, $realtime));
   end
 
   // ==========================================================================
@@ -1056,12 +1097,16 @@ module tmu_tb;
     stimulus.send_frame(4);
   endtask
 
-  task automatic start_run(bit randomize, int minimum_layers);
+  task automatic prepare_run();
     stimulus.random_state = 32'h9E37_79B9 ^ (seed * 32'h0100_0193);
     if (stimulus.random_state == 0) stimulus.random_state = 1;
     wait_edge(20);
     axi_step();
     load_tables();
+  endtask
+
+  task automatic start_run(bit randomize, int minimum_layers);
+    prepare_run();
     configure(randomize, (minimum_layers > 0) ? minimum_layers : stimulus.random_range(2, 5));
     start_events();
   endtask
@@ -1096,6 +1141,7 @@ module tmu_tb;
              test_name, model.words_sent, model.walked_events, model.overrun_events,
              model.dropped_events, model.records_sent);
     if (dut_words != model.words_sent) fail("trigger word count differs from the model");
+    if (pin_mask.size() > 0) fail("a trigger word fixed at an edge was never checked");
     if (events_sent) begin
       if (model.words_sent == 0) fail("no event was accepted");
       $display("FIGURE latency_cycles %0d", largest_latency);
@@ -1465,6 +1511,60 @@ module tmu_tb;
   // AXI reset
   // ==========================================================================
 
+  // A response that the master leaves waiting with its ready low, then
+  // aresetn falling a quarter of an aclk period after an aclk edge and held
+  // low for four aclk cycles. The response is handed to the model as
+  // answered, because the core has performed the access.
+  task automatic reset_under_response(bit write);
+    tmu_access access = new();
+    int        waited = 0;
+    int        first_low;
+    bit        taken;
+    access.write   = write;
+    access.address = write ? TRACK_ADDRESS : STATUS_ADDRESS;
+    access.data    = 32'(stimulus.random_range(1, 6));
+    access.strobe  = 4'hF;
+    if (write) begin
+      s_axi_awaddr  = access.address;
+      s_axi_wdata   = access.data;
+      s_axi_wstrb   = access.strobe;
+      s_axi_awvalid = 1;
+      s_axi_wvalid  = 1;
+    end
+    else begin
+      s_axi_araddr  = access.address;
+      s_axi_arvalid = 1;
+    end
+
+    // Acceptance
+    do begin
+      taken = write ? (s_axi_awready && s_axi_wready) : s_axi_arready;
+      axi_step();
+      if (++waited > ACCEPT_LIMIT) fail("access before the AXI reset never accepted");
+    end while (!taken);
+    access.accept_edge = clk_edge;
+    s_axi_awvalid      = 0;
+    s_axi_wvalid       = 0;
+    s_axi_arvalid      = 0;
+
+    // Response presented and left waiting
+    waited = 0;
+    while (write ? !s_axi_bvalid : !s_axi_rvalid) begin
+      axi_step();
+      if (++waited > RESPONSE_LIMIT) fail("access before the AXI reset not answered");
+    end
+    access.response  = write ? s_axi_bresp : s_axi_rresp;
+    access.read_data = s_axi_rdata;
+    schedule_access(access, clk_edge + 1);
+    wait_aclk(2);
+    if (write ? !s_axi_bvalid : !s_axi_rvalid) fail("response withdrawn before the master took it");
+
+    // aresetn low between aclk edges
+    first_low = next_aclk_edge(clk_edge + 2) + 1;
+    schedule_axi_reset(first_low, first_low + 8);
+    step_after(axi_low_until);
+  endtask
+
   task automatic run_axi_reset();
     logic [31:0] data;
     start_run(0, 3);
@@ -1496,6 +1596,15 @@ module tmu_tb;
       read_check(address);
       read_check(address);
     end
+
+    // Responses waiting at the reset, then accesses at once after release
+    reset_under_response(0);
+    read_check(STATUS_ADDRESS);
+    reset_under_response(1);
+    read_check(TRACK_ADDRESS);
+    write_register(TRACK_ADDRESS, 32'd5);
+    read_check(TRACK_ADDRESS);
+    read_check(STATUS_ADDRESS);
 
     // The core runs on with its registers and tables
     configure(0, 3);
@@ -1545,28 +1654,67 @@ module tmu_tb;
   task automatic run_walk_cases();
     logic [31:0] lost_before;
     logic [31:0] lost_after;
-    start_run(0, 6);
+    logic [31:0] references_lost;
+    int          close_edge;
+    prepare_run();
+
+    // Every reference of a full event is walked by its due cycle. The 64
+    // tracks lie in one row of one channel, the first four within 3 of each
+    // other and the rest 60 apart. Pid 1 is not one of the bench's pid
+    // levels, so its weights are loaded here.
+    for (int table_index = 0; table_index < 3; table_index++)
+      for (int half = 0; half < 2; half++)
+        write_register(WEIGHT_ADDRESS + 16'(4 * (1024 * table_index + 512 * half + 1)), 32'(7 + table_index));
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      stimulus.factor[layer] = 128;
+      write_register(PROJECTION_ADDRESS + 16'(4 * layer), 32'd128);
+      if (layer != REFERENCE_LAYER) set_window(layer, 10, 127);
+    end
+    write_register(TRACK_ADDRESS, 32'd1);
+    write_register(ELECTRON_ADDRESS, 32'd0);
+    write_register(JET_ADDRESS, 32'd0);
+    start_events();
+    stimulus.clear_frame();
+    for (int index = 0; index < SLOT_ENTRIES; index++)
+      for (int layer = 0; layer < LAYERS; layer++)
+        stimulus.add_hit(layer, 1, 2, 0, (index < 4) ? index : 60 * (index - 3));
+    stimulus.send_frame(SLOT_ENTRIES);
+    close_edge = sample_edge(stimulus.close_index[stimulus.close_index.size() - 1]);
+    expect_pins(close_edge + LATENCY, 16'h7FFC, {1'b0, 6'd63, 3'd4, 6'd0});
+    wait_edge(close_edge + LATENCY + 2);
+    axi_step();
+    read_register(LOST_COUNT_ADDRESS, references_lost);
+    if (references_lost != 0)
+      fail($sformatf("REFERENCE_LOST_COUNT reads %0d after the 64 tracks", references_lost));
+    stop_run();
+
+    configure(0, 6);
     for (int layer = 0; layer < LAYERS; layer++)
       if (layer != REFERENCE_LAYER) set_window(layer, 16, 8);
-    at_rise();
+    start_events();
 
-    // R6: four straight tracks and five low noise hits in layer 0, every
-    // hit gathered
+    // R6: four straight tracks behind five low lone references, and five
+    // low noise hits in layer 0. Each track's reference is due only after
+    // its layer 0 hit has arrived, so every hit is gathered.
     stimulus.clear_frame();
     stimulus.add_track(-2000, 3, 4, 3, 6'h3F);
     stimulus.add_track(-500, 3, -2, 4, 6'h3F);
     stimulus.add_track(1000, 3, 7, 5, 6'h3F);
     stimulus.add_track(2500, 3, 0, 6, 6'h3F);
-    for (int hit = 0; hit < 5; hit++) stimulus.add_hit(0, stimulus.random_pid(), 3, 0, -4000 + 10 * hit);
+    for (int hit = 0; hit < 5; hit++) begin
+      stimulus.add_hit(0, stimulus.random_pid(), 3, 0, -4000 + 10 * hit);
+      stimulus.add_hit(REFERENCE_LAYER, stimulus.random_pid(), 3, 0, -3500 + 100 * hit);
+    end
     stimulus.sort_frame();
     send_expected(16'h7FE0, {6'd4, 3'd4, 1'b0, 5'd0}, SLOT_ENTRIES);
 
-    // R6: full occupancy with layer 1 skewed low, references lost
+    // R6: full occupancy with layer 1 skewed low. Every reference is still
+    // walked by its due cycle, so none is lost.
     stimulus.random_event(SLOT_ENTRIES, 4, 1);
     stimulus.frame[1].delete();
     stimulus.add_noise(1, SLOT_ENTRIES, -4096, -2600);
     stimulus.sort_frame();
-    send_expected(16'h0038, 16'h0020, SLOT_ENTRIES);
+    send_expected(16'h0038, 16'h0000, SLOT_ENTRIES);
 
     // R7: back-to-back full events with leftovers above every reference
     for (int number = 0; number < 4; number++) begin
@@ -1649,8 +1797,10 @@ module tmu_tb;
 
     // Out of order: each layer shows an entry above the window among its
     // first entries, behind up to three in the window, while its stream
-    // still carries low tracklets for other channels. Nothing holds, so
-    // all 16 references of the channel are walked and none is lost.
+    // still carries low tracklets for other channels. Nothing holds, and
+    // none of the 16 references of the channel is lost. From here on row 15
+    // holds no reference.
+    write_register(ZMASK_ADDRESS + 8, 32'hFC00_7800);
     start_events();
     for (int round = 0; round < 18; round++) begin
       int reference_rows [3] = '{2, 8, 13};
@@ -1691,6 +1841,39 @@ module tmu_tb;
         stimulus.add_hit(layer, stimulus.level_pid(5), reference_rows[channel], 0, reference + offset);
       send_expected(16'h0020, 16'h0000, SLOT_ENTRIES);
     end
+
+    // Hold and force ahead of the due cycle. Reference 2 of the channel
+    // follows two references of row 15, which are not walked, so it is at
+    // the head from cycle 0 and due in cycle 2. Every other layer sends its
+    // hit as entry 4, behind four tracklets of a row that the channel does
+    // not gather. These hold the channel until the hits arrive for cycle 2,
+    // which makes a track. In the forced rounds one layer sends tracklets on
+    // the window's edge instead and forces the channel in cycle 1, once four
+    // of them are queued, so the walk makes no track. The rounds that would
+    // force with layer 2 are the held ones.
+    for (int round = 0; round < CHANNELS * LAYERS; round++) begin
+      int reference_rows [3] = '{2, 8, 13};
+      int other_rows [3]     = '{12, 14, 2};
+      int channel            = round % CHANNELS;
+      int forcing            = round / CHANNELS;
+      int reference          = stimulus.random_range(-3000, 3000);
+      bit forced             = (forcing != REFERENCE_LAYER);
+      stimulus.clear_frame();
+      for (int index = 0; index < 2; index++)
+        stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(5), 15, 0, reference - 200 + index);
+      stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(5), reference_rows[channel], 0, reference);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (layer == REFERENCE_LAYER) continue;
+        if (layer == forcing) begin
+          repeat (8) stimulus.add_hit(layer, stimulus.level_pid(5), reference_rows[channel], 0, reference + 16);
+          continue;
+        end
+        for (int filler = 0; filler < 4; filler++)
+          stimulus.add_hit(layer, stimulus.level_pid(5), other_rows[channel], 0, -4000 + filler);
+        stimulus.add_hit(layer, stimulus.level_pid(5), reference_rows[channel], 0, reference);
+      end
+      send_expected(16'h7FE0, forced ? 16'h0000 : {1'b0, 6'd1, 3'd1, 6'd0}, SLOT_ENTRIES);
+    end
     stop_run();
 
     // Walk slots that end in consecutive cycles. A walk in a slot's last
@@ -1701,18 +1884,14 @@ module tmu_tb;
     // rounds layer 0's stream keeps channel 0's references of the full event
     // waiting until its last three cycles. Rounds follow at once, one event
     // every 22 cycles, the densest stream that the four buffer slots allow.
-    // A track of one layer is enough, so that every walk shows in a record.
+    // A track of one layer is enough, so that every walk of a held round
+    // shows in a record.
     write_register(TRACK_ADDRESS, 32'd1);
     start_events();
     for (int round = 0; round < ADJACENT_ROUNDS; round++) begin
       bit held = (round / 4) % 2;
       if (held) begin
-        stimulus.clear_frame();
-        stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 8, 0, -4000);
-        for (int index = 0; index < 3; index++)
-          stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 3, 0, 3000 + index);
-        for (int hit = 0; hit < SLOT_ENTRIES; hit++)
-          stimulus.add_hit(0, stimulus.level_pid(5), 15, 0, -3000 + 80 * hit);
+        stimulus.held_tail_event();
         send_expected(16'h7FF8, {1'b0, 6'd4, 3'd4, 6'd0}, SLOT_ENTRIES);
       end
       else begin
@@ -1726,10 +1905,10 @@ module tmu_tb;
         stimulus.clear_frame();
         if (shape < 2)
           stimulus.add_track(stimulus.random_range(-3000, 3000),
-                             (shape == 0) ? stimulus.random_range(0, 5) : stimulus.random_range(6, 15),
+                             (shape == 0) ? stimulus.random_range(0, 5) : stimulus.random_range(6, 14),
                              stimulus.random_range(-5, 5), stimulus.random_level(stimulus.chance(50)), 6'h3F);
         if (shape == 2)
-          stimulus.add_hit(REFERENCE_LAYER, stimulus.random_pid(), stimulus.random_range(0, 15), 0,
+          stimulus.add_hit(REFERENCE_LAYER, stimulus.random_pid(), stimulus.random_range(0, 14), 0,
                            stimulus.random_range(-3000, 3000));
         if (shape == 3) send_expected(16'h7FF8, 16'h0000, 1);
         else if (held) send_expected(16'h7FF8, {1'b0, 6'd1, 3'd1, 6'd0}, 1);
@@ -1737,6 +1916,7 @@ module tmu_tb;
       end
     end
     stop_run();
+    write_register(ZMASK_ADDRESS + 8, 32'hFC00_F800);
     $display("FIGURE adjacent_slot_ends %0d", model.adjacent_slot_ends);
     $display("FIGURE adjacent_last_walks %0d", model.adjacent_last_walks);
     if (model.adjacent_slot_ends == 0 || model.adjacent_last_walks == 0)
@@ -1798,14 +1978,15 @@ module tmu_tb;
     stimulus.events_placed++;
 
     // Interface 5.3: a short event closing 10 cycles after a full one is
-    // walked
+    // walked. Its noise lies above the tracks, so that each track's hits
+    // arrive before its reference is due.
     stimulus.random_event(SLOT_ENTRIES, 4, 1);
     stimulus.send_frame(SLOT_ENTRIES);
     stimulus.clear_frame();
     for (int track = 0; track < 3; track++)
       stimulus.add_track(-3000 + 2500 * track, 7, 1, 10, 6'h3F);
     for (int layer = 0; layer < LAYERS; layer++)
-      if (layer != REFERENCE_LAYER) stimulus.add_noise(layer, 7, -4096, 4095);
+      if (layer != REFERENCE_LAYER) stimulus.add_noise(layer, 7, 3000, 4095);
     stimulus.sort_frame();
     send_expected(16'h01D8, 16'h00C0, 10);
 
@@ -1911,18 +2092,16 @@ module tmu_tb;
                          -3000 + 100 * index);
       send_expected(16'h7FE0, {1'b0, 6'(references), 3'd4, 6'd0}, SLOT_ENTRIES);
     end
+    stop_run();
 
     // Fourth track of a group walked in the last cycle of the walk slot.
     // Channel 1 walks its reference at once. Layer 0 sends 64 tracklets
     // below the window of channel 0 in row 15, which channel 0 does not
     // gather, so the three references of channel 0 are held until the
     // stream ends and walk in the last three cycles.
-    stimulus.clear_frame();
-    stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 8, 0, -4000);
-    for (int index = 0; index < 3; index++)
-      stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(9), 3, 0, 3000 + index);
-    for (int hit = 0; hit < SLOT_ENTRIES; hit++)
-      stimulus.add_hit(0, stimulus.level_pid(5), 15, 0, -3000 + 80 * hit);
+    write_register(ZMASK_ADDRESS + 8, 32'hFC00_7800);
+    start_events();
+    stimulus.held_tail_event();
     send_expected(16'h7FE0, {1'b0, 6'd4, 3'd4, 6'd0}, SLOT_ENTRIES);
     stop_run();
     pass_run(1);
