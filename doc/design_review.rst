@@ -68,14 +68,14 @@ of the top-level testbench), and run records are in ``runs/``.
        the real hits of four tracks.
      - serious
      - A channel holds its reference while an unfinished layer shows no hit
-       above the window; the slot's end drops what is left (interface 5.4).
+       above the window, until the reference is due in the cycle of its
+       walk slot that equals its index (interface 5.4).
      - bench ``test=walk`` (noise case) and ``test=workload``
-       (dropped references as the model predicts)
    * - R7
      - Back-to-back full events mix leftovers of one event with the next.
      - serious
      - Queue entries carry a slot tag, a later event counts as above, and
-       leftovers are flushed at the slot's end.
+       leftover hits are flushed at the slot's end.
      - bench ``test=walk`` (high leftovers) and ``test=workload``
    * - R8
      - A one-tracklet event on the last link is read before it is written.
@@ -243,12 +243,15 @@ by cycle and checked with a small model of the walk.
      - The core leaves reset first and the slave follows (interface 6.2).
      - bench ``test=core_reset``
    * - V5
-     - The AXI valid outputs stay high for two aclk edges into an AXI reset.
+     - With a response presented when aresetn falls, bvalid and rvalid stay
+       high for two aclk edges into the AXI reset, where AXI4 (section
+       A3.1.2) requires them low while aresetn is low.
      - minor
-     - No change. The handshake registers must be reset synchronously, and
-       a master that shares aresetn ignores the slave in reset. Documented
-       in interface 6.2.
-     - none (documented deviation)
+     - bvalid and rvalid are cleared asynchronously while aresetn is low and
+       released through the synchronizer. The handshake registers stay
+       synchronous (interface 6.2, specification 6.3).
+     - bench ``test=axi_reset``: bvalid and rvalid at 0 at every point
+       while aresetn is low, with a response presented when aresetn falls
    * - V6
      - The latency table added up to 89 cycles.
      - minor
@@ -531,3 +534,38 @@ The findings are listed below.
      - low
      - Pin sides corrected from the macros' abstracts (floorplan 2.1).
      - floorplan 2.1
+
+8 Walk of full events
+=====================
+
+A full event was worked cycle by cycle through the walk as the RTL and the
+reference model built it, after both revisions had been laid out. The
+finding changed the walk rule and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A full event lost references although every reference had its
+       hits, because the hold rule let cycles of the walk slot pass without
+       a walk and nothing made them up. With the same 64 tracklets on every
+       layer, at positions 0, 1, 2 and 3 and then 60 (i - 3) for tracklet
+       i, and position half-widths of 10, channel 0 held reference 0 in the
+       slot's first cycle while entry 3 was still on every stream. With one
+       reference arriving and at most one walked per cycle, reference 63
+       was still queued when the slot ended and was flushed as lost. In
+       back-to-back full events, held references also filled the reference
+       queue and were discarded.
+     - serious
+     - A current reference is due from the cycle of its walk slot that
+       equals its index and is then ready whatever its layers show, so
+       reference i is walked by cycle i of the slot and no reference of a
+       walked event is lost (interface 5.4, specification 4).
+     - bench ``test=walk`` (that full event: 64 tracks, no reference lost)
+       and ``test=workload``

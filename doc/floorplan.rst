@@ -205,7 +205,7 @@ the north row, with the first column 100 um east of the west core edge. The
 four tables stand in two columns at the east core edge. The east column
 stands 29.54 um from the core edge: its 20 um halo, and a strip of 9.54 um
 that holds no cell, because rows under 14 um get no tap cells (run 014).
-The columns stand this far west so that the VPWR strap of their gap
+The columns stand this far west so that the VGND strap of their gap
 crosses the gap's middle (section 4). The coefficient
 table and ``u_pid_weights[0]`` are in the south row, and ``u_pid_weights[1]``
 and ``u_pid_weights[2]`` in the north row. The middle lies between the two

@@ -62,7 +62,11 @@ again.
      - the synthesized netlist that the level was built from
 
 The constraints of each mode are written on the final layout, with the port
-budgets resolved at ss_100C_1v60 from the built clock tree. The timing models
+budgets resolved at ss_100C_1v60 from the built clock tree. The hand-off
+reads them as sign-off does, after the view's own ss_100C_1v60 parasitics
+and with the clock tree marked as built. Both clocks are therefore
+propagated in the written file, and every port delay names the register of
+mean clock arrival as its reference pin. The timing models
 are written from the functional constraints without their driving cells,
 because a model would count a port's driving cell into every arc of that
 port. The chip's own drivers take their place. Each corner's parasitics
@@ -96,6 +100,9 @@ below and fails on any miss. A missing file or corner is a miss.
    * - ``files``
      - every view of the table above exists and is not empty, at each of
        the three corners
+   * - ``view_sdc``
+     - the view's SDC of the mode propagates every clock that it creates,
+       and every port delay in it has a reference pin
    * - ``lef_ports``
      - every port of the netlist view is a pin of the abstract, and the
        abstract has no other signal pin
@@ -137,10 +144,14 @@ neither reading, so it was not kept: how the models' constraint arcs and
 clock tree path arcs combine at the top is not settled, and the timing
 items stay failed. The protection inputs, address bits 1 and 0 and bit 0
 of both responses have no arcs in the model and are counted apart. The
-GDS is not compared with the abstract, and neither the parasitics nor the
-view's own constraints are read. ``make check-views-case`` runs the check on a copy of revision A's
-views with ``link4_valid`` moved to the east edge of the abstract and the
-ff_n40C_1v95 model left out, and passes only when the check names both.
+GDS is not compared with the abstract, and the parasitics are not read.
+The view's own constraints are checked in their text and not timed,
+because their reference pins name registers inside the block, which the
+timing model does not have. ``make check-views-case`` runs the check on a
+copy of revision A's views with ``link4_valid`` moved to the east edge of
+the abstract, the ff_n40C_1v95 model left out and the functional SDC
+without its ``set_propagated_clock`` commands and reference pins. It
+passes only when the check names all three and passes the shift SDC.
 
 2 Clocks
 ========
@@ -184,10 +195,12 @@ pins carry the 25 MHz tester clock.
 
 The block has the two resets given in the table below. Both are active low
 and asynchronous at the pins, and each passes a two-stage synchronizer in
-its own clock domain. The logic behind them is reset synchronously, so its
-clock must run while the reset is held. Each reset must be held low for at
-least four cycles of its own clock, and the two may be asserted and
-released in any order (Suva-TMU interface, section 6.2).
+its own clock domain. The logic behind them is reset synchronously, except
+the AXI slave's ``bvalid`` and ``rvalid``, which are cleared as soon as
+``aresetn`` falls. The clock of each domain must therefore run while its
+reset is held. Each reset must be held low for at least four cycles of its
+own clock, and the two may be asserted and released in any order (Suva-TMU
+interface, section 6.2).
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +275,9 @@ high again.
    * - AXI outputs
      - ready outputs dropped at the first ``aclk`` edge after edge r + 2,
        before the core enters reset
-     - 0 from ``aclk`` edge a + 2 until the slave leaves reset at edge b + 2
+     - ``bvalid`` and ``rvalid`` 0 while ``aresetn`` is low, the others 0
+       from ``aclk`` edge a + 2, and all of them until the slave leaves
+       reset at edge b + 2
    * - access in progress
      - answered normally if the core has performed it, otherwise answered
        with SLVERR without effect
@@ -274,17 +289,14 @@ high again.
        since the slave can raise a ready output from edge b + 2
 
 With both resets asserted, the core and the links behave as for ``rst_n``
-alone and the AXI outputs are 0 from edge a + 2. A ready output rises at the
-earliest at the later of edge b + 2 and the first ``aclk`` edge at or after
-edge u + 7.
+alone and the AXI outputs as for ``aresetn`` alone. A ready output rises at
+the earliest at the later of edge b + 2 and the first ``aclk`` edge at or
+after edge u + 7.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI
 ready outputs are low while the slave is in reset and from before the core
 enters reset until after it has left it. The links are ignored while the
-core is in reset. Note that ``bvalid`` and ``rvalid`` can stay high for
-the two ``aclk`` edges of the synchronizer after ``aresetn`` falls, because
-the slave is reset synchronously. A master that shares ``aresetn`` ignores
-them during its own reset.
+core is in reset.
 
 The testbench asserts each reset alone in mid-traffic, with an access in
 flight at each phase of the AXI to core handshake and an access in the first

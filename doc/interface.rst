@@ -144,9 +144,9 @@ set) or alone. An empty event on a link is ``eoe`` alone. The links are never
 stalled and have no ready signal.
 
 Each link must deliver the tracklets of one event in ascending signed
-position. Tracklets that arrive out of order are still stored and walked, but
-the walk treats its queues as sorted (section 5.4), so a tracklet that follows
-a higher one can be missed. The result is still sent at the normal time and
+position (equal positions are allowed). Tracklets that arrive out of order
+are still stored and walked, but the walk treats its queues as sorted
+(section 5.4), so a tracklet that follows a higher one can be missed. The result is still sent at the normal time and
 matches the reference model.
 
 The links need not be aligned. Event k is the k-th event on every link after
@@ -199,8 +199,10 @@ projection keeps the order of positions.
 ----------------
 
 One trigger word is sent for every accepted event (section 5.6), with
-``trg_valid`` high for that one cycle. The fields are given in the table
-below. Fields that do not apply to the event's outcome are 0.
+``trg_valid`` high for that one cycle. In a cycle without ``trg_valid``,
+``trg_word``, ``trg_record`` and ``trg_record_valid`` are 0. The fields are
+given in the table below. Fields that do not apply to the event's outcome
+are 0.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +228,7 @@ below. Fields that do not apply to the event's outcome are 0.
      - event not walked, because a link needed a fifth buffer slot or sent a 65th tracklet
    * - 5
      - references lost
-     - at least one reference of the event was lost (section 5.4)
+     - at least one reference of the event was lost, always 0 (section 5.4)
    * - 8:6
      - record count
      - number of records sent, 0 to 4
@@ -299,10 +301,12 @@ accepted when ``awvalid`` and ``wvalid`` are both high, and ``awready`` and
 ``arvalid`` is high. When a complete write and a read are both waiting while
 the slave is idle, the write is accepted first, so a read of the address just
 written returns the new value. Every access is answered within 32 ``aclk``
-cycles of its acceptance while both clocks run and neither reset is asserted.
+cycles of its acceptance while both clocks run and ``aresetn`` is high.
 
 The core performs each access a few ``clk`` cycles after the slave accepts
-it. The order of an access and the link traffic in the same cycles is free: a
+it. The order of an access and the link traffic in the cycles from the
+``aclk`` edge at which the slave raises ``awready`` or ``arready`` to the
+``aclk`` edge at which it raises ``bvalid`` or ``rvalid`` is free: a
 ``CTRL`` write that meets an ``eoe`` may count that marker or not when it
 sets the boundary, and a counter read in the cycle of an increment may return
 either value.
@@ -390,7 +394,9 @@ The register fields are given below with their values after a core reset.
    * - 
      - 1
      - 0
-     - run as applied
+     - run as applied: ``CTRL.run`` as the core has taken it, one cycle
+       after the write. The events before the boundary keep the previous
+       value.
    * - 
      - 15:8
      - 0
@@ -410,15 +416,16 @@ The register fields are given below with their values after a core reset.
    * - 0x0010 ``DROP_COUNT``
      - 15:0
      - 0
-     - dropped events, wrapping
+     - accepted events that were dropped, wrapping
    * - 0x0014 ``REFERENCE_LOST_COUNT``
      - 15:0
      - 0
-     - reference tracklets not walked, wrapping
+     - references lost, wrapping, always 0 (section 5.4)
    * - 0x0018 ``HIT_LOST_COUNT``
      - 15:0
      - 0
-     - tracklets discarded at a full queue, wrapping
+     - tracklets of layers 0, 1, 3, 4 and 5 discarded at a full layer
+       queue, wrapping
    * - ``PROJECTION[L]``
      - 7:0
      - 128
@@ -463,7 +470,8 @@ The register fields are given below with their values after a core reset.
 The z masks reset to reference rows 0 to 5, 6 to 10 and 11 to 15 and hit rows
 0 to 6, 5 to 11 and 10 to 15 for channels 0, 1 and 2 (``ZMASK`` values
 0x007F003F, 0x0FE007C0 and 0xFC00F800). The counters clear on a core reset
-only.
+only. Every counter has counted an event's trigger word and its losses by
+edge n + 89.
 
 The setting registers (``PROJECTION``, ``WINDOW``, ``ZMASK``, ``TRACK``,
 ``ELECTRON`` and ``JET``) are meant to be written while ``STATUS.idle`` is 1,
@@ -508,12 +516,13 @@ stay within 127 events of each other.
 ----------------
 
 Each layer has a buffer of four slots of 64 tracklets. Event k uses slot
-k mod 4 on every link. The slot holds event k - 4 until that event's read
-slot ends at edge F (section 5.3), or until edge n + 1 after its close at
-edge n if it is not walked. A tracklet or ``eoe`` of event k that is sampled
-into the input register at edge e finds the slot busy when event k - 4 has
-not closed or still holds it after edge e. Event k is dropped when, on any
-link:
+k mod 4 on every link. The slot is held by the last event written into it
+(event k - 4, or an earlier one when k - 4 was dropped for a busy slot) until
+that event's read slot ends at edge F (section 5.3), or until edge n + 1
+after its close at edge n if it is not walked. A tracklet or ``eoe`` of
+event k that is sampled into the input register at edge e finds the slot
+busy when event k - 4 has not closed or the slot is still held after
+edge e. Event k is dropped when, on any link:
 
 - a tracklet or the ``eoe`` of event k finds slot k mod 4 busy, or
 - the event has a 65th tracklet on that link.
@@ -560,7 +569,8 @@ the first PREFETCH_DEPTH are compared (this design uses PREFETCH_DEPTH = 4,
 see the specification). Every queue entry carries the 2-bit tag of its walk
 slot, which counts walked events. The walk slot of the event is the L cycles
 from T + 3 to T + L + 2, so that its last cycle is n + 72 for every walked
-event. In the cycles of a walk slot its tag is the current tag.
+event. The cycles of a walk slot are numbered from 0, so its cycle 0 is
+T + 3. In the cycles of a walk slot its tag is the current tag.
 
 The reference at the head of a channel's reference queue is current when its
 tag is the current tag. For a current reference at projected position r, the
@@ -587,27 +597,39 @@ an entry of the current event in that cycle (entry i with i below the layer's
 tracklet count), steered to this channel or not, and that entry's projected
 position is not above the current reference's window.
 
-In each cycle a channel with a current reference is ready unless it holds.
-It holds when some unfinished layer has no above entry among its first
-PREFETCH_DEPTH entries, except that a layer queue whose first PREFETCH_DEPTH
-entries are all in window forces the channel ready. Among the ready channels
-the one whose reference has the lowest reference index walks. At most one
-reference is walked per cycle in the whole unit.
+A current reference with index i is due from cycle i of its walk slot. In
+each cycle a channel whose current reference is due is ready, whatever its
+layers show. A channel with a current reference that is not yet due is ready
+unless it holds. It holds when some unfinished layer has no above entry
+among its first PREFETCH_DEPTH entries, except that a layer queue whose
+first PREFETCH_DEPTH entries are all in window forces the channel ready (a
+queue with fewer than PREFETCH_DEPTH entries never forces). Among the ready
+channels the one whose reference has the lowest reference index walks. At
+most one reference is walked per cycle in the whole unit.
+
+By these rules reference i is walked in cycle i of its walk slot at the
+latest (specification, section 4), so every reference of a walked event is
+walked within its slot.
 
 At the end of each cycle the queues change as follows. Each layer queue drops
 its leading below entries (a below entry behind an entry that is not below
 stays). The walking channel drops its head reference. In the last cycle of a
 walk slot every remaining entry with the current tag also leaves every queue,
 after that cycle's walk. The entry arriving from the crossbar is then
-appended behind the remaining entries. If the queue is full even so, the
-arriving entry is discarded and ``HIT_LOST_COUNT`` increments once for each
-channel that discards it. A reference arriving at a full reference queue is
-discarded and lost.
+appended behind the remaining entries. If a layer queue is full even so,
+the arriving entry is discarded and ``HIT_LOST_COUNT`` increments once for
+each channel that discards it.
 
-References that leave a reference queue at the slot's end without being
-walked are lost too. A lost reference sets the references-lost bit of its
-event's trigger word and adds to ``REFERENCE_LOST_COUNT``. A reference that
-no channel's reference rows hold is not lost and is not counted.
+A reference is lost when it arrives at a full reference queue, or when it
+leaves its queue at the end of its walk slot without being walked. A lost
+reference sets the references-lost bit of its event's trigger word and adds
+to ``REFERENCE_LOST_COUNT``. The walk leaves no reference for the end of
+its slot, and a reference queue holds at most three references at the start
+of a cycle besides the one arriving, so it never fills. No reference is
+therefore lost, and the references-lost bit and ``REFERENCE_LOST_COUNT`` are
+0 for every event. The loss logic is kept as a check of the walk. A
+reference that no channel's reference rows hold is not walked, is not lost
+and is not counted.
 
 When a channel walks a reference, the first PREFETCH_DEPTH entries of each
 layer queue and their classes in that cycle are the reference's candidate
@@ -672,9 +694,9 @@ every hit. A track is an electron when its pid sum is at least the
 ``ELECTRON`` pid threshold and the magnitude of its inverse momentum is at
 most the ``ELECTRON`` inverse momentum threshold.
 
-The tracks of an event are ranked by pid sum, and tracks with equal pid sums
-by lower reference index. The best four are sent as records 0 to 3, and the
-record count is the number sent.
+The tracks of an event are ranked by pid sum, highest first, and tracks with
+equal pid sums by lower reference index. The best four are sent as records 0
+to 3, and the record count is the number sent.
 
 5.8 Trigger bits
 ----------------
@@ -712,6 +734,8 @@ event that is not delayed by an earlier one is given in the table below.
      - cycle n + 6
    * - walk slot
      - cycles n + 9 to n + 72
+   * - reference i walked, at the latest
+     - cycle n + 9 + i
    * - last walked reference's candidate hits registered
      - n + 73
    * - trigger word and records at the east edge
@@ -755,16 +779,13 @@ nothing detects this until the next core reset.
 
 An AXI reset (``aresetn``) alone ends the access in progress and leaves the
 core running with its registers and tables. A write that the core has
-already performed stays performed. Let a be the first ``aclk`` edge
-that samples ``aresetn`` low. The AXI outputs are 0 from ``aclk`` edge a + 2
-until the slave leaves reset. Note that ``bvalid`` and ``rvalid`` can
-therefore stay high for the two ``aclk`` edges of the synchronizer after
-``aresetn`` falls. The handshake registers must be reset synchronously, so
-the outputs are not cleared asynchronously. A master that shares ``aresetn``
-ignores them during its own reset. Let b be the first ``aclk`` edge that samples
-``aresetn`` high. The slave leaves reset at edge b + 2 and can raise a ready
-output from that edge, so an access presented in the first cycle after the
-release is served normally.
+already performed stays performed. ``bvalid`` and ``rvalid`` are 0 while
+``aresetn`` is low, as AXI4 requires. Let a be the first ``aclk`` edge that
+samples ``aresetn`` low. The other AXI outputs are 0 from ``aclk`` edge
+a + 2. Let b be the first ``aclk`` edge that samples ``aresetn`` high. Every
+AXI output stays 0 until the slave leaves reset at edge b + 2. The slave can
+raise a ready output from that edge, so an access presented in the first
+cycle after the release is served normally.
 
 6.3 Scan
 --------

@@ -394,8 +394,10 @@ each walked event's result arrives on time.
 --------------
 
 The walk handles one reference per cycle in the whole unit, and the read
-slots never overlap. Full events that close 64 cycles apart are walked back
-to back without a gap. An event that closes sooner is walked when its largest
+slots never overlap. Reference i of an event is walked by cycle i of its
+walk slot (section 4), so every reference of a walked event is walked within
+the slot, and full events that close 64 cycles apart are walked back to back
+without a gap. An event that closes sooner is walked when its largest
 layer count fits in the cycles left before its fixed end (interface, section
 5.3). The four buffer slots hold an event from its first write to the end of
 its read slot, which is at most 65 cycles after its close. A steady stream of
@@ -406,27 +408,50 @@ and is not provided.
 3.3 Share of tracks gathered
 ----------------------------
 
-The hold rule lets a reference wait for hits that are still arriving, and the
-slot's fixed end drops the references that are still waiting. The share of
-tracks that keep every hit at the workload's occupancy is measured by the
-reference model in the sustained workload run and is given in the run
-records.
+The hold rule lets a reference wait for hits that are still arriving until
+it is due (section 4). A due reference is walked with the layer entries that
+have reached its queues, which for reference i are at most the entries up to
+i + 2. At full occupancy a track whose hits come later in their layer streams
+therefore loses them. The share of tracks that keep every hit at the
+workload's occupancy is measured by the reference model in the sustained
+workload run and is given for each prefetch depth in section 4.1 (40% at
+depth 4).
 
 4 The window walk
 =================
 
-The walk rules are given in the interface document, section 5.4. Its loop
-closes in one cycle and is never pipelined. In each cycle and for each
-channel and layer the loop holds:
+The walk rules are given in the interface document, section 5.4. A current
+reference is due from the cycle of its walk slot whose number, counted from
+0, equals its index, and a due reference is ready whatever its layers show.
+This bounds the walk of every reference. Reference i reaches its channel in
+cycle T + i, three cycles before cycle i of its slot. If every reference
+below i has been walked by its own due cycle, reference i is at the head of
+its channel's reference queue in cycle i and has the lowest index of the
+references not yet walked, so it is walked in that cycle at the latest. By
+induction over i, an event of N references in a walk slot of L >= N cycles
+is walked whole. No reference is left for the flush at the slot's end, and a
+reference queue holds at most three references at the start of a cycle
+besides the one arriving, so none is discarded at a full queue. The
+reference losses of the interface are still detected and counted as a check,
+and they read 0.
+
+The walk loop closes in one cycle and is never pipelined. In each cycle and
+for each channel and layer the loop holds:
 
 - PREFETCH_DEPTH unsigned magnitude compares of 15 bits (positions in offset
   binary) against registered window bounds, written as trees of 4-bit
   groups,
 - the leading count of below entries and the advance of the queue's head
   pointer,
-- the hold and force terms of the channel and the grant among three
+- the hold, force and due terms of the channel and the grant among three
   channels by reference index, whose pairwise order is computed from
   registers.
+
+The event control delivers the number of the walk slot's next cycle
+(``next_walk_cycle``, 6 bits, 0 for the slot's first cycle), and each
+channel registers with its two heads whether each head's index is at most
+that number. The due flags therefore come straight from registers, and the
+ready of each head gains one OR term.
 
 The bounds of both heads that the next cycle can see (the head kept and the
 head after a walk) are computed and registered in every cycle in which the
@@ -458,11 +483,11 @@ to the grant itself. Pid and deflection of the compared entries are read
 from the queue slots in the cycle after the walk, because the compared
 window still stands in its slots then.
 
-The reference queue has eight entries. A reference that arrives at a full
-reference queue is lost. Each layer queue holds PREFETCH_DEPTH + 3 entries in
-a circular buffer, of which the first PREFETCH_DEPTH are compared. No entry
-moves: a drop or the slot-end flush advances the head pointer, and an append
-writes at the tail. The three extra entries hold the tracklets that arrive
+The reference queue has eight entries, of which the due rule uses at most
+four. Each layer queue holds PREFETCH_DEPTH + 3 entries in a circular
+buffer, of which the first PREFETCH_DEPTH are compared. No entry moves: a
+drop or the slot-end flush advances the head pointer, and an append writes
+at the tail. The three extra entries hold the tracklets that arrive
 during the walk's lag of three cycles behind the stream, and those of the next
 event that arrive while a slot ends. When a slot ends, at most two entries of
 later slots can be present, and they are the newest, so the flush is an
@@ -523,14 +548,16 @@ tracks, so depth 4, the plan's value, is kept.
      - 76,013
      - 94,910
    * - share of tracks fully gathered (workload)
-     - 73%
-     - 81%
-     - 88%
+     - 38%
+     - 40%
+     - 43%
 
 The share of tracks fully gathered comes from the reference model in the
-sustained workload run, with the model and RTL set to each depth. The table
-was made on the RTL of commit 1309738, before the settings moved into their
-units; the RTL of run 013 has 77,102 cells at depth 4 (section 2).
+sustained workload run (bench ``test=workload``), with the model and RTL set
+to each depth, under the walk rule with due references (section 4). The
+cell counts were made on the RTL of commit 1309738, before the settings
+moved into their units; the RTL of run 013 has 77,102 cells at depth 4
+(section 2).
 
 5 Memories
 ==========
@@ -657,7 +684,14 @@ Each reset pin passes a two-stage synchronizer (``tmu_reset_sync``) in its
 own domain. ``scan_mode`` bypasses both, so that the tester controls the
 resets during scan. Every flip-flop that needs a reset is reset
 synchronously from its domain's synchronized reset, and datapath registers
-have none.
+have none. The exception is the AXI slave's ``bvalid`` and ``rvalid``
+registers, because AXI4 requires both to be low while ``aresetn`` is low.
+They are cleared asynchronously by the AND of ``aresetn`` and the
+synchronizer's output, so the clear is asserted with the pin and released
+through the synchronizer, two ``aclk`` edges after ``aresetn`` rises. Their
+clear pins are timed for recovery and removal from ``aresetn``, with the
+budget of the south reset pins, and from the synchronizer, without an
+exception.
 
 The core reset is sequenced. When the core synchronizer output falls, a
 reset-pending register in the core domain is set. The AXI slave samples it at
