@@ -378,6 +378,7 @@ HANDOFF_ROOT    ?= build/views
 HANDOFF_DIR     := $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
+HANDOFF_SPEF    := $(HANDOFF_DIR)/suva_tmu_ss_100C_1v60.spef
 RCX_DIR         := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_ss_100C_1v60 := max
 RCX_tt_025C_1v80 := nom
@@ -386,8 +387,8 @@ HANDOFF_ENV      = HANDOFF_DIR=$(HANDOFF_DIR) FINAL_ODB=$(RESULTS)/6_final.odb \
                    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                    HANDOFF_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lef)"
 
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.gds $(VIEWS)
+.PHONY: handoff handoff-corners
+handoff-corners: $(RESULTS)/6_final.gds $(VIEWS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/suva_tmu.gds
 	$(foreach corner,$(HANDOFF_CORNERS),\
@@ -395,8 +396,12 @@ handoff: $(RESULTS)/6_final.gds $(VIEWS)
 	  HANDOFF_RULES=$(RCX_DIR)/rules.openrcx.sky130A.$(RCX_$(corner)).calibre \
 	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$(corner).lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
 	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$(corner).log 2>&1;)
+
+# The constraints of each mode are resolved on the slow corner's parasitics
+# that the corner sessions write, so they come after them.
+handoff: handoff-corners
 	$(foreach mode,$(HANDOFF_MODES),\
-	  $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(mode).sdc \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$(mode) HANDOFF_SDC=constraints/$(mode).sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  HANDOFF_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach sram,$(SRAMS),$(PLATFORM)/$(sram).lib)" \
 	  $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/handoff_$(mode).log 2>&1;)
 	$(MAKE) --no-print-directory handoff-record
@@ -415,7 +420,7 @@ handoff-record: $(RESULTS)/1_2_yosys.v
 
 OTHER_LEVEL = $(filter-out $(LEVEL),$(LEVELS))
 VIEWS_ENV   = VIEWS_DIR=$(HANDOFF_DIR) VIEWS_OTHER=$(HANDOFF_ROOT)/$(OTHER_LEVEL) \
-              VIEWS_WORK=$(WORK_ROOT)/check_views/$(LEVEL) VIEWS_CORNERS="$(HANDOFF_CORNERS)" \
+              VIEWS_WORK=$(WORK_ROOT)/check_views/$(LEVEL) VIEWS_CORNERS="$(HANDOFF_CORNERS)" VIEWS_MODES="$(HANDOFF_MODES)" \
               VIEWS_SDC=constraints/func.sdc TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
               CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
@@ -431,18 +436,22 @@ check-views:
 	done; \
 	exit $$status
 
-# Revision A's views with one pin on the wrong edge of the abstract and the
-# ff timing model missing. The check must fail and name both.
+# Revision A's views with one pin on the wrong edge of the abstract, the ff
+# timing model missing and the functional SDC with ideal clocks and no
+# reference pins. The check must fail and name all three.
 check-views-case:
 	rm -rf $(CASES)/views
 	@mkdir -p $(CASES)/views
 	VIEWS_SOURCE=$(HANDOFF_ROOT)/tmu_a VIEWS_BROKEN=$(CASES)/views/tmu_a VIEWS_MOVED_PIN=link4_valid VIEWS_DROPPED_CORNER=ff_n40C_1v95 \
-	$(OPENROAD) tests/cases/views_broken.tcl > $(CASES)/views_broken.log 2>&1
+	VIEWS_IDEAL_MODE=func $(OPENROAD) tests/cases/views_broken.tcl > $(CASES)/views_broken.log 2>&1
 	ln -s $(abspath $(HANDOFF_ROOT)/tmu_b) $(CASES)/views/tmu_b
 	! $(MAKE) --no-print-directory check-views LEVEL=tmu_a HANDOFF_ROOT=$(CASES)/views > $(CASES)/check_views.log 2>&1
 	grep -q "^FAIL  pin_edges .*link4_valid" $(CASES)/check_views.log || { echo "check_views missed the moved pin"; exit 1; }
 	grep -q "^FAIL  liberty .*ff_n40C_1v95" $(CASES)/check_views.log || { echo "check_views missed the missing corner"; exit 1; }
-	@echo "check_views names the moved pin and the missing corner"
+	grep -q "^FAIL  view_sdc .*func: .*no set_propagated_clock on .*no -reference_pin" $(CASES)/check_views.log \
+	  || { echo "check_views missed the ideal clocks of the functional SDC"; exit 1; }
+	grep -q "^PASS  view_sdc .*shift: " $(CASES)/check_views.log || { echo "check_views failed the intact shift SDC"; exit 1; }
+	@echo "check_views names the moved pin, the missing corner and the ideal clocks"
 
 # ============================================================================
 # Continuous integration

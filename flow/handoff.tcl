@@ -21,15 +21,6 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(FINAL_ODB)
 
-# The functional constraints are read without their driving cells, because
-# the timing model would count a port's driving cell into every arc of that
-# port. The chip's own drivers take their place at the top.
-rename set_driving_cell sta_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(HANDOFF_SDC)
-rename set_driving_cell {}
-rename sta_set_driving_cell set_driving_cell
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -40,6 +31,24 @@ define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
 write_spef $out_dir/suva_tmu_$corner.spef
 read_spef $out_dir/suva_tmu_$corner.spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Read as signed off: after the parasitics and with the flag set, so that
+# both clocks are propagated and the port budgets count from the register
+# of mean clock arrival on this tree.
+set ::clock_tree_built 1
+
+# The functional constraints are read without their driving cells, because
+# the timing model would count a port's driving cell into every arc of that
+# port. The chip's own drivers take their place at the top.
+rename set_driving_cell sta_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(HANDOFF_SDC)
+rename set_driving_cell {}
+rename sta_set_driving_cell set_driving_cell
 
 # ----------------------------------------------------------------------------
 # Views

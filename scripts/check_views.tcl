@@ -27,7 +27,7 @@ proc first_names {names} {
     return $shown
 }
 
-foreach name {VIEWS_DIR VIEWS_OTHER VIEWS_WORK VIEWS_CORNERS TECH_LEF CELL_LEF} {
+foreach name {VIEWS_DIR VIEWS_OTHER VIEWS_WORK VIEWS_CORNERS VIEWS_MODES TECH_LEF CELL_LEF} {
     if {![info exists ::env($name)]} {
         puts "FAIL  setup      $name is not set"
         exit 1
@@ -116,8 +116,12 @@ proc lef_pins {} {
 # ----------------------------------------------------------------------------
 
 set corners [split $::env(VIEWS_CORNERS)]
+set modes   [split $::env(VIEWS_MODES)]
 if {$corner eq ""} {
-    set expected {suva_tmu.gds suva_tmu.lef suva_tmu.v suva_tmu_func.sdc suva_tmu_shift.sdc synthesis.sha256}
+    set expected {suva_tmu.gds suva_tmu.lef suva_tmu.v synthesis.sha256}
+    foreach name $modes {
+        lappend expected suva_tmu_$name.sdc
+    }
     foreach name $corners {
         lappend expected suva_tmu_$name.lib suva_tmu_$name.spef
     }
@@ -128,6 +132,71 @@ if {$corner eq ""} {
     }
     result files [expr {![llength $missing]}] \
         [expr {[llength $missing] ? "missing or empty in $view_dir: [first_names $missing]" : "[llength $expected] files of [llength $corners] corners in $view_dir"}]
+
+    # ------------------------------------------------------------------------
+    # Constraints of each mode
+    # ------------------------------------------------------------------------
+
+    # The view's SDC must hold the constraints as signed off, with every
+    # clock propagated and every port delay counted from a register of mean
+    # clock arrival. A file written without the built tree lacks both and
+    # still reads without an error, so the commands are counted in its text.
+    # It is not timed, because its reference pins name registers inside the
+    # block, which the timing model hides.
+    foreach mode $modes {
+        set path [file join $view_dir suva_tmu_$mode.sdc]
+        if {![file readable $path]} {
+            result view_sdc 0 "$mode: no file $path"
+            continue
+        }
+        set channel [open $path]
+        set text [string map [list "\\\n" " "] [read $channel]]
+        close $channel
+        set clocks {}
+        set propagated {}
+        set delays 0
+        set unreferenced {}
+        set references {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*create_clock\s.*-name\s+\{?([^\s\}]+)} $line -> name]} {
+                lappend clocks $name
+            } elseif {[regexp {^\s*set_propagated_clock\s} $line]} {
+                if {[regexp {\[all_clocks\]} $line]} {
+                    lappend propagated *
+                }
+                foreach {-> braced bare} [regexp -all -inline {\[get_clocks\s+(?:\{([^\}]*)\}|([^\]\{]+))\]} $line] {
+                    lappend propagated {*}$braced {*}$bare
+                }
+            } elseif {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+                incr delays
+                if {[regexp {\-reference_pin\s+\[get_pins\s+(?:\{([^\}]*)\}|([^\]\{]+))\]} $line -> braced bare]} {
+                    if {"$braced$bare" ni $references} { lappend references "$braced$bare" }
+                } elseif {[regexp {\[get_ports\s+(?:\{([^\}]*)\}|([^\]\{]+))\]\s*$} $line -> braced bare]} {
+                    lappend unreferenced "$braced$bare"
+                } else {
+                    lappend unreferenced $line
+                }
+            }
+        }
+        set ideal [lmap clock $clocks {expr {$clock in $propagated || "*" in $propagated ? [continue] : $clock}}]
+        set unreferenced [lsort -unique $unreferenced]
+        set problems {}
+        if {![llength $clocks]} {
+            lappend problems "no create_clock"
+        }
+        if {[llength $ideal]} {
+            lappend problems "no set_propagated_clock on [join $ideal {, }]"
+        }
+        if {!$delays} {
+            lappend problems "no port delay"
+        } elseif {[llength $unreferenced]} {
+            set count [llength $unreferenced]
+            lappend problems "no -reference_pin on the delays of $count port[expr {$count == 1 ? "" : "s"}] ([first_names $unreferenced])"
+        }
+        result view_sdc [expr {![llength $problems]}] [expr {[llength $problems] \
+            ? "$mode: [file tail $path] has [join $problems {, and }]" \
+            : "$mode: [join $clocks {, }] propagated, $delays port delays from [join $references {, }]"}]
+    }
 }
 
 foreach path [list $::env(TECH_LEF) $::env(CELL_LEF) $lef_file $netlist] {

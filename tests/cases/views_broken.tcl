@@ -1,18 +1,19 @@
 # ============================================================================
-# views_broken.tcl  Hand-off views with a pin moved and a corner missing
+# views_broken.tcl  Hand-off views with a moved pin, lost corner, ideal clocks
 # ============================================================================
 
 set source $::env(VIEWS_SOURCE)
 set broken $::env(VIEWS_BROKEN)
 set pin    $::env(VIEWS_MOVED_PIN)
 set corner $::env(VIEWS_DROPPED_CORNER)
+set mode   $::env(VIEWS_IDEAL_MODE)
 file mkdir $broken
 
 # Unchanged files are linked, not copied, because the GDS and parasitics run
 # to hundreds of megabytes.
 foreach path [glob -directory $source *] {
     set name [file tail $path]
-    if {$name in [list suva_tmu.lef suva_tmu_$corner.lib]} continue
+    if {$name in [list suva_tmu.lef suva_tmu_$corner.lib suva_tmu_$mode.sdc]} continue
     file link -symbolic [file join $broken $name] [file normalize $path]
 }
 
@@ -46,4 +47,29 @@ if {!$moved} {
 set channel [open [file join $broken suva_tmu.lef] w]
 puts -nonewline $channel [join $output "\n"]
 close $channel
-puts "$pin moved across the abstract, suva_tmu_$corner.lib left out of $broken"
+
+# The mode's constraints as written without the built clock tree: no
+# set_propagated_clock, and port delays that count from the clock edge
+set sdc_file [file join $source suva_tmu_$mode.sdc]
+set channel [open $sdc_file]
+set lines [split [read $channel] "\n"]
+close $channel
+set dropped 0
+set stripped 0
+set output [list "# $sdc_file without propagated clocks or reference pins, written by tests/cases/views_broken.tcl"]
+foreach line $lines {
+    if {[regexp {^\s*set_propagated_clock\s} $line]} {
+        incr dropped
+        continue
+    }
+    incr stripped [regsub {\s+-reference_pin\s+\[get_pins\s+(\{[^\}]*\}|[^\]\{]+)\]} $line "" line]
+    lappend output $line
+}
+if {!$dropped || !$stripped} {
+    puts "$sdc_file has $dropped set_propagated_clock and $stripped -reference_pin, so it is not as signed off"
+    exit 1
+}
+set channel [open [file join $broken suva_tmu_$mode.sdc] w]
+puts -nonewline $channel [join $output "\n"]
+close $channel
+puts "$pin moved across the abstract, suva_tmu_$corner.lib left out of $broken, suva_tmu_$mode.sdc with ideal clocks"

@@ -184,7 +184,10 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   handoff LEVEL=tmu_b`, GDS, abstract, netlist, three Liberty and SPEF
   corners, both SDC modes; not signed off), but `make check-views` was
   not run on them, because revision A's views of the same run do not exist
-  yet.
+  yet. The SDC files of both sets were written with ideal clocks and port
+  delays without reference pins, so they fail the check's `view_sdc` item
+  until `make handoff` writes them again with the clock tree marked as
+  built.
   The pin table is read from run 021's final databases (`make pins-doc`). Release 1.0 is not made, because no level is signed
   off.
 - CI runs its steps in three groups side by side (`make ci`). On commit
