@@ -316,7 +316,10 @@ apply ``wstrb`` byte by byte. Reads of reserved bits return 0. A write to
 ``STATUS``, a counter or ``WINDOW[2]`` is answered with OKAY and has no
 effect.
 An address outside the map of section 4.2 is answered with SLVERR and has no
-effect. The response codes are OKAY (0) and SLVERR (2).
+effect. The response codes are OKAY (0) and SLVERR (2). A read answered with
+SLVERR returns 0. Outside an AXI reset, ``rdata``, ``rresp`` and ``bresp``
+change only at the ``aclk`` edge at which ``bvalid`` or ``rvalid`` rises and
+hold their values between responses.
 
 4.2 Address map
 ---------------

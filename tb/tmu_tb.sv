@@ -725,6 +725,40 @@ module tmu_tb;
     end
   end
 
+  // Response fields on the pins. rdata, rresp and bresp change only at an
+  // aclk edge at which bvalid or rvalid rises, and a read answered with
+  // SLVERR returns 0. Let a and b be the first aclk edges that sample
+  // aresetn low and high again. Edges a to b + 1 are not checked, because
+  // the slave can still load a response there while bvalid and rvalid are
+  // held clear, and its reset then clears the fields.
+  logic [35:0] held_fields;
+  logic        held_bvalid;
+  logic        held_rvalid;
+  int          error_reads_after_data = 0;
+
+  always @(negedge clk) begin
+    if (aclk && !failed) begin
+      automatic int          driving_edge = clk_edge;
+      automatic bit          axi_low      = axi_exit < axi_entry;
+      automatic bit          excluded     = driving_edge >= next_aclk_edge(axi_entry) &&
+                                            (axi_low || driving_edge < next_aclk_edge(axi_exit) + 2);
+      automatic bit          write_answer = s_axi_bvalid && !held_bvalid;
+      automatic bit          read_answer  = s_axi_rvalid && !held_rvalid;
+      automatic logic [35:0] fields       = {s_axi_rdata, s_axi_rresp, s_axi_bresp};
+      if (!excluded && !write_answer && !read_answer && fields !== held_fields)
+        fail($sformatf("rdata %08h rresp %0d bresp %0d changed from %08h %0d %0d with no response presented",
+                       s_axi_rdata, s_axi_rresp, s_axi_bresp, held_fields[35:4], held_fields[3:2],
+                       held_fields[1:0]));
+      if (read_answer && s_axi_rresp === SLVERR) begin
+        if (s_axi_rdata !== '0) fail($sformatf("read answered with SLVERR returned %08h", s_axi_rdata));
+        if (held_fields[35:4] != '0) error_reads_after_data++;
+      end
+      held_fields = fields;
+      held_bvalid = s_axi_bvalid;
+      held_rvalid = s_axi_rvalid;
+    end
+  end
+
   // bvalid and rvalid must be low at every instant while aresetn is low,
   // not only at clock edges. Each change is checked one picosecond later,
   // because the clear follows aresetn within the same time step and no
@@ -898,7 +932,8 @@ module tmu_tb;
   // edge after its response.
   tmu_access requests [$];
 
-  int slverr_count = 0;
+  int slverr_count   = 0;
+  int taken_at_reset = 0;
 
   task automatic serve(tmu_access access);
     int response_edge;
@@ -931,6 +966,14 @@ module tmu_tb;
       access = requests.pop_front();
       serve(access);
       if (!access.aborted && access.response == SLVERR) slverr_count++;
+
+      // The slave raises its request with the ready output and sees the
+      // core reset at the first aclk edge after edge r + 2. When that is
+      // the edge of the address handshake, the request met the reset at
+      // its first aclk edge, and OKAY shows that the core took it at the
+      // clk edge just before.
+      if (!access.aborted && access.response == OKAY && access.accept_edge == next_aclk_edge(core_entry + 3))
+        taken_at_reset++;
       if (trace && access.partner != null)
         $display("axi read  0x%04h data %08h response %0d accepted %0d with the write below",
                  access.partner.address, access.partner.read_data, access.partner.response,
@@ -1429,6 +1472,8 @@ module tmu_tb;
 
   task automatic run_core_reset();
     int          cut_short;
+    int          cleared_reads;
+    int          taken_late;
     int          base;
     int          frame_edge;
     int          reset_edge;
@@ -1480,8 +1525,13 @@ module tmu_tb;
     step_after(core_low_until + RESET_EXIT);
 
     // R4: an access in flight at each phase of the handshake, some of them
-    // cut short and answered with SLVERR
-    cut_short = slverr_count;
+    // cut short and answered with SLVERR, and some taken by the core at the
+    // edge before the slave sees the reset. Each read that meets a reset
+    // follows a read of non-zero data, so that a cut-short read shows
+    // whether rdata is cleared.
+    cut_short     = slverr_count;
+    cleared_reads = error_reads_after_data;
+    taken_late    = taken_at_reset;
     for (int phase = 0; phase < 10; phase++) begin
       logic [15:0] address = COEFFICIENT_ADDRESS + 16'(4 * (200 + phase));
       write_register(address, 32'h5A5A_0000 | phase);
@@ -1495,6 +1545,9 @@ module tmu_tb;
       step_after(core_low_until + RESET_EXIT + 2);
     end
     if (slverr_count == cut_short) fail("no access was cut short by a core reset");
+    if (error_reads_after_data == cleared_reads)
+      fail("no read after non-zero data was cut short by a core reset");
+    if (taken_at_reset == taken_late) fail("no access was taken just before the slave saw the core reset");
 
     // R4: an access in the first aclk cycle after the reset pin rises
     schedule_core_reset(clk_edge + 3, clk_edge + 11);
