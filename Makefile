@@ -275,7 +275,7 @@ check-cases: $(VIEWS)
 	$(OPENROAD) tests/cases/floorplan_faults.tcl > $(CASES)/floorplan_faults.log 2>&1
 	! $(MAKE) --no-print-directory check-floorplan LEVEL=tmu_a TMU_PENDING=/dev/null FLOORPLAN_ODB=$(CASES)/floorplan_faults.odb \
 	  CHECK_SDC=tests/cases/unmatched.sdc > $(CASES)/check_floorplan.log 2>&1
-	for item in sdc_queries die_area macro_rows pin_channels strip halos pin_sides east_pins scan_chains; do \
+	for item in sdc_queries die_area macro_rows pin_channels strip halos density pin_sides east_pins scan_chains; do \
 	  grep -q "^FAIL  $$item " $(CASES)/check_floorplan.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
 	grep -q "^FAIL  macro_rows .*u_buffer\[2\] has its top edge" $(CASES)/check_floorplan.log || { echo "check_floorplan missed the south edge"; exit 1; }

@@ -509,9 +509,11 @@ next whole run.
 ====================
 
 No region may exceed 60% cell density at the first placement, measured as
-the cell area over the free area of 100 um bins that are at least a quarter
-free. The global placer runs at a target density of 0.50 with timing-driven
-net weights and stops at 7% overflow instead of its default 10%. Its timing repair is virtual, so that no buffer is kept from an
+the cell area over the free area of 100 um bins of the logic core that are
+at least a quarter free. Cells outside the logic core (the tap cells of the
+pin channels) are not counted. The global placer runs at a target density
+of 0.50 with timing-driven net weights and stops at 7% overflow in revision
+A and 6% in revision B instead of its default 10%. Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
 the target density in the west and east ends of the earlier arrangement
 above 0.7. On the first netlist the placement peaked at 55.9% in revision A
@@ -543,7 +545,9 @@ fitted wire values, the default stop at 10% overflow left revision B at
 ``u_buffer[5]`` and ``u_pid_weights[1]`` where the z-channels spill north
 (CI on commit 7de12c7). Stopping at 7%, the first placements of run 021
 peak at 58.8% in revision A, at (222, 460), and at 59.2% in revision B, at
-(3,022, 560).
+(3,022, 560). On the netlist of run 026 (commit ed4da71) they peak at 58.9%
+in revision A, at (2,522, 560), and at 59.7% in revision B, at
+(1,822, 1,060).
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to

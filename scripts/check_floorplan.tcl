@@ -372,13 +372,19 @@ result halos [expr {![llength $inside] && ![llength $open]}] \
 # ----------------------------------------------------------------------------
 
 # Cell area over free area in square bins, where at least a quarter of the
-# bin is free; the limit binds the first placement.
+# bin is free; the limit binds the first placement. The bins cover the logic
+# core only, so cells in the pin channels (their tap cells) are left out:
+# binned by their centres they would land in the core's top or bottom bin,
+# whose free area stops at the core edge.
 set bins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-    set key [list [expr {int((($x1 + $x2) / 2 - $core_x1) / $density_bin)}] [expr {int((($y1 + $y2) / 2 - $core_y1) / $density_bin)}]]
+    set center_x [expr {($x1 + $x2) / 2}]
+    set center_y [expr {($y1 + $y2) / 2}]
+    if {$center_x < $core_x1 || $center_x > $core_x2 || $center_y < $core_y1 || $center_y > $core_y2} continue
+    set key [list [expr {int(($center_x - $core_x1) / $density_bin)}] [expr {int(($center_y - $core_y1) / $density_bin)}]]
     set cells [expr {[dict exists $bins $key] ? [dict get $bins $key] : 0.0}]
     dict set bins $key [expr {$cells + ($x2 - $x1) * ($y2 - $y1)}]
 }

@@ -58,6 +58,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# density: 8,000 um2 of placed cells stacked in one bin of the band
+set dbu [$block getDbUnitsPerMicron]
+set stacked 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setLocation [expr {round(1471 * $dbu)}] [expr {round(610 * $dbu)}]
+    set stacked [expr {$stacked + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {$stacked > 8000} break
+}
+
 # die_area: the die raised by a quarter of its height
 set die [$block getDieArea]
 set raised [odb::Rect]
