@@ -1,0 +1,118 @@
+.. ============================================================================
+.. 026-due-walk.rst  Both levels from synthesis with the due walk
+.. ============================================================================
+
+======================================================================
+Run 026: both levels from synthesis with the walk's due rule
+======================================================================
+
+1 Run
+=====
+
+Run 026 builds both levels from an empty build folder on the RTL of commit
+ed4da71. The RTL changes in two places. A current reference of the walk is
+due in the cycle of its walk slot that equals its index and is then ready
+whatever its layers show, so every reference of a walked event is walked
+within its slot (interface, section 5.4; specification, section 4). The AXI
+slave's ``bvalid`` and ``rvalid`` flops take an asynchronous clear from
+``aresetn`` AND the synchronizer's output, so both are 0 while ``aresetn``
+is low (interface, section 6.2). The flow is that of run 025 (pin channels,
+clock-leaf bound 0.17 ns, the antenna rounds after the last repair round, a
+closing ``repair_design``, the ECO's hold step by default), unchanged by
+these commits except for a comment in ``flow/setup.tcl``. Seven threads a
+level, side by side, from 15:38 UTC:
+
+.. code-block:: text
+
+   make synth
+   make finish LEVEL=tmu_b NETLIST_READY=1 NUM_CORES=7       (tmu_a alike)
+   signoff run signoff/tmu_b.toml --out build/signoff/tmu_b -j 7
+   make check-scan LEVEL=tmu_b
+   make check-floorplan LEVEL=tmu_b STAGE=6_final
+
+The synthesis gives 78,960 cells, against 78,736 for the RTL before the
+change (commit 1bbf756) through the same synthesis script. The two
+asynchronous-clear flops map to ``sky130_fd_sc_hd__dfrtp_1``, which the
+scan swap turns into ``sdfrtp`` cells on chain 15.
+
+2 Function
+==========
+
+``signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants``
+on commit 458542a passed all five checks, with two survivors in control
+logic. One is the sorter's group-ready term that ``make prove-sorter``
+proves invisible (mutant 98 of the earlier draws, 97 in this one). The
+other, 94 (the ``WAIT_CORE`` case match stuck at 0 in the logic of
+``s_axi_rdata``), left the last read's data on a read that a core reset cut
+short with SLVERR. Commit 4c7f69b checks on the pins that a read answered
+with SLVERR returns 0 and that the response fields hold between responses
+(interface, section 4.1); the mutants check then caught 30 of 30 and 19 of
+20, 94 by ``test=core_reset``.
+
+The workload's share of tracks fully gathered falls from 81% to 40% under
+the due rule (38% and 43% at prefetch depths 3 and 6, measured on copies of
+the RTL and model set to those depths). At full occupancy reference i is
+walked in cycle i of its slot and sees the layer entries up to i + 2 at
+most, so a track whose hits come later in their layer streams loses them.
+The hold rule can only lengthen the walk by cycles that nothing makes up,
+so at full occupancy the choice lies between losing references at the
+slot's end and losing hits; the requirement that every reference of a
+walked event be walked decides it. Recovering the share would need the
+other layers' streams to run ahead of the reference stream, which this run
+does not attempt.
+
+3 Placement
+===========
+
+``make check-floorplan STAGE=3_3_place_gp`` first read revision A's
+densest bin at 61.4% in the bin at (1722, 1260), against the limit of 60%,
+and CI's floorplan step of revision A failed on it (``make ci``, 14 of 15
+steps passed, 18 min 44 s). The bin is the 37 um high top slice of the strip
+above the north macro row that only revision A has. Its core cells cover
+2,203 um2 (58.6% of the slice, mostly z-channel cells), and the check added
+130 um2 of tap cells from the north pin channel, binned by their centres
+into the core's top bin whose free area stops at the core edge. Commit
+00544d7 counts the logic core's cells only, with a planted stacked bin
+among the check's faults. The same placements then read 58.9% in revision
+A, at (2522, 560), and 59.7% in revision B, at (1822, 1060).
+
+4 Tree
+======
+
+The relocation moved ``walk_last`` 1,323 um (A) and 998 um (B) towards its
+loads. The tree's repair left setup at -0.269 ns (A) and -0.141 ns (B) on
+``u_register_file.response_data`` at its 0.1 ns margin, with 1,607 (A) and
+2,564 (B) hold buffers. The clock-leaf step before global routing put 362
+(A) and 438 (B) ``clkbuf_8`` on 140 and 164 nets at the 0.17 ns bound
+(worst leaf 0.530 and 0.444 ns).
+
+5 Global route
+==============
+
+Revision B's first global route ends without overflow (6,558,463 um).
+Revision A's ends with 126 overflow after 30 congestion iterations
+(6,719,820 um): 76 on met3, 41 on met4, 8 on met5 and 1 on met1, in
+single global-routing cells of the z-channel band (x 1,000 to 1,800 um,
+y 400 to 900 um) with an overflow of 1 each. Most of the cells named in
+the router's last reports hold a met4 strap of the grid (x 1,007.4,
+1,228.2, 1,524.9 and 1,662.9 um, beside the straps at 1,014.42, 1,232.02,
+1,531.22 and 1,667.22 um), whose via stacks to the rails take met2 and met3
+tracks there. The cell density of that band is no higher in A than in B
+(40.2% against 41.2% on the detailed placements, x 1,000 to 1,800 um,
+y 400 to 900 um), so the density does not explain why A overflows and B
+does not. Run 025's revision A had 130 overflow in the same band on the
+earlier netlist. The stage went on to its repairs, so the bar of no
+overflow before detailed routing is not met for A.
+
+Revision B's worst path before the last repair round (a session of its
+own on the stage's database, global-route parasitics, the flow's
+constraints) runs from channel 0's ``advance_current`` through the grant
+to channel 2's ``walked``: -3.687 ns, with 12.4 ns of data path through
+35 cells and two wire buffers, and the launch 2.0 ns later than the
+capture (11.45 ns behind channel 0's queue gate and six balance buffers,
+against 9.46 ns on the ungated tree). The flow's constraints leave
+``scan_en`` and ``scan_mode`` free, so its repair also sees
+``scan_mode`` into the new clear pins of ``bvalid`` and ``rvalid``
+(recovery, -3.339 ns) and ``scan_en`` into the scan enables of the
+``aclk`` flops (-3.619 ns at ``rvalid``). In sign-off's functional mode both ports are held at 0, so
+neither path exists there.
