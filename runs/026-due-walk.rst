@@ -104,6 +104,13 @@ does not. Run 025's revision A had 130 overflow in the same band on the
 earlier netlist. The stage went on to its repairs, so the bar of no
 overflow before detailed routing is not met for A.
 
+``026-tmu_a-congestion.png`` shows revision A's registers by unit on the
+tree database with the 186 congested cells of the router's tenth
+iteration in red (``scripts/unit_map.tcl`` and ``scripts/unit_map.py``).
+They stand in four columns across the full height of the band west of the
+middle column, where every east-west route of the band passes between the
+macro rows.
+
 Revision B's worst path before the last repair round (a session of its
 own on the stage's database, global-route parasitics, the flow's
 constraints) runs from channel 0's ``advance_current`` through the grant
@@ -116,3 +123,32 @@ against 9.46 ns on the ungated tree). The flow's constraints leave
 (recovery, -3.339 ns) and ``scan_en`` into the scan enables of the
 ``aclk`` flops (-3.619 ns at ``rvalid``). In sign-off's functional mode both ports are held at 0, so
 neither path exists there.
+
+Setup at ss_100C_1v60 on global-route parasitics, from the stage's log of
+revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - WNS (ns)
+     - TNS (ns)
+   * - before the last repair round
+     - -1.735
+     - -592.7
+   * - after the last repair round
+     - -1.428
+     - -51.9
+   * - after the antenna rounds (130 cells)
+     - -1.663
+     - -93.4
+   * - after the closing ``repair_design`` (the stage's database)
+     - -2.551
+     - -95.4
+
+Hold at the end of the stage reads -0.560 ns, and the global antenna check
+finds 2 nets. The closing ``repair_design``, kept in commit c075f61 because
+it gained 0.5 to 0.8 ns on run 025's global routes, cost revision A 0.9 ns
+of worst slack here through its incremental route, so its gain is not
+repeatable.
