@@ -152,3 +152,34 @@ finds 2 nets. The closing ``repair_design``, kept in commit c075f61 because
 it gained 0.5 to 0.8 ns on run 025's global routes, cost revision A 0.9 ns
 of worst slack here through its incremental route, so its gain is not
 repeatable.
+
+Revision B's stage, from its log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - step
+     - WNS (ns)
+     - TNS (ns)
+   * - before the last repair round
+     - -3.687
+     - -1,132.4
+   * - after the last repair round
+     - -6.016
+     - -1,733.2
+   * - after the antenna rounds (258 cells)
+     - -6.197
+     - -1,717.0
+   * - after the closing ``repair_design`` (the stage's database)
+     - -4.268
+     - -1,437.6
+
+Hold at the end of the stage reads -1.000 ns, and the global antenna check
+finds 2 nets. In B the last repair round's incremental route lost 2.3 ns,
+as revision A's did in run 024, and the closing ``repair_design`` won back
+1.9 ns of it. The stages took 3 h 25 min (A) and 3 h 37 min (B), most of
+it in the two ``repair_timing`` calls and their hold repairs: 5,973 s and
+2,807 s in A, 2,510 s and 7,624 s in B. Neither database meets the bar of timing nearly met before detailed
+routing; both went on to it, so that the route's convergence on this
+netlist is read in the same run.

@@ -441,6 +441,26 @@ names the flow changes that it made.
      - 0 after 15 passes
      - not read
      - 7aa4906
+   * - 026
+     - tmu_a
+     - synthesis to detailed route with the due walk and the run 025 flow, from an empty build folder; detailed route running when landed
+     - -2.551 at global route after the closing repair_design (-1.428 after the last repair)
+     - -95.4 (global route)
+     - -0.560 (global route)
+     - 126
+     - DRT_A
+     - not read
+     - ed4da71
+   * - 026
+     - tmu_b
+     - as revision A; STAGE_B
+     - -3.687 at global route before the last repair
+     - -1,132.4 (global route)
+     - -2.484 (global route)
+     - 0
+     - DRT_B
+     - not read
+     - ed4da71
 
 Each run has a record of its own in this folder:
 
@@ -537,3 +557,9 @@ Each run has a record of its own in this folder:
   route to -6.685 ns, and sizing on that database was found to recover most
   of it; the ECO's hold step tried on run 023's and run 024's routed
   databases of B.
+* Run 026, both levels from synthesis on the RTL with the walk's due rule
+  and the AXI valid clear (ed4da71), with the run 025 flow: the function
+  checks pass, the floorplan check's density item corrected for the pin
+  channels' tap cells, revision A's first global route with 126 overflow
+  in the z-channel band, the walk loop at -3.687 ns on revision B's global
+  route; neither level reached sign-off when the work landed.
