@@ -448,17 +448,17 @@ names the flow changes that it made.
      - -95.4 (global route)
      - -0.560 (global route)
      - 126
-     - DRT_A
+     - running when landed
      - not read
      - ed4da71
    * - 026
      - tmu_b
-     - as revision A; STAGE_B
+     - as revision A; detailed route running when landed
      - -3.687 at global route before the last repair
      - -1,132.4 (global route)
      - -2.484 (global route)
      - 0
-     - DRT_B
+     - running when landed
      - not read
      - ed4da71
 
