@@ -278,7 +278,9 @@ survivor was read against the RTL; none was proved equivalent by the tool
 within its time limit, so the reasons below are the project's own reading,
 not a proof, except where a row names a proof target. On the RTL of commit c2e9dea, whose compare loop was written
 differently, the draw held survivor 4 in place of 29; its reading is kept
-below.
+below. On the RTL of commit ed4da71 with the bench of commit 4c7f69b the
+check catches 30 of 30 and 19 of 20. The one survivor is the sorter's
+group-ready term, numbered 97 in that draw and 98 below.
 
 .. list-table::
    :header-rows: 1
@@ -313,12 +315,12 @@ below.
    * - 93
      - ``acknowledge`` stuck at 0 in the AXI slave's wait state, in the logic
        of ``s_axi_rdata`` only (``tmu_axi_slave``)
-     - The state still moves on; only the read-data register differs, and
-       only in a cycle where ``acknowledge`` and ``core_blocked`` are high
-       together: it is cleared there and loaded with the response one aclk
-       cycle later, before ``s_axi_rvalid`` rises. The value differs only
-       while ``s_axi_rvalid`` is low, where the interface leaves the data
-       free, so no test of the interface can tell the two apart.
+     - Caught since commit 4c7f69b (number 94 in the draw of commit
+       ed4da71). Only the read-data register differs: a read that a core
+       reset cuts short with SLVERR keeps the last read's data instead of
+       0. Interface 4.1 states that such a read returns 0 and that the
+       response fields hold between responses, and bench
+       ``test=core_reset`` checks both on the pins.
    * - 98
      - ``next_valid[RECORDS-1] || end_valid`` stuck at 1 in the sorter's
        group-ready term (``tmu_sorter``)

@@ -26,17 +26,25 @@ Run 026 (record 026) builds both levels from this RTL in an empty build
 folder with the flow of run 025. At the README commit of this paragraph:
 
 - Function: `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
-  passes (commit 458542a; mutants again after commit 4c7f69b: 30 of 30,
-  19 of 20). `make ci` passed 14 of 15 steps in 18 min 44 s on commit
-  458542a; the floorplan step of revision A failed on its density item,
-  which counted the pin channels' tap cells into the core's top bin
-  (mended in commit 00544d7; 58.9% in A, 59.7% in B).
-- Revision B: global route without overflow; the stage's readings and
-  the detailed route are in record 026.
+  passes on commit 458542a and again with the bench of commit 4c7f69b
+  (mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
+  branches). `make ci` passed 15 of 15 steps in 21 min 37 s on commit
+  afd60f8, from an empty CI folder beside both levels' detailed routes.
+  Its first run (commit 458542a) had failed the floorplan step of
+  revision A on its density item, which counted the pin channels' tap
+  cells into the core's top bin (mended in commit 00544d7; 58.9% in A,
+  59.7% in B).
+- Revision B: global route without overflow. Its stage ended at
+  -4.268 ns (TNS -1,437.6 ns, hold -1.000 ns): the last repair round's
+  incremental route took it from -3.687 to -6.016 ns, and the closing
+  `repair_design` won back 1.9 ns. Its detailed route was running when
+  this work landed.
 - Revision A: its first global route ends with 126 overflow after 30
   iterations, in single global-routing cells of the z-channel band that
   hold a met4 strap (record 026), against the bar of none before detailed
-  routing; the stage went on.
+  routing. Its stage ended at -2.551 ns (-1.428 ns after the last repair
+  round; the closing `repair_design` cost 0.9 ns here). Its detailed route
+  was running when this work landed.
 
 The last whole sign-off run is run 024's revision B, on the RTL before this
 change (commit 7aa4906, run record 024): `SIGNOFF FAIL tmu_b`, with setup
@@ -92,8 +100,10 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- No level of run 026 has reached sign-off when this README was written;
-  record 026 gives the stage each level reached.
+- No level of run 026 had reached sign-off when this work landed; record
+  026 gives the stage each level reached. The global-route stage takes
+  about 3.5 hours a level, most of it in hold repair, and its last repair
+  round's incremental route costs revision B 2.3 ns of worst slack.
 - Revision A's first global route overflows (126) in the z-channel band,
   against the bar of none before detailed routing (record 026).
 - Setup on the walk loop: on revision B's global route of run 026 the
