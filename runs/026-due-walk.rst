@@ -183,3 +183,35 @@ it in the two ``repair_timing`` calls and their hold repairs: 5,973 s and
 2,807 s in A, 2,510 s and 7,624 s in B. Neither database meets the bar of timing nearly met before detailed
 routing; both went on to it, so that the route's convergence on this
 netlist is read in the same run.
+
+6 Detailed route
+================
+
+Both detailed routes started from their global-route stages (A at 19:32,
+B at 19:44 UTC, seven threads each), and read, pass by pass,
+
+.. code-block:: text
+
+   A: 84977 42487 39762        (three passes by 21:07 UTC)
+   B: 92143 50355 47544        (three passes by 21:07 UTC)
+
+when this work landed, each pass taking 20 to 30 minutes (run 024:
+87,582, 45,311, 42,305 in A and 79,279, 40,033, 36,217 in B). They were left running; their results, the fill, the ECO's
+hold step and the GDS are for the next record.
+
+7 Not done in this run
+======================
+
+* No sign-off run of either level: neither final database existed when
+  this work landed. ``make check-scan``, ``make check-pins``, the final
+  floorplan check, the hand-off views (``make handoff``, ``make
+  check-views``) and the pin table were not run on run 026's databases.
+* The bar of no overflow before detailed routing is not met in revision
+  A (126), and neither level's global route is near timing closure
+  (-2.551 ns in A, -4.268 ns in B).
+* Revision A's global-route overflow is located (the strap cells of the
+  band west of the middle column) but not explained against revision B,
+  whose band has the same geometry and a slightly higher cell density.
+* The writing of the hand-off views with the clock tree marked as built
+  (commit 875bda9) was tried on a copy of revision B's tree database and
+  a small routed design only, not on a final database.

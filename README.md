@@ -38,13 +38,14 @@ folder with the flow of run 025. At the README commit of this paragraph:
   -4.268 ns (TNS -1,437.6 ns, hold -1.000 ns): the last repair round's
   incremental route took it from -3.687 to -6.016 ns, and the closing
   `repair_design` won back 1.9 ns. Its detailed route was running when
-  this work landed.
+  this work landed (47,544 violations after three passes).
 - Revision A: its first global route ends with 126 overflow after 30
   iterations, in single global-routing cells of the z-channel band that
   hold a met4 strap (record 026), against the bar of none before detailed
   routing. Its stage ended at -2.551 ns (-1.428 ns after the last repair
   round; the closing `repair_design` cost 0.9 ns here). Its detailed route
-  was running when this work landed.
+  was running when this work landed (39,762 violations after three
+  passes).
 
 The last whole sign-off run is run 024's revision B, on the RTL before this
 change (commit 7aa4906, run record 024): `SIGNOFF FAIL tmu_b`, with setup
