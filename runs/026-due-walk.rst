@@ -184,6 +184,34 @@ it in the two ``repair_timing`` calls and their hold repairs: 5,973 s and
 routing; both went on to it, so that the route's convergence on this
 netlist is read in the same run.
 
+Both stage databases were read once more in a session of their own with
+the constraints as signed off (``constraints/func.sdc`` with the clock tree
+marked as built, global-route parasitics, ss_100C_1v60, one thread;
+``scripts/stage_timing.tcl``, whose header gives the command):
+
+.. code-block:: text
+
+   A: setup WNS -2.551 ns, TNS -86.2 ns; hold WNS -0.560 ns
+      worst: u_pid_weights[2] SRAM dout0[3] (falling edge, 6.25 ns)
+             -> u_register_file.response_data[3]: 26 wire buffers
+             (7.3 ns of wire) from the table at the east core edge
+      next:  channel 0 and 2 reference_count / reference_head, -1.4 to -1.7 ns
+      hold:  channel 0 layer 1 queue slots, -0.43 to -0.56 ns
+   B: setup WNS -4.268 ns, TNS -1,204.4 ns; hold WNS -1.000 ns
+      worst: u_event_control.walk_last -> channel 1 advance_low[13]:
+             a hold delay cell on walk_last (dlygate4sd3_1, 1.632 ns),
+             then 41 cells and wire buffers; capture 0.4 ns before launch
+      next:  channel 1 advance_low and channel 2 advance_high, -2.9 to -4.2 ns
+      clock: the clk port's net in B reads 0.722 pF and a 5.42 ns slew
+             on global-route parasitics (A: 0.254 pF, 1.07 ns); common to
+             launch and capture, so it adds no skew, but its slew is read
+             again at sign-off
+
+So the two revisions fail on different paths of the same netlist: A on the
+half-cycle table read-back, which its placement spreads over the die's
+width, B on the walk loop, where the hold repair put a 1.6 ns delay cell on
+the loop's launch net.
+
 6 Detailed route
 ================
 
