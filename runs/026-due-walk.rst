@@ -243,3 +243,55 @@ hold step and the GDS are for the next record.
 * The writing of the hand-off views with the clock tree marked as built
   (commit 875bda9) was tried on a copy of revision B's tree database and
   a small routed design only, not on a final database.
+
+8 Clock arrivals of revision B's global route
+=============================================
+
+``scripts/clock_arrivals.tcl`` lists the late rising arrival at every
+``CLK`` pin of revision B's global-route stage database (functional
+constraints, tree as built, global-route parasitics, slow corner with the
+5% late derate), and ``scripts/clock_arrivals.py`` groups them by unit.
+Excerpt (ns):
+
+.. code-block:: text
+
+       mean    least   latest  count  group
+      2.572    2.510    3.140     94  u_axi_slave                 (aclk)
+      8.482    8.482    8.482      1  channel 1 u_queue_gate
+      9.091    9.091    9.091      1  channel 2 u_queue_gate
+     10.393   10.270   10.996    462  u_tracklet_path.g_link[]
+     10.438   10.236   11.023   1289  u_tracklet_path.u_match
+     10.460   10.279   10.937    243  u_tracklet_path.u_event_control
+     10.547   10.315   11.023    905  u_track_assembly
+     11.114   10.958   11.411     75  channel 1 advance_low
+     11.368   11.367   11.368      4  channel 0 reference_count
+     11.611   10.799   12.314    248  channel 0 g_layer[3].slot
+     11.882   11.711   12.000     75  channel 2 advance_low
+     12.010   11.996   12.048      4  channel 2 reference_count
+
+The ungated registers arrive at about 10.4 ns, the walk registers behind
+the z-channels' queue gates from 10.8 to 12.05 ns (channel 2 the latest),
+and the queue slots from 10.6 to 12.3 ns. The insertion delay is thus 10
+to 12 ns in a 12.5 ns period. Of it, the ``clk`` port's net takes 3.8 ns
+with a 5.42 ns slew: in revision B the port (driven by the constraints'
+``buf_2``) reaches four tree roots over 0.722 pF on these estimates,
+against 0.254 pF in A. The ungated tree then passes seven ``delaybuf``
+cells (1.9 ns), which the tree builder's level balancing put ahead of the
+register tree to match the gated branches. With the constraints' 5% early
+and late derates, the 6 to 8 ns of clock path that a launch and a capture
+do not share costs a path between two branches about 0.7 to 1.0 ns, on
+top of the 0.375 ns uncertainty: channel 1's ``advance_low[13]`` reads
+10.961 ns late and 9.918 ns early. The same report gives 9.2 ns of skew
+between the earliest register at the fast corner and the latest at the
+slow one (``report_clock_latency``), which is no skew of one corner but
+shows the spread.
+
+Measures that these readings point to, none tried in this run: one root
+buffer at the ``clk`` pin, so that the port drives one short net; a tree
+without the register tree's delay chain (the gates' branches built
+shorter instead of the ungated branch made longer), since every
+nanosecond of insertion costs about 0.1 ns of derate on a path between
+branches; and, for revision A's worst path, a register for the table
+read-back beside the tables: one more ``clk`` cycle for a table read,
+which the interface's bound of 32 ``aclk`` cycles an access allows
+(section 4.1), but an RTL change that needs both levels laid out again.
