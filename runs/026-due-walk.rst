@@ -215,34 +215,127 @@ the loop's launch net.
 6 Detailed route
 ================
 
-Both detailed routes started from their global-route stages (A at 19:32,
-B at 19:44 UTC, seven threads each), and read, pass by pass,
+Both detailed routes started from their global-route stages at 19:32 (A)
+and 19:44 UTC (B), seven threads each, and were stopped at the end of the
+session that started them (A after three passes, B after three). The next
+session found the build folder intact and resumed both with ``make finish
+LEVEL=tmu_X NETLIST_READY=1 NUM_CORES=7``, whose content keys took the
+saved global-route databases, at 21:35 UTC; the router started over from
+its first pass and read the same counts as before, pass by pass.
+
+Revision A, violations after each pass:
 
 .. code-block:: text
 
-   A: 84977 42487 39762        (three passes by 21:07 UTC)
-   B: 92143 50355 47544        (three passes by 21:07 UTC)
+   84977 42487 39762 14586 6686 3591 2218 1486 1131 726 322 213 162 150 112
+   84 79 87 67 59 57 57 32 32 32 36 36 32 32 32 32 32 6 6 6, then 4 to pass 64
 
-when this work landed, each pass taking 20 to 30 minutes (run 024:
-87,582, 45,311, 42,305 in A and 79,279, 40,033, 36,217 in B). They were left running; their results, the fill, the ECO's
-hold step and the GDS are for the next record.
+The route ended after all 64 passes with 4 violations (3 h 15 min): met5
+shorts to the straps on two nets over the south-east corner of
+``u_buffer[5]``'s SRAM (x 1,552 to 1,595 um, y 834 to 890 um; the macro
+spans x 1,201.98 to 1,681.76 um, y 826.88 to 1,224.38 um). ``net28439``
+runs from ``wire28441`` at (1,820.7, 903.0) um to ``_090612_`` at
+(1,606.3, 753.4) um and ``net31603`` from ``wire31605`` at (1,564.9,
+794.2) um to ``wire31604`` at (1,702.0, 897.6) um: both cross the macro's
+corner, where only met5 is free between the straps, as in runs 021 and 022.
+The router's own antenna check reads 304 nets. The ECO at the start of the
+finish stage reroutes the nets that this report names.
 
-7 Not done in this run
-======================
+Revision B, violations after each pass, when this work landed (02:34
+UTC, pass 18 running, 17 to 20 minutes a pass from pass 13 on):
 
-* No sign-off run of either level: neither final database existed when
-  this work landed. ``make check-scan``, ``make check-pins``, the final
-  floorplan check, the hand-off views (``make handoff``, ``make
-  check-views``) and the pin table were not run on run 026's databases.
-* The bar of no overflow before detailed routing is not met in revision
-  A (126), and neither level's global route is near timing closure
-  (-2.551 ns in A, -4.268 ns in B).
-* Revision A's global-route overflow is located (the strap cells of the
-  band west of the middle column) but not explained against revision B,
-  whose band has the same geometry and a slightly higher cell density.
-* The writing of the hand-off views with the clock tree marked as built
-  (commit 875bda9) was tried on a copy of revision B's tree database and
-  a small routed design only, not on a final database.
+.. code-block:: text
+
+   92143 50355 47544 19733 10687 6810 4739 3754 2982 2565 1505 1131 763 522 207
+   129 111 111
+
+Revision A's finish stage (the ECO's hold step, one round) read, on its
+own extraction of the routed database with the flow's constraints:
+
+.. code-block:: text
+
+   before repair: setup WNS -1.447 ns (TNS -15.4 ns), hold WNS -0.550 ns (342 endpoints),
+                  5 slew and 2 capacitance misses
+   after repair:  260 new cells, 515 nets rerouted (with net28439 and net31603)
+   detailed route of the ECO: 7,923 violations in its first pass, 0 after its
+                  last (55 min)
+   final:         setup WNS -3.287 ns (TNS -79.9 ns), hold WNS 0.025 ns,
+                  42 slew and 9 capacitance misses; the router's antenna
+                  check 315 nets
+
+So the ECO's reroute mended the four met5 shorts and the hold misses and
+cost 1.8 ns of worst setup slack, through one of its hold cells (section
+7). The stage took 1 h 7 min and ended at 01:53
+UTC. The routed database before the ECO (``5_route.odb``) read 1.8 ns
+better in setup on the same extraction; it was not signed off.
+
+
+7 Sign-off and checks of revision A
+===================================
+
+Run at 01:54 UTC on the final database (``signoff run signoff/tmu_a.toml
+--out build/signoff/tmu_a -j 7``, 27 minutes), then ``make check-scan``,
+``make check-floorplan STAGE=6_final``, ``make handoff`` and ``make
+check-views`` for revision A:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tmu_a (not signed off): 22 passed; failed: crossings, routing, lvs;
+     open: antenna, slack, clocks, electrical, record
+   FAIL crossings  aresetn to u_axi_slave.s_axi_bvalid and s_axi_rvalid: no [[crossing]] entry
+   FAIL routing    nothing fails under the pending row tmu_a:routing: remove the row
+   FAIL lvs        nothing fails under the pending row tmu_a:lvs: remove the row
+   OPEN slack      setup -3.2875 ns, crossbar stream[43] to channel 2's reference_count[0];
+                   50 of 25,592 endpoints, TNS -79.93 ns; hold -0.097 ns (ss), -0.050 ns (tt),
+                   -0.046 ns (ff) on 4 to 5 scan_in ports into scan inputs
+   OPEN clocks     core_clk port skew 0.815 ns (306 of 503 port registers over 0.5 ns);
+                   clock slew 152.59 ps on 9 of 12,499 pins (tt)
+   OPEN electrical ss: 42 slew pins (worst 4.835 ns at wire30199/A), 9 capacitance pins
+                   (worst hold40647/X 321.1 fF against 100.7)
+   OPEN antenna    315 nets (met3 ratios up to 873 against 400)
+   PASS            lock, design, size, structure, bench, grid, placement, equiv, coverage,
+                   macros, parasitics, corners, exceptions, constrained, sdc, gatesim, rtl,
+                   power, ir, mutants, drc, goals
+   check-scan      PASS, 12,499 scan flops in 16 chains
+   check-floorplan every item PASS on 6_final
+   check-views     files, view_sdc (func and shift: both clocks propagated, 1,274 port
+                   delays with reference pins), lef_ports, pin_edges, liberty, sdc PASS;
+                   synthesis FAIL (no view of revision B yet); timing FAIL at every
+                   corner: the models in a top with the repository's constraints miss
+                   hold on the link inputs by 5.743 ns (ss) and setup on the result
+                   outputs by 1.618 ns (ss)
+
+``026-tmu_a-layout.png`` is revision A's final GDS (``scripts/layout_picture.py``).
+
+The routed database of revision A is thus clean in routing, drc and lvs,
+and the two pending rows that stood for its met5 shorts since run 021 are
+removed. The crossings failure is the AXI valid clear of commit ed4da71,
+which no sign-off run had read before (the function runs of this change
+run only lock, design, bench, coverage and mutants): ``aresetn`` now
+reaches the two valid flops' clear pins besides the synchronizer. The
+sign-off configuration of both levels lists it with scheme ``other`` and
+its reason (assertion asynchronous, release through the synchronizer,
+timed as recovery and removal; the bench's ``test=axi_reset``); a run of
+``crossings`` alone with that entry (``--out
+build/signoff-crossings/tmu_a``) passes 4 of 4 items, and notes the entry
+as listed and not verified.
+
+The worst setup path starts at the crossbar's ``stream[43]``, whose output
+now drives ``hold40647``, a ``dlygate4sd3_1`` that the ECO's hold step
+inserted (it is not in ``5_route.odb``) ahead of ``wire30199``, a
+``buf_16`` with 24 loads: after the ECO's reroute the delay cell drives
+321 fF and takes 4.53 ns with a 4.76 ns slew. That one cell is the 1.8 ns
+that the ECO cost, and it is also the worst slew and capacitance pin. The
+ECO's hold repair buffered the driver of a net whose setup-critical loads
+share it with the hold-failing ones, and its estimate before the reroute
+did not see the load. The hold misses left are on ``scan_in`` ports,
+whose input budget the ECO does not time (it times the flow's
+constraints).
+
+The views' timing item fails because the block's clock insertion (the
+about 7.7 ns from the clock port's edge to a register in A on the
+global route's estimates) stands between the clock port and
+every port register, and the check's top has no clock tree to cancel it.
 
 8 Clock arrivals of revision B's global route
 =============================================
@@ -295,3 +388,21 @@ branches; and, for revision A's worst path, a register for the table
 read-back beside the tables: one more ``clk`` cycle for a table read,
 which the interface's bound of 32 ``aclk`` cycles an access allows
 (section 4.1), but an RTL change that needs both levels laid out again.
+
+9 Not done in this run
+======================
+
+* Revision B's detailed route had not ended when this work landed, so
+  its finish stage, sign-off, scan and floorplan checks and views, ``make
+  check-pins`` and the pin table were not run on run 026. It runs its
+  finish stage without the ECO (``SKIP_ECO=1``), chosen for the session's
+  time, once its route ends.
+* The bar of no overflow before detailed routing is not met in revision
+  A (126), and neither level's global route is near timing closure
+  (-2.551 ns in A, -4.268 ns in B); revision A's route still ended with
+  four violations, which the ECO's reroute mended.
+* Revision A's global-route overflow is located (the strap cells of the
+  band west of the middle column) but not explained against revision B,
+  whose band has the same geometry and a slightly higher cell density.
+* The ECO's hold cell on the crossbar's ``stream[43]`` (section 7) was
+  found after the stage; no ECO round mends it in this run.

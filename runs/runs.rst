@@ -443,22 +443,22 @@ names the flow changes that it made.
      - 7aa4906
    * - 026
      - tmu_a
-     - synthesis to detailed route with the due walk and the run 025 flow, from an empty build folder; detailed route running when landed
-     - -2.551 at global route after the closing repair_design (-1.428 after the last repair)
-     - -95.4 (global route)
-     - -0.560 (global route)
+     - synthesis to GDS with the due walk and the run 025 flow, from an empty build folder (detailed route resumed in a second session from the saved global route), the ECO's hold step; sign-off FAIL: crossings (the AXI valid clear, now listed), open antenna, slack, clocks, electrical; routing, drc and lvs pass
+     - -3.288 (sign-off, 50 endpoints; -1.447 on the ECO's extraction before its reroute); -2.551 at global route
+     - -79.93
+     - -0.097 (ss), -0.050 (tt), -0.046 (ff), scan_in ports
      - 126
-     - running when landed
+     - 4 after 64 passes (met5 shorts over u_buffer[5]); 0 after the ECO's route
      - not read
      - ed4da71
    * - 026
      - tmu_b
-     - as revision A; detailed route running when landed
-     - -3.687 at global route before the last repair
-     - -1,132.4 (global route)
-     - -2.484 (global route)
+     - as revision A; detailed route running when landed, to be finished without the ECO (SKIP_ECO=1)
+     - -4.268 at global route after the closing repair_design (-3.687 before the last repair)
+     - -1,437.6 (global route)
+     - -1.000 (global route)
      - 0
-     - running when landed
+     - 111 after 18 passes (running)
      - not read
      - ed4da71
 
@@ -562,4 +562,7 @@ Each run has a record of its own in this folder:
   checks pass, the floorplan check's density item corrected for the pin
   channels' tap cells, revision A's first global route with 126 overflow
   in the z-channel band, the walk loop at -3.687 ns on revision B's global
-  route; neither level reached sign-off when the work landed.
+  route; revision A to sign-off (setup -3.288 ns through one hold cell of
+  the ECO, routing, drc and lvs clean, the AXI valid clear's crossing
+  listed), revision B's detailed route still running when the work
+  landed.

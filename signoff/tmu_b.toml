@@ -56,6 +56,13 @@ reason = "scan flops are swapped in before placement and stitched by location af
 # ============================================================================
 
 [[crossing]]
+scheme = "other"
+from   = ["aresetn"]
+to     = ["u_axi_slave.s_axi_bvalid", "u_axi_slave.s_axi_rvalid"]
+modes  = ["func"]
+reason = "the AXI slave's two valid flops are cleared by aresetn AND the AXI reset synchronizer's output (interface, section 6.2): the clear asserts asynchronously with aresetn and is released only when the synchronizer's output rises on an aclk edge, so the release is timed as recovery and removal from that register; the bench's test=axi_reset checks both valids at every change while aresetn is low"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "aresetn"]
 modes  = ["func"]

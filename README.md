@@ -13,7 +13,7 @@ slave loads windows, thresholds and tables. It is one flat sky130hd block with
 ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 `tmu_a` (full outline) and `tmu_b` (a strip along the north edge ceded).
 
-![Revision B's final GDS of run 024, not signed off (ten SRAMs, the top metals over the core)](runs/024-tmu_b-layout.png)
+![Revision A's final GDS of run 026, not signed off (ten SRAMs, the top metals over the core)](runs/026-tmu_a-layout.png)
 
 **Status: not signed off.** No level has a `SIGNOFF PASS`. The RTL is that
 of commit ed4da71 (78,960 cells after synthesis): a current reference of the
@@ -23,35 +23,43 @@ reference of a walked event is walked within its slot, and the AXI slave's
 in `runs/runs.rst`, with one record per run in `runs/`.
 
 Run 026 (record 026) builds both levels from this RTL in an empty build
-folder with the flow of run 025. At the README commit of this paragraph:
+folder with the flow of run 025. The figures below come from the run's
+databases as they stood when the commit that last changed this paragraph
+landed:
 
 - Function: `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
   passes on commit 458542a and again with the bench of commit 4c7f69b
   (mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
   branches). `make ci` passed 15 of 15 steps in 21 min 37 s on commit
-  afd60f8, from an empty CI folder beside both levels' detailed routes.
-  Its first run (commit 458542a) had failed the floorplan step of
-  revision A on its density item, which counted the pin channels' tap
-  cells into the core's top bin (mended in commit 00544d7; 58.9% in A,
-  59.7% in B).
-- Revision B: global route without overflow. Its stage ended at
-  -4.268 ns (TNS -1,437.6 ns, hold -1.000 ns): the last repair round's
-  incremental route took it from -3.687 to -6.016 ns, and the closing
-  `repair_design` won back 1.9 ns. Its detailed route was running when
-  this work landed (47,544 violations after three passes).
-- Revision A: its first global route ends with 126 overflow after 30
-  iterations, in single global-routing cells of the z-channel band that
-  hold a met4 strap (record 026), against the bar of none before detailed
-  routing. Its stage ended at -2.551 ns (-1.428 ns after the last repair
-  round; the closing `repair_design` cost 0.9 ns here). Its detailed route
-  was running when this work landed (39,762 violations after three
-  passes).
+  afd60f8, from an empty CI folder.
+- Revision A, to GDS with the ECO's hold step: `SIGNOFF FAIL tmu_a`.
+  Routing, drc and lvs pass (the met5 shorts of earlier runs are gone,
+  and their pending rows removed), as do the function, equivalence,
+  gate-level, power, IR and grid checks. Open: setup -3.288 ns on 50
+  endpoints (TNS -79.93 ns), whose worst path runs through one
+  `dlygate4sd3_1` that the ECO's hold step put on the crossbar's
+  `stream[43]` and that drives 321 fF after the reroute (4.53 ns; before
+  the ECO the same extraction read -1.447 ns); hold -0.097 ns on four
+  `scan_in` ports; core_clk port skew 0.815 ns; clock slew 152.6 ps on 9
+  pins; 42 slew and 9 capacitance pins; 315 antenna nets. `crossings`
+  failed on the AXI valid clear, which no earlier sign-off had read; both
+  configurations now list it, and `crossings` alone passes with the entry.
+  `make check-scan` (16 chains, 12,499 flops) and `make check-floorplan
+  STAGE=6_final` pass. `make handoff` wrote the views; `make check-views`
+  passes `view_sdc` (both clocks propagated, 1,274 port delays with
+  reference pins) and fails `synthesis` (no views of B) and `timing` (the
+  models in a top without a clock tree miss hold on the link inputs by
+  5.7 ns, the block's clock insertion).
+- Revision B: its global route has no overflow and ended at -4.268 ns.
+  Its detailed route was still running when this work landed (111
+  violations after 18 passes); it then goes to GDS without the ECO
+  (`SKIP_ECO=1`), chosen for the session's time. No sign-off, views or pin
+  comparison of B exist for run 026.
 
-The last whole sign-off run is run 024's revision B, on the RTL before this
-change (commit 7aa4906, run record 024): `SIGNOFF FAIL tmu_b`, with setup
--0.234 ns on 33 endpoints, hold -0.187 ns on 2, clock slew 151.4 ps on 9
-pins, 42 slew and 57 capacitance pins, 375 antenna nets, and grid,
-routing, ir, drc and lvs passing their items.
+The last whole sign-off run of revision B is run 024's, on the RTL before
+this change (commit 7aa4906, run record 024): `SIGNOFF FAIL tmu_b`, with
+setup -0.234 ns on 33 endpoints, hold -0.187 ns on 2, clock slew 151.4 ps
+on 9 pins, 42 slew and 57 capacitance pins, 375 antenna nets.
 
 ## Targets and results
 
@@ -70,13 +78,13 @@ estimate.
 | starting utilization A / B | 42% / 47% | 42.2% / 47.0% (scan flops counted) | run 026 | met |
 | density at first placement | no bin over 60% | 58.9% (A), 59.7% (B) | run 026, `make check-floorplan STAGE=3_3_place_gp`, commit 00544d7 | met |
 | global-route overflow | none | B: 0; A: 126 after 30 iterations | run 026 | met in B, not in A |
-| setup and hold, routed, every mode and corner | slack 0 | run 024, B (earlier RTL): setup -0.234 ns (33 endpoints), hold -0.187 ns (ss), -0.081 ns (tt), -0.048 ns (ff) | run 024 (B), 7aa4906 | not met |
-| DRC, LVS, antennas | none | run 024, B: `drc`, `lvs`, `routing`, `grid` and `ir` pass their items; `antenna` 375 nets | run 024 (B) | not met |
+| setup and hold, routed, every mode and corner | slack 0 | A: setup -3.288 ns (50 endpoints), hold -0.097 ns (ss), -0.050 ns (tt), -0.046 ns (ff); B (run 024, earlier RTL): setup -0.234 ns, hold -0.187 ns | run 026 (A), ed4da71; run 024 (B), 7aa4906 | not met |
+| DRC, LVS, antennas | none | A: `drc`, `lvs`, `routing`, `grid` and `ir` pass; `antenna` 315 nets | run 026 (A), ed4da71 | not met (antennas) |
 | static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate from the SRAMs' typical Liberty power | signoff `ir`, run 021 | met (estimate) |
 | line and branch coverage | 90% | 99.8% of lines, 99.2% of branches | signoff `coverage`, 458542a | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is the sorter's group-ready term, proved invisible by `make prove-sorter`) | signoff `mutants`, 4c7f69b | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, ed4da71 | met |
-| scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops at placement | run 026, `make check-floorplan` | met at placement |
+| scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops; `make check-scan` shifts through every chain of A's final database | run 026, `make check-floorplan`, `make check-scan` (A) | met (A); B not read |
 
 The design is one flat block, so no hierarchical timing applies: every
 timing figure is of the flat netlist.
@@ -101,25 +109,33 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- No level of run 026 had reached sign-off when this work landed; record
-  026 gives the stage each level reached. The global-route stage takes
-  about 3.5 hours a level, most of it in hold repair, and its last repair
-  round's incremental route costs revision B 2.3 ns of worst slack.
+- No level is signed off. Revision A of run 026 fails on setup, hold,
+  clocks, electrical and antennas (above); revision B of run 026 had not
+  reached sign-off when this work landed. The global-route stage takes
+  about 3.5 hours a level, most of it in hold repair, and each late
+  incremental reroute (the last repair round, the ECO) costs 1.8 to 2.3 ns
+  of worst slack: in A's ECO through one hold delay cell on the
+  driver of a setup-critical net (record 026, section 7).
 - Revision A's first global route overflows (126) in the z-channel band,
   against the bar of none before detailed routing (record 026).
-- Setup on the walk loop: on revision B's global route of run 026 the
-  worst path runs from channel 0's `advance_current` through the grant to
-  channel 2's `walked`, 12.4 ns of data path on global-route parasitics,
-  launched 2.0 ns later than it is captured (the queue gate's subtree
-  against the ungated tree). Three attempts at the setup cause (runs 016,
-  019, 021) and two more (runs 022, 023) have missed it; what limits it
-  is the loop's span across the three z-channels and the late nets routed
-  with detours.
-- Hold, clock slew, electrical and antennas after routing: run 024's
-  revision B figures above stand until run 026's sign-off.
-- Hand-off views and the pin table: no view set of the current RTL
-  exists; the views of runs 018 and 024 are of earlier netlists and fail
-  `view_sdc`. Release 1.0 is not made, because no level is signed off.
+- Setup: on revision B's global route the worst path runs from the event
+  control's `walk_last` behind a 1.6 ns hold delay cell into channel 1's
+  window registers (-4.268 ns), and on A's from a table's read data to
+  the register file's response register across the die (-2.551 ns).
+  Record 026, section 8 reads the clock tree of B: 10 to 12 ns of
+  insertion in a 12.5 ns period (3.8 ns of it on the `clk` port's net,
+  seven level-balancing delay cells on the ungated tree), so the 5%
+  derates cost a path between two branches 0.7 to 1.0 ns. Three attempts
+  at the setup cause (runs 016, 019, 021) and two more (runs 022, 023)
+  have missed it; the measures that record 026 names (one root buffer at
+  the clock pin, a shorter tree, the table read-back registered beside
+  the tables) are not tried.
+- Hand-off views and the pin table: revision A's views of run 026 exist
+  in the build folder and pass `view_sdc`, but `check-views` fails their
+  `timing` item (the block's clock insertion) and `synthesis` (no views
+  of B); `make check-pins` and `make pins-doc` were not run on run 026, so
+  `doc/pins.rst` is still that of run 021. Release 1.0 is not
+  made, because no level is signed off.
 - The share of tracks fully gathered fell from 81% to 40% with the due
   rule: at full occupancy reference i is walked by cycle i of its slot
   and sees the layer entries up to i + 2 at most (specification, section
