@@ -251,7 +251,10 @@ by cycle and checked with a small model of the walk.
        released through the synchronizer. The handshake registers stay
        synchronous (interface 6.2, specification 6.3).
      - bench ``test=axi_reset``: bvalid and rvalid at 0 at every point
-       while aresetn is low, with a response presented when aresetn falls
+       while aresetn is low, with a response presented when aresetn falls;
+       sign-off's ``crossings`` lists the clear with scheme ``other`` and
+       its reason, which the command takes without verifying (run record
+       026, section 7)
    * - V6
      - The latency table added up to 89 cycles.
      - minor
