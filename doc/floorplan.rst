@@ -667,6 +667,14 @@ revision B inserted 5 hold buffers and one delay cell, rerouted 427 nets
 and routed clean in 37 minutes; sign-off's slack check of the result read
 hold +0.031 ns at every corner, func and shift, against -0.032 ns (tt) and
 -0.015 ns (ff) before, and setup -2.073 ns against -2.070 ns.
+On run 026's revision A the same step added 260 cells and rerouted 515
+nets: hold rose from -0.550 to +0.025 ns on the ECO's extraction, but
+setup fell from -1.447 to -3.287 ns, all of it through one
+``dlygate4sd3_1`` that the hold repair put at the output of the
+crossbar's ``stream[43]``, ahead of a wire buffer with 24 loads, and that
+drives 321 fF after the reroute (run record 026, section 7). The step
+estimates the new cells' loads before the reroute and has no repair of
+slew or capacitance after it, so a delay cell on a long net is not seen.
 
 8 Global routing
 ================
