@@ -34,7 +34,12 @@ its scan flop. The figures change with every synthesis.
 -----------
 
 The main sizes of both revisions are given in the table below. All sizes are
-in um, and the die origin is at its south-west corner.
+in um, and the die origin is at its south-west corner. The table and the
+derivation of section 1.2 give the figures of an earlier netlist; the same
+steps on run 026's netlist give dies of 3,131.22 x 1,357.28 um (A) and
+3,131.22 x 1,305.60 um (B), a strip of 19 rows (51.68 um), and a starting
+utilization of 42.2% and 47.0% (``make check-floorplan``, run record 026;
+Suva-TMU pin table).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +414,7 @@ The clock, reset and scan control pins lie at the centre of the middle on
 the south edge, and ``scan_out`` follows east of them within the middle.
 The AXI pins lie over the middle on the north edge, above the AXI slave and
 register file. The north pins have the same x in both revisions and lie on
-each revision's own north edge, 48.96 um lower in revision B.
+each revision's own north edge, 51.68 um lower in revision B in run 026.
 ``make check-pins`` compares the two revisions' databases pin by pin.
 
 4 Power grid

@@ -448,16 +448,17 @@ chip's limit.
 ============
 
 Revision B cedes a strip of the full die width along the north edge to the
-readout buffer. The strip is 18 rows (48.96 um) high and holds about a
-tenth of revision A's free area (Suva-TMU floorplan and power grid, section
-1.2). The die of revision B is therefore 3,128.92 x 1,305.60 um, against
-3,128.92 x 1,354.56 um in revision A. Both revisions are built from the same
+readout buffer. The strip holds about a tenth of revision A's free area
+(Suva-TMU floorplan and power grid, section 1.2); on the netlist of run 026
+it is 19 rows (51.68 um) high, and the die of revision B is 3,131.22 x
+1,305.60 um, against 3,131.22 x 1,357.28 um in revision A (Suva-TMU pin
+table). Both revisions are built from the same
 synthesized netlist, and every macro stands at the same place in both. No
 macro or halo lies in the strip, because the halo above the north row ends
 1.38 um below the north core edge of revision B.
 
 The pins of revision B against those of revision A are given in the table
-below, as placed in run 014.
+below, as placed in run 026.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +479,7 @@ below, as placed in run 014.
    * - north
      - 120
      - the same x and order as in revision A, moved down with the edge by
-       48.96 um (pin centres at y = 1,304.60 um instead of 1,353.56 um)
+       51.68 um (pin centres at y = 1,304.60 um instead of 1,356.28 um)
 
 ``make check-pins`` compares the two revisions' final databases pin by pin.
 Up to run 024 the north feed points of revision B were fewer than those of

@@ -453,12 +453,12 @@ names the flow changes that it made.
      - ed4da71
    * - 026
      - tmu_b
-     - as revision A; detailed route running when landed, to be finished without the ECO (SKIP_ECO=1)
-     - -4.268 at global route after the closing repair_design (-3.687 before the last repair)
-     - -1,437.6 (global route)
-     - -1.000 (global route)
+     - as revision A, to GDS without the ECO (SKIP_ECO=1, for the session's time); sign-off OPEN: antenna, slack, clocks, electrical; crossings, routing, drc and lvs pass
+     - -3.471 (sign-off, 869 endpoints); -4.268 at global route
+     - -948.9
+     - -0.616 (ss), -0.376 (tt), -0.228 (ff)
      - 0
-     - 111 after 18 passes (running)
+     - 0 after 36 passes
      - not read
      - ed4da71
 
@@ -564,5 +564,7 @@ Each run has a record of its own in this folder:
   in the z-channel band, the walk loop at -3.687 ns on revision B's global
   route; revision A to sign-off (setup -3.288 ns through one hold cell of
   the ECO, routing, drc and lvs clean, the AXI valid clear's crossing
-  listed), revision B's detailed route still running when the work
-  landed.
+  listed), revision B to sign-off without the ECO (setup -3.471 ns on the
+  walk loop, no outright failure), hand-off views of both levels (their
+  timing read-back fails on the clock insertion), the pin comparison and
+  the pin table.

@@ -45,21 +45,19 @@ landed:
   failed on the AXI valid clear, which no earlier sign-off had read; both
   configurations now list it, and `crossings` alone passes with the entry.
   `make check-scan` (16 chains, 12,499 flops) and `make check-floorplan
-  STAGE=6_final` pass. `make handoff` wrote the views; `make check-views`
-  passes `view_sdc` (both clocks propagated, 1,274 port delays with
-  reference pins) and fails `synthesis` (no views of B) and `timing` (the
-  models in a top without a clock tree miss hold on the link inputs by
-  5.7 ns, the block's clock insertion).
-- Revision B: its global route has no overflow and ended at -4.268 ns.
-  Its detailed route was still running when this work landed (111
-  violations after 18 passes); it then goes to GDS without the ECO
-  (`SKIP_ECO=1`), chosen for the session's time. No sign-off, views or pin
-  comparison of B exist for run 026.
-
-The last whole sign-off run of revision B is run 024's, on the RTL before
-this change (commit 7aa4906, run record 024): `SIGNOFF FAIL tmu_b`, with
-setup -0.234 ns on 33 endpoints, hold -0.187 ns on 2, clock slew 151.4 ps
-on 9 pins, 42 slew and 57 capacitance pins, 375 antenna nets.
+  STAGE=6_final` pass. The hand-off views are written (see the open
+  items for `make check-views`).
+- Revision B, to GDS without the ECO (`SKIP_ECO=1`, chosen for the
+  session's time, so no hold repair after routing): its global route had
+  no overflow and its detailed route ended clean after 36 passes.
+  `SIGNOFF OPEN tmu_b`: no check fails outright; crossings, routing, drc,
+  lvs and the rest pass, and open stay setup -3.471 ns on 869 endpoints
+  (TNS -948.9 ns; the walk loop from `walk_last`, behind a 1.6 ns hold
+  delay cell), hold -0.616 ns (ss) on 11 endpoints, port skew 0.600 ns on
+  5 of 501 port registers, the `clk` port's net at 556.7 fF with a
+  4.2 ns slew at the tree root, and 351 antenna nets. `make check-scan`
+  and `make check-floorplan STAGE=6_final` pass, and so do `make
+  check-pins` (the two revisions' pins) and `make check-views-case`.
 
 ## Targets and results
 
@@ -78,13 +76,13 @@ estimate.
 | starting utilization A / B | 42% / 47% | 42.2% / 47.0% (scan flops counted) | run 026 | met |
 | density at first placement | no bin over 60% | 58.9% (A), 59.7% (B) | run 026, `make check-floorplan STAGE=3_3_place_gp`, commit 00544d7 | met |
 | global-route overflow | none | B: 0; A: 126 after 30 iterations | run 026 | met in B, not in A |
-| setup and hold, routed, every mode and corner | slack 0 | A: setup -3.288 ns (50 endpoints), hold -0.097 ns (ss), -0.050 ns (tt), -0.046 ns (ff); B (run 024, earlier RTL): setup -0.234 ns, hold -0.187 ns | run 026 (A), ed4da71; run 024 (B), 7aa4906 | not met |
-| DRC, LVS, antennas | none | A: `drc`, `lvs`, `routing`, `grid` and `ir` pass; `antenna` 315 nets | run 026 (A), ed4da71 | not met (antennas) |
+| setup and hold, routed, every mode and corner | slack 0 | A: setup -3.288 ns (50 endpoints), hold -0.097 ns (ss); B (no ECO): setup -3.471 ns (869 endpoints), hold -0.616 ns (ss) | run 026, ed4da71 | not met |
+| DRC, LVS, antennas | none | both: `drc`, `lvs`, `routing`, `grid` and `ir` pass; `antenna` 315 nets (A), 351 (B) | run 026, ed4da71 | not met (antennas) |
 | static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate from the SRAMs' typical Liberty power | signoff `ir`, run 021 | met (estimate) |
 | line and branch coverage | 90% | 99.8% of lines, 99.2% of branches | signoff `coverage`, 458542a | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is the sorter's group-ready term, proved invisible by `make prove-sorter`) | signoff `mutants`, 4c7f69b | met |
 | four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, ed4da71 | met |
-| scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops; `make check-scan` shifts through every chain of A's final database | run 026, `make check-floorplan`, `make check-scan` (A) | met (A); B not read |
+| scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops; `make check-scan` shifts through every chain of both final databases | run 026, `make check-floorplan`, `make check-scan` | met |
 
 The design is one flat block, so no hierarchical timing applies: every
 timing figure is of the flat netlist.
@@ -110,8 +108,8 @@ Closed:
 Open (each in `signoff/pending` where the sign-off command judges it):
 
 - No level is signed off. Revision A of run 026 fails on setup, hold,
-  clocks, electrical and antennas (above); revision B of run 026 had not
-  reached sign-off when this work landed. The global-route stage takes
+  clocks, electrical and antennas, revision B stays open on the same
+  subjects (above). The global-route stage takes
   about 3.5 hours a level, most of it in hold repair, and each late
   incremental reroute (the last repair round, the ECO) costs 1.8 to 2.3 ns
   of worst slack: in A's ECO through one hold delay cell on the
@@ -130,12 +128,16 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   have missed it; the measures that record 026 names (one root buffer at
   the clock pin, a shorter tree, the table read-back registered beside
   the tables) are not tried.
-- Hand-off views and the pin table: revision A's views of run 026 exist
-  in the build folder and pass `view_sdc`, but `check-views` fails their
-  `timing` item (the block's clock insertion) and `synthesis` (no views
-  of B); `make check-pins` and `make pins-doc` were not run on run 026, so
-  `doc/pins.rst` is still that of run 021. Release 1.0 is not
-  made, because no level is signed off.
+- Hand-off views: both levels' views of run 026 exist in the build
+  folder (`make handoff`) and pass `view_sdc` on the final databases (both
+  clocks propagated, every port delay with a reference pin), `synthesis`
+  (one netlist) and the abstract items, but `make check-views` fails its
+  `timing` item at every corner: in a top without a clock tree the
+  block's clock insertion of 8 to 12 ns turns into a hold miss of the link
+  inputs (-5.7 ns in A, -7.3 ns in B at ss) and a setup miss of the result
+  outputs (-1.6 and -2.9 ns). `make check-pins` passes and `doc/pins.rst`
+  is generated from run 026's final databases. Release 1.0 is not made,
+  because no level is signed off.
 - The share of tracks fully gathered fell from 81% to 40% with the due
   rule: at full occupancy reference i is walked by cycle i of its slot
   and sees the layer entries up to i + 2 at most (specification, section
