@@ -68,8 +68,9 @@ of the top-level testbench), and run records are in ``runs/``.
        the real hits of four tracks.
      - serious
      - A channel holds its reference while an unfinished layer shows no hit
-       above the window, until the reference is due in the cycle of its
-       walk slot that equals its index (interface 5.4).
+       above the window, unless its walk slot has no spare cycle left or
+       its full reference queue meets an arriving reference (interface
+       5.4).
      - bench ``test=walk`` (noise case) and ``test=workload``
    * - R7
      - Back-to-back full events mix leftovers of one event with the next.
@@ -540,12 +541,12 @@ The findings are listed below.
      - Pin sides corrected from the macros' abstracts (floorplan 2.1).
      - floorplan 2.1
 
-8 Walk of full events
-=====================
+8 Walk of full and sparse events
+================================
 
-A full event was worked cycle by cycle through the walk as the RTL and the
-reference model built it, after both revisions had been laid out. The
-finding changed the walk rule and is listed below.
+A full event and then three sparse events were worked cycle by cycle through
+the walk as the RTL and the reference model built it, after both revisions
+had been laid out. The findings changed the walk rule and are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -568,9 +569,31 @@ finding changed the walk rule and is listed below.
        back-to-back full events, held references also filled the reference
        queue and were discarded.
      - serious
-     - A current reference is due from the cycle of its walk slot that
-       equals its index and is then ready whatever its layers show, so
-       reference i is walked by cycle i of the slot and no reference of a
-       walked event is lost (interface 5.4, specification 4).
-     - bench ``test=walk`` (that full event: 64 tracks, no reference lost)
-       and ``test=workload``
+     - The walk slot keeps a spare count, its cycles left minus the
+       references still to walk. When it is 0 and no channel is ready, the
+       current reference with the lowest index walks, and a full reference
+       queue walks its head when a reference arrives for it. No reference
+       of a walked event is lost (interface 5.4, specification 4).
+     - bench ``test=walk`` (that full event: 64 tracks, no reference lost),
+       ``test=random`` (the full-queue walk occurs in seeds 1 and 2) and
+       ``test=workload``
+   * - W2
+     - The first fix of W1 made a reference due in the cycle of its slot
+       that equals its index and walked it then whatever its layers
+       showed. A lone reference at 1000 was walked in the slot's first
+       cycle, when its queues held the entries at 870, 880 and 890 only,
+       and the event with the hit at 1000 on every other layer (position
+       half-widths 5, TRACK 6) gave no track instead of a six-layer one.
+       Three references with eight low tracklets ahead of their hits on
+       layer 5 gave no tracks instead of three, and a reference with four
+       layer-1 tracklets (TRACK 1) lost its hit at 1000.
+     - serious
+     - The spare count of W1 replaced the due rule, so a reference is
+       walked before its layers are finished only where waiting would
+       leave a reference unwalked or discarded. The three events give
+       their full tracks. In full events the slot has no spare cycle, so
+       the workload's share of tracks gathered whole stays at 40% (81%
+       before W1, when 10.7% of the workload's references were lost;
+       specification 3.3). This share is open.
+     - bench ``test=walk`` (the three events, each seen failing on the
+       RTL of the due rule) and ``test=workload``

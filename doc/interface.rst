@@ -600,19 +600,41 @@ an entry of the current event in that cycle (entry i with i below the layer's
 tracklet count), steered to this channel or not, and that entry's projected
 position is not above the current reference's window.
 
-A current reference with index i is due from cycle i of its walk slot. In
-each cycle a channel whose current reference is due is ready, whatever its
-layers show. A channel with a current reference that is not yet due is ready
-unless it holds. It holds when some unfinished layer has no above entry
-among its first PREFETCH_DEPTH entries, except that a layer queue whose
-first PREFETCH_DEPTH entries are all in window forces the channel ready (a
-queue with fewer than PREFETCH_DEPTH entries never forces). Among the ready
-channels the one whose reference has the lowest reference index walks. At
-most one reference is walked per cycle in the whole unit.
+A channel with a current reference is ready unless it holds. It holds when
+some unfinished layer has no above entry among its first PREFETCH_DEPTH
+entries, except that a layer queue whose first PREFETCH_DEPTH entries are all
+in window forces the channel ready (a queue with fewer than PREFETCH_DEPTH
+entries never forces).
 
-By these rules reference i is walked in cycle i of its walk slot at the
-latest (specification, section 4), so every reference of a walked event is
-walked within its slot.
+Each walk slot keeps a spare count, the number of its remaining cycles that
+can still pass without a walk. A reference-layer entry passes in the cycle in
+which it is at the channel inputs, and it is taken when a channel's reference
+rows hold its zrow (section 5.5). For an event of N reference-layer
+tracklets, the spare count in cycle 0 is L - N + m, where m is the number of
+entries 0 to 2 that no channel takes. From each cycle c of the slot to the
+next, it falls by 1, and it rises by 1 when a reference is walked in cycle c
+and by 1 when entry c + 3 of the event passes in cycle c and no channel takes
+it. The spare count is therefore the cycles left, counting the current one,
+minus the current references in the reference queues and the
+reference-layer entries of the event that have not yet passed. An entry that
+has not yet passed counts as a reference whether or not a channel will take
+it, because its zrow is not known before it passes.
+
+Exactly one channel, or none, walks in each cycle, chosen in this order:
+
+1. A channel whose reference queue is full (eight entries at the start of
+   the cycle) while a reference arrives for it in this cycle walks. Each
+   reference goes to one channel, so at most one channel meets this.
+2. Otherwise, among the ready channels the one whose reference has the lowest
+   reference index walks.
+3. Otherwise, when the spare count is 0, the channel whose current reference
+   has the lowest reference index walks.
+
+A reference is thus walked before its layers are finished only when its
+queue would otherwise discard an arriving reference, or when a cycle without
+a walk would leave a current reference unwalked at the slot's end. The spare
+count never falls below 0, and every reference of a walked event is walked
+within its slot (specification, section 4).
 
 At the end of each cycle the queues change as follows. Each layer queue drops
 its leading below entries (a below entry behind an entry that is not below
@@ -623,14 +645,13 @@ appended behind the remaining entries. If a layer queue is full even so,
 the arriving entry is discarded and ``HIT_LOST_COUNT`` increments once for
 each channel that discards it.
 
-A reference is lost when it arrives at a full reference queue, or when it
-leaves its queue at the end of its walk slot without being walked. A lost
-reference sets the references-lost bit of its event's trigger word and adds
-to ``REFERENCE_LOST_COUNT``. The walk leaves no reference for the end of
-its slot, and a reference queue holds at most three references at the start
-of a cycle besides the one arriving, so it never fills. No reference is
-therefore lost, and the references-lost bit and ``REFERENCE_LOST_COUNT`` are
-0 for every event. The loss logic is kept as a check of the walk. A
+A reference is lost when it arrives at a full reference queue and the
+queue's head is not walked, or when it leaves its queue at the end of its
+walk slot without being walked. A lost reference sets the references-lost bit
+of its event's trigger word and adds to ``REFERENCE_LOST_COUNT``. By the
+rules above neither happens, so the references-lost bit and
+``REFERENCE_LOST_COUNT`` are 0 for every event. The loss logic is kept as a
+check of the walk. A
 reference that no channel's reference rows hold is not walked, is not lost
 and is not counted.
 
@@ -737,8 +758,8 @@ event that is not delayed by an earlier one is given in the table below.
      - cycle n + 6
    * - walk slot
      - cycles n + 9 to n + 72
-   * - reference i walked, at the latest
-     - cycle n + 9 + i
+   * - every reference walked, at the latest
+     - cycle n + 72
    * - last walked reference's candidate hits registered
      - n + 73
    * - trigger word and records at the east edge

@@ -393,11 +393,11 @@ each walked event's result arrives on time.
 3.2 Throughput
 --------------
 
-The walk handles one reference per cycle in the whole unit, and the read
-slots never overlap. Reference i of an event is walked by cycle i of its
-walk slot (section 4), so every reference of a walked event is walked within
-the slot, and full events that close 64 cycles apart are walked back to back
-without a gap. An event that closes sooner is walked when its largest
+The walk handles at most one reference per cycle in the whole unit, and the
+read slots never overlap. A reference waits for its hits only while the walk
+slot has spare cycles (section 4), so every reference of a walked event is
+walked within the slot, and full events that close 64 cycles apart are walked
+back to back without a gap. An event that closes sooner is walked when its largest
 layer count fits in the cycles left before its fixed end (interface, section
 5.3). The four buffer slots hold an event from its first write to the end of
 its read slot, which is at most 65 cycles after its close. A steady stream of
@@ -408,11 +408,24 @@ and is not provided.
 3.3 Share of tracks gathered
 ----------------------------
 
-The hold rule lets a reference wait for hits that are still arriving until
-it is due (section 4). A due reference is walked with the layer entries that
-have reached its queues, which for reference i are at most the entries up to
-i + 2. At full occupancy a track whose hits come later in their layer streams
-therefore loses them. The share of tracks that keep every hit at the
+A reference waits for hits that are still arriving while a layer holds it
+(interface, section 5.4), as long as its walk slot has spare cycles and its
+reference queue is not full while another reference arrives. In a sparse
+event a reference can therefore wait until every layer stream has passed its
+window. An event of N references in a slot of L cycles has L - N spare
+cycles. At full occupancy (64 references in a slot of 64 cycles) it has none,
+so one reference is walked in every cycle. Reference i arrives three cycles
+before cycle i of the slot, so at most three references wait at the start of
+any cycle, whatever the choice among them. A reference is then walked with
+the layer entries that have reached its queues, and a track whose hits come
+later in their layer streams loses them.
+
+More waiting at full occupancy would need more than one walk in some cycles.
+Every walk can give a candidate, and the track assembly takes one candidate
+per cycle, because each candidate reads both ports of the coefficient table
+and of every weight table (section 5). A candidate's layer count is not known
+before its hits have arrived, so the slot must keep one cycle for every
+reference still to walk. The share of tracks that keep every hit at the
 workload's occupancy is measured by the reference model in the sustained
 workload run and is given for each prefetch depth in section 4.1 (40% at
 depth 4).
@@ -420,20 +433,23 @@ depth 4).
 4 The window walk
 =================
 
-The walk rules are given in the interface document, section 5.4. A current
-reference is due from the cycle of its walk slot whose number, counted from
-0, equals its index, and a due reference is ready whatever its layers show.
-This bounds the walk of every reference. Reference i reaches its channel in
-cycle T + i, three cycles before cycle i of its slot. If every reference
-below i has been walked by its own due cycle, reference i is at the head of
-its channel's reference queue in cycle i and has the lowest index of the
-references not yet walked, so it is walked in that cycle at the latest. By
-induction over i, an event of N references in a walk slot of L >= N cycles
-is walked whole. No reference is left for the flush at the slot's end, and a
-reference queue holds at most three references at the start of a cycle
-besides the one arriving, so none is discarded at a full queue. The
-reference losses of the interface are still detected and counted as a check,
-and they read 0.
+The walk rules are given in the interface document, section 5.4. A reference
+is walked before its layers are finished only when its reference queue is
+full while another reference arrives for it, or when the walk slot has no
+spare cycle left and no channel is ready. The spare count bounds the walk of
+every reference. In cycle c of a slot of L cycles it equals L - c minus the
+references still to walk, where every reference-layer entry that has not yet
+passed the channel inputs counts as one. A cycle without a walk lowers it by
+1. In a cycle in which it is 0, L - c references are still to walk, and at
+most N - c - 3 of them have not yet arrived (none once c + 3 >= N), so at
+least one current reference stands in a reference queue, and one is walked.
+The count therefore never falls below 0, and in the slot's last cycle at
+most one reference is left to walk, which is walked. An event of N
+references in a walk slot of L >= N cycles is thus walked whole, and no
+reference is left for the flush at the slot's end. A full reference queue
+walks its head in a cycle in which a reference arrives for it, so no
+reference is discarded. The reference losses of the interface are still
+detected and counted as a check, and they read 0.
 
 The walk loop closes in one cycle and is never pipelined. In each cycle and
 for each channel and layer the loop holds:
@@ -443,15 +459,21 @@ for each channel and layer the loop holds:
   groups,
 - the leading count of below entries and the advance of the queue's head
   pointer,
-- the hold, force and due terms of the channel and the grant among three
+- the hold and force terms of the channel and the grant among three
   channels by reference index, whose pairwise order is computed from
   registers.
 
-The event control delivers the number of the walk slot's next cycle
-(``next_walk_cycle``, 6 bits, 0 for the slot's first cycle), and each
-channel registers with its two heads whether each head's index is at most
-that number. The due flags therefore come straight from registers, and the
-ready of each head gains one OR term.
+The spare count is a 7-bit register beside the grant (``tmu_walk_grant``).
+The event control carries L - N of each read slot down the walk line and
+delivers it in the cycle before the walk slot begins. The untaken entries 0
+to 2 of each event are counted apart for each tag, because with walk slots
+of one or two cycles they can pass before the slot of the previous event has
+loaded. A channel's full-queue term (``urgent``) and whether its head is
+current come from registers, and so does the spare count, so the grant forms
+the full-queue choice, the lowest current head and the zero test beside the
+classification. Only ready is late, and it passes one gate level more than
+under a grant by ready alone. The count's next value takes the OR of the
+grant into one register.
 
 The bounds of both heads that the next cycle can see (the head kept and the
 head after a walk) are computed and registered in every cycle in which the
@@ -483,9 +505,11 @@ to the grant itself. Pid and deflection of the compared entries are read
 from the queue slots in the cycle after the walk, because the compared
 window still stands in its slots then.
 
-The reference queue has eight entries, of which the due rule uses at most
-four. Each layer queue holds PREFETCH_DEPTH + 3 entries in a circular
-buffer, of which the first PREFETCH_DEPTH are compared. No entry moves: a
+The reference queue has eight entries. It fills only where its references
+wait in an event with spare cycles, and a full queue walks its head in the
+cycle in which the next reference arrives. Each layer queue holds
+PREFETCH_DEPTH + 3 entries in a circular buffer, of which the first
+PREFETCH_DEPTH are compared. No entry moves: a
 drop or the slot-end flush advances the head pointer, and an append writes
 at the tail. The three extra entries hold the tracklets that arrive
 during the walk's lag of three cycles behind the stream, and those of the next
@@ -554,7 +578,7 @@ tracks, so depth 4, the plan's value, is kept.
 
 The share of tracks fully gathered comes from the reference model in the
 sustained workload run (bench ``test=workload``), with the model and RTL set
-to each depth, under the walk rule with due references (section 4). The
+to each depth, under the walk rule of section 4. The
 cell counts were made on the RTL of commit 1309738, before the settings
 moved into their units; the RTL of run 013 has 77,102 cells at depth 4
 (section 2).

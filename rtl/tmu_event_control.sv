@@ -31,7 +31,7 @@ module tmu_event_control
   output logic [1:0]                             walk_tag,
   output logic                                   next_walk_active,
   output logic [1:0]                             next_walk_tag,
-  output logic [5:0]                             next_walk_cycle,
+  output logic [6:0]                             next_walk_spare,
   // A discard and a flush loss arrive one cycle after the cycle they count,
   // and the discard's tag in that cycle itself
   input  logic                                   reference_discarded,
@@ -381,13 +381,19 @@ module tmu_event_control
   // The walk slot repeats the read slot eight cycles later, so every walk
   // slot ends seven cycles after its read slot's fixed end. The same line
   // gives the slot tag and entry index of the stream at the z-channels, and
-  // the number of the walk slot's next cycle (0 in its first), which is the
-  // highest reference index that must be walked by the end of that cycle.
+  // L - N of a slot with N references, which the walk grant loads into its
+  // spare count.
   logic [WALK_DELAY:1]         line_active;
   logic [WALK_DELAY:1]         line_last;
   logic [WALK_DELAY:1][1:0]    line_tag;
   logic [WALK_DELAY:1][7:0]    line_event;
-  logic [WALK_DELAY-1:1][5:0]  line_index;
+  logic [STREAM_DELAY:1][5:0]  line_index;
+  logic [WALK_DELAY-1:1][6:0]  line_spare;
+  logic [6:0]                  read_spare;
+
+  // Only the value of a slot's first read cycle is used, in which
+  // sequence_remaining is L - 1.
+  assign read_spare = 7'(sequence_remaining) + 7'd1 - reading_tracklets[REFERENCE_LAYER];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -402,7 +408,8 @@ module tmu_event_control
   always_ff @(posedge clk) begin
     line_tag   <= {line_tag[WALK_DELAY-1:1], sequence_tag};
     line_event <= {line_event[WALK_DELAY-1:1], sequence_event};
-    line_index <= {line_index[WALK_DELAY-2:1], sequence_entry};
+    line_index <= {line_index[STREAM_DELAY-1:1], sequence_entry};
+    line_spare <= {line_spare[WALK_DELAY-2:1], read_spare};
   end
 
   assign next_stream_tag  = line_tag[STREAM_DELAY-1];
@@ -413,7 +420,7 @@ module tmu_event_control
   assign walk_tag         = line_tag[WALK_DELAY];
   assign next_walk_active = line_active[WALK_DELAY-1];
   assign next_walk_tag    = line_tag[WALK_DELAY-1];
-  assign next_walk_cycle  = line_index[WALK_DELAY-1];
+  assign next_walk_spare  = line_spare[WALK_DELAY-1];
 
   // ==========================================================================
   // Lost references and slot end

@@ -84,7 +84,7 @@ module tmu_tracklet_path
   logic [1:0]          walk_tag;
   logic                next_walk_active;
   logic [1:0]          next_walk_tag;
-  logic [5:0]          next_walk_cycle;
+  logic [6:0]          next_walk_spare;
   logic                reference_discarded;
   logic                flush_lost;
 
@@ -110,7 +110,7 @@ module tmu_tracklet_path
     .walk_tag            (walk_tag),
     .next_walk_active    (next_walk_active),
     .next_walk_tag       (next_walk_tag),
-    .next_walk_cycle     (next_walk_cycle),
+    .next_walk_spare     (next_walk_spare),
     .reference_discarded (reference_discarded),
     .discarded_tag       (stream_tag),
     .flush_lost          (flush_lost),
@@ -251,7 +251,11 @@ module tmu_tracklet_path
   // ==========================================================================
 
   logic [CHANNELS-1:0]                                             ready;
+  logic [CHANNELS-1:0]                                             head_current;
+  logic [CHANNELS-1:0]                                             urgent;
   logic [CHANNELS-1:0][5:0]                                        head_index;
+  logic [CHANNELS-1:0]                                             reference_taken;
+  logic                                                            reference_untaken;
   logic [CHANNELS-1:0]                                             grant;
   logic [CHANNELS-1:0]                                             channel_discarded;
   logic [CHANNELS-1:0]                                             channel_flush_lost;
@@ -266,10 +270,31 @@ module tmu_tracklet_path
   assign chain_first[0]     = '0;
   assign chain_hits[0]      = '0;
 
+  // References that no channel takes
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      reference_taken[c] = steer[c][REFERENCE_LAYER];
+    end
+  end
+
+  assign reference_untaken = stream[REFERENCE_LAYER].live && !(|reference_taken);
+
   tmu_walk_grant u_walk_grant (
-    .ready (ready),
-    .index (head_index),
-    .grant (grant)
+    .clk              (clk),
+    .reset            (reset),
+    .walk_active      (walk_active),
+    .walk_last        (walk_last),
+    .next_walk_active (next_walk_active),
+    .next_walk_tag    (next_walk_tag),
+    .next_walk_spare  (next_walk_spare),
+    .untaken          (reference_untaken),
+    .untaken_tag      (stream_tag),
+    .untaken_index    (stream_index),
+    .ready            (ready),
+    .current          (head_current),
+    .urgent           (urgent),
+    .index            (head_index),
+    .grant            (grant)
   );
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -293,7 +318,6 @@ module tmu_tracklet_path
       .walk_tag            (walk_tag),
       .next_walk_active    (next_walk_active),
       .next_walk_tag       (next_walk_tag),
-    .next_walk_cycle     (next_walk_cycle),
       .layer_current       (layer_current),
       .hit_valid           (hit_valid),
       .hit                 (hit),
@@ -302,6 +326,8 @@ module tmu_tracklet_path
       .stream_low          (stream_low),
       .position_window     (position_window),
       .ready               (ready[c]),
+      .head_current        (head_current[c]),
+      .urgent              (urgent[c]),
       .head_index          (head_index[c]),
       .walk                (grant[c]),
       .upstream_reference  (chain_reference[c]),

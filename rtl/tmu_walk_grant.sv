@@ -1,20 +1,109 @@
 // ============================================================================
-// tmu_walk_grant.sv  One walk per cycle, lowest reference index first
+// tmu_walk_grant.sv  Spare count and one walk per cycle
 // ============================================================================
 
 module tmu_walk_grant
   import tmu_pkg::*;
 (
+  input  logic                     clk,
+  input  logic                     reset,
+
+  input  logic                     walk_active,
+  input  logic                     walk_last,
+  input  logic                     next_walk_active,
+  input  logic [1:0]               next_walk_tag,
+  input  logic [6:0]               next_walk_spare,
+
+  // Reference at the channel inputs that no channel takes
+  input  logic                     untaken,
+  input  logic [1:0]               untaken_tag,
+  input  logic [5:0]               untaken_index,
+
   input  logic [CHANNELS-1:0]      ready,
+  input  logic [CHANNELS-1:0]      current,
+  input  logic [CHANNELS-1:0]      urgent,
   input  logic [CHANNELS-1:0][5:0] index,
   output logic [CHANNELS-1:0]      grant
 );
 
+  // ==========================================================================
+  // Spare count
+  // ==========================================================================
+
+  // Entries 0 to 2 of an event pass before its walk slot begins, and with
+  // short slots they can pass before the slot of an earlier event begins.
+  // Their untaken count is therefore kept for each tag until the slot loads.
+  // Entries from 3 on pass inside their own slot.
+  logic                     early;
+  logic                     running;
+  logic                     load;
+  logic [SLOTS-1:0][1:0]    pending;
+
+  assign early   = untaken && untaken_index < 6'd3;
+  assign running = untaken && !early;
+  assign load    = next_walk_active && (!walk_active || walk_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= '0;
+    end else begin
+      for (int t = 0; t < SLOTS; t++) begin
+        if (load && next_walk_tag == 2'(t)) begin
+          pending[t] <= '0;
+        end else if (early && untaken_tag == 2'(t)) begin
+          pending[t] <= pending[t] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Next values, so that the walk only selects among them
+  logic [6:0] spare;
+  logic       spare_zero;
+  logic [6:0] spare_start;
+  logic [6:0] spare_less;
+  logic [6:0] spare_more;
+  logic       walked;
+
+  assign spare_zero  = spare == '0;
+  assign spare_start = next_walk_spare + 7'(pending[next_walk_tag]) + 7'(early && untaken_tag == next_walk_tag);
+  assign spare_more  = spare + 7'd1;
+  assign walked      = |grant;
+
+  // Held at 0 as a safeguard, because the walk rule never lets it fall lower
+  assign spare_less = spare_zero ? '0 : spare - 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spare <= '0;
+    end else if (load) begin
+      spare <= spare_start;
+    end else if (walk_active) begin
+      if (walked) begin
+        spare <= running ? spare_more : spare;
+      end else begin
+        spare <= running ? spare : spare_less;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Grant
+  // ==========================================================================
+
   // The order of the head indices comes from registers and settles while
-  // the channels classify, so the grant is two gate levels after ready.
-  // Ready channels hold references of one event, whose indices differ, and
-  // the lower channel wins a tie anyway.
+  // the channels classify. The urgent and spare terms and the lowest current
+  // head also come from registers, so ready, the only late input, meets
+  // them in the last gate levels. Current heads belong to one event, whose
+  // indices differ, and the lower channel wins a tie.
   logic [CHANNELS-1:0][CHANNELS-1:0] first;
+  logic [CHANNELS-1:0]               lowest_current;
+  logic [CHANNELS-1:0]               fallback;
+  logic [CHANNELS-1:0]               ahead;
+  logic [CHANNELS-1:0]               alone;
+  logic                              no_urgent;
+
+  assign no_urgent = !(|urgent);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
 
@@ -26,14 +115,23 @@ module tmu_walk_grant
       end
     end
 
+    // ahead is set when no channel is urgent and no other ready channel has
+    // a lower index, and alone when no other channel is ready
     always_comb begin
-      grant[c] = ready[c];
+      lowest_current[c] = current[c];
+      ahead[c]          = no_urgent;
+      alone[c]          = 1'b1;
       for (int d = 0; d < CHANNELS; d++) begin
         if (d != c) begin
-          grant[c] = grant[c] && (!ready[d] || first[c][d]);
+          lowest_current[c] = lowest_current[c] && (!current[d] || first[c][d]);
+          ahead[c]          = ahead[c] && (!ready[d] || first[c][d]);
+          alone[c]          = alone[c] && !ready[d];
         end
       end
     end
+
+    assign fallback[c] = lowest_current[c] && spare_zero;
+    assign grant[c]    = urgent[c] || (ahead[c] && (ready[c] || (fallback[c] && alone[c])));
 
   end
 

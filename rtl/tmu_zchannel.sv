@@ -16,7 +16,6 @@ module tmu_zchannel
   input  logic [1:0]                                             walk_tag,
   input  logic                                                   next_walk_active,
   input  logic [1:0]                                             next_walk_tag,
-  input  logic [5:0]                                             next_walk_cycle,
 
   input  logic [OTHER_LAYERS-1:0]                                layer_current,
   input  logic [OTHER_LAYERS-1:0]                                hit_valid,
@@ -27,6 +26,8 @@ module tmu_zchannel
   input  logic [OTHER_LAYERS-1:0][9:0]                           position_window,
 
   output logic                                                   ready,
+  output logic                                                   head_current,
+  output logic                                                   urgent,
   output logic [5:0]                                             head_index,
   input  logic                                                   walk,
 
@@ -95,8 +96,6 @@ module tmu_zchannel
   reference_t                          advance_reference;
   logic                                stay_current;
   logic                                advance_current;
-  logic                                stay_due;
-  logic                                advance_due;
   logic [OTHER_LAYERS-1:0][14:0]       stay_low;
   logic [OTHER_LAYERS-1:0][14:0]       stay_high;
   logic [OTHER_LAYERS-1:0][14:0]       advance_low;
@@ -254,14 +253,10 @@ module tmu_zchannel
     if (reset) begin
       stay_current    <= 1'b0;
       advance_current <= 1'b0;
-      stay_due        <= 1'b0;
-      advance_due     <= 1'b0;
       advanced        <= 1'b0;
     end else begin
       stay_current    <= stay_present && next_walk_active && stay_reference_next.tag == next_walk_tag;
       advance_current <= advance_present && next_walk_active && advance_reference_next.tag == next_walk_tag;
-      stay_due        <= stay_reference_next.index <= next_walk_cycle;
-      advance_due     <= advance_reference_next.index <= next_walk_cycle;
       advanced        <= walk && !walk_last;
     end
   end
@@ -367,21 +362,17 @@ module tmu_zchannel
   // Hold, force and ready
   // ==========================================================================
 
-  // A current reference is due in cycle c of its walk slot (0 in the first)
-  // when its index is at most c, and a due reference is ready whatever its
-  // layers show. Reference i reaches the channel three cycles before cycle
-  // i of its slot, so by induction over i, with the lowest index walking
-  // among the ready channels, every reference i is walked by cycle i. An event of
-  // N references in a slot of L >= N cycles is thus walked whole, and no
-  // reference queue holds more than three references before a cycle's
-  // arrival (specification, section 4). The due flags are registered with the
-  // heads from the next cycle's number, so the walk loop only gains one OR
-  // term.
   logic [1:0] head_ready;
 
-  assign head_ready[0] = stay_current && (stay_due || (|forcing[0]) || !(|holding[0]));
-  assign head_ready[1] = advance_current && (advance_due || (|forcing[1]) || !(|holding[1]));
+  assign head_ready[0] = stay_current && ((|forcing[0]) || !(|holding[0]));
+  assign head_ready[1] = advance_current && ((|forcing[1]) || !(|holding[1]));
   assign ready         = advanced ? head_ready[1] : head_ready[0];
+
+  // The grant walks a held head when its full queue meets an arriving
+  // reference or the slot has no spare cycle left. Both flags come from
+  // registers, so they settle while the layers are classified.
+  assign head_current = advanced ? advance_current : stay_current;
+  assign urgent       = head_current && reference_full && reference_valid;
 
   // ==========================================================================
   // Window for the match selection
@@ -425,14 +416,15 @@ module tmu_zchannel
   // Losses
   // ==========================================================================
 
-  // By the due rule no reference of a walked event is flushed unwalked or
-  // meets a full queue; these losses remain as a check that reads 0.
-  // A reference walked in the last cycle is flushed but not lost. The
-  // losses of both outcomes of the walk are registered with the walk itself
-  // and selected one cycle later, so that the grant loads one flop here and
-  // no path from the walk loop reaches the event control. Each loss output
-  // is therefore valid one cycle after the cycle it counts, as the event
-  // control expects (specification, internal interfaces).
+  // The walk rule leaves no reference of a walked event for the flush and
+  // walks the head of a full queue that meets an arrival, so these losses
+  // are a check that reads 0. A reference walked in the last cycle is
+  // flushed but not lost. The losses of both outcomes of the walk are
+  // registered with the walk itself and selected one cycle later, so that
+  // the grant loads one flop here and no path from the walk loop reaches the
+  // event control. Each loss output is therefore valid one cycle after the
+  // cycle it counts, as the event control expects (specification, internal
+  // interfaces).
   logic [3:0] lost_if_walked;
   logic [3:0] lost_if_held;
   logic [3:0] lost_walked;

@@ -810,6 +810,12 @@ package tmu_model_pkg;
       return entry;
     endfunction
 
+    function int reference_channel(int zrow);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (zmask[channel][zrow]) return channel;
+      return -1;
+    endfunction
+
     function void walk_cycle(int cycle);
       tmu_event current = null;
       bit       has_reference [CHANNELS];
@@ -819,6 +825,8 @@ package tmu_model_pkg;
       int       slot_cycle;
       int       passed = -1;
       bit       reference_done;
+      bit       arrives [CHANNELS];
+      int       spare = 0;
 
       if (stream.size() > 0 && cycle >= stream[0].stream_start + WALK_LAG) current = stream[0];
       if (current != null) begin
@@ -830,18 +838,40 @@ package tmu_model_pkg;
         if (passed < WALK_LAG) passed = -1;
       end
 
-      // Classify, hold, force and due
+      // References arriving from the crossbar
+      for (int channel = 0; channel < CHANNELS; channel++) arrives[channel] = 0;
+      foreach (stream[stream_index]) begin
+        tmu_event source = stream[stream_index];
+        int       index  = cycle - source.stream_start;
+        int       target;
+        if (index < 0 || index >= source.count(REFERENCE_LAYER)) continue;
+        target = reference_channel(tracklet_zrow(source.tracklets[REFERENCE_LAYER][index]));
+        if (target >= 0) arrives[target] = 1;
+      end
+
+      // The spare count is counted afresh in every cycle instead of kept
+      // running, so that it checks the running count of the design.
+      if (current != null) begin
+        int queued     = 0;
+        int not_passed = current.count(REFERENCE_LAYER) - arriving;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          foreach (reference_queue[channel][position])
+            if (reference_queue[channel][position].tag == current.tag) queued++;
+        if (not_passed < 0) not_passed = 0;
+        spare = (current.read_end - current.read_start - slot_cycle) - queued - not_passed;
+        if (spare < 0)
+          fail($sformatf("model: spare count %0d in cycle %0d of the walk slot of event %0d",
+                         spare, slot_cycle, current.number));
+      end
+
+      // Classify, hold and force
       for (int channel = 0; channel < CHANNELS; channel++) begin
         int reference_position = 0;
         bit hold   = 0;
         bit forced = 0;
-        bit due    = 0;
         has_reference[channel] = (current != null) && (reference_queue[channel].size() > 0) &&
                                  (reference_queue[channel][0].tag == current.tag);
-        if (has_reference[channel]) begin
-          reference_position = reference_queue[channel][0].position;
-          due                = reference_queue[channel][0].index <= slot_cycle;
-        end
+        if (has_reference[channel]) reference_position = reference_queue[channel][0].position;
 
         for (int layer = 0; layer < LAYERS; layer++) begin
           int compared;
@@ -878,16 +908,33 @@ package tmu_model_pkg;
                          reference_position + window_position(layer);
           if (unfinished && !any_above) hold = 1;
         end
-        ready[channel] = has_reference[channel] && (due || !hold || forced);
+        ready[channel] = has_reference[channel] && (!hold || forced);
       end
 
-      if (current != null && current.number == trace_event) trace_cycle(cycle, current, has_reference, ready);
+      if (current != null && current.number == trace_event)
+        trace_cycle(cycle, current, has_reference, ready, spare);
 
-      // Grant by lowest reference index
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (!ready[channel]) continue;
-        if (walker < 0 || reference_queue[channel][0].index < reference_queue[walker][0].index)
+      // Grant to a full queue that a reference arrives for
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (has_reference[channel] && arrives[channel] && reference_queue[channel].size() == REFERENCE_DEPTH)
           walker = channel;
+
+      // Else the ready channel with the lowest reference index
+      if (walker < 0) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (!ready[channel]) continue;
+          if (walker < 0 || reference_queue[channel][0].index < reference_queue[walker][0].index)
+            walker = channel;
+        end
+      end
+
+      // Else, with no spare cycle, the lowest current reference
+      if (walker < 0 && current != null && spare == 0) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (!has_reference[channel]) continue;
+          if (walker < 0 || reference_queue[channel][0].index < reference_queue[walker][0].index)
+            walker = channel;
+        end
       end
       if (walker >= 0) walk_reference(current, walker);
 
@@ -968,15 +1015,16 @@ package tmu_model_pkg;
       previous_adjacent  = adjacent;
     endfunction
 
-    function void trace_cycle(int cycle, tmu_event current, bit has_reference [CHANNELS], bit ready [CHANNELS]);
+    function void trace_cycle(int cycle, tmu_event current, bit has_reference [CHANNELS], bit ready [CHANNELS],
+                              int spare);
       for (int channel = 0; channel < CHANNELS; channel++) begin
         string reference = "none";
         if (!has_reference[channel] && reference_queue[channel].size() == 0) continue;
         if (has_reference[channel])
           reference = $sformatf("%0d at %0d", reference_queue[channel][0].index,
                                 reference_queue[channel][0].position);
-        $display("model cycle %0d (T + %0d) channel %0d reference %0s ready %0d", cycle,
-                 cycle - current.stream_start, channel, reference, ready[channel]);
+        $display("model cycle %0d (T + %0d) channel %0d reference %0s ready %0d spare %0d", cycle,
+                 cycle - current.stream_start, channel, reference, ready[channel], spare);
         for (int layer = 0; layer < LAYERS; layer++) begin
           string text = "";
           if (layer == REFERENCE_LAYER) continue;
@@ -1133,6 +1181,8 @@ package tmu_model_pkg;
       done.result.word[8:6]  = 3'(records);
       done.result.word[14:9] = (ranked.size() > 63) ? 6'd63 : 6'(ranked.size());
       reference_lost_count  += done.references_lost;
+      if (done.references_lost > 0)
+        fail($sformatf("model: event %0d lost %0d references", done.number, done.references_lost));
       measure_gathering(done);
     endfunction
 

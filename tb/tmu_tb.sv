@@ -223,7 +223,7 @@ package tmu_stimulus_pkg;
     // until its last entry has passed, so that they walk in the last three
     // cycles of a 64-cycle walk slot. The 60 references between them are in
     // row 15, which no channel's reference rows may hold, so that the last
-    // three have indices 61 to 63 and are due in those cycles.
+    // three have indices 61 to 63.
     function void held_tail_event();
       clear_frame();
       add_hit(REFERENCE_LAYER, level_pid(9), 8, 0, -4000);
@@ -565,6 +565,8 @@ module tmu_tb;
   int          expect_seen [int];
   logic [15:0] pin_mask [int];
   logic [15:0] pin_value [int];
+  logic [63:0] record_mask [int];
+  logic [63:0] record_value [int];
 
   function automatic void schedule_access(tmu_access access, int edge_number);
     scheduled.push_back(access);
@@ -575,6 +577,12 @@ module tmu_tb;
     expect_mask[number]  = mask;
     expect_value[number] = value;
     expect_seen[number]  = 0;
+  endfunction
+
+  // Record `index` of an event, kept under key 4 number + index
+  function automatic void expect_record(int number, int index, logic [63:0] mask, logic [63:0] value);
+    record_mask[4 * number + index]  = mask;
+    record_value[4 * number + index] = value;
   endfunction
 
   // A trigger word fixed at an exact edge is checked on the pins as they
@@ -663,6 +671,17 @@ module tmu_tb;
                        east.event_number, east.word, expect_value[east.event_number],
                        expect_mask[east.event_number], describe_word(east.word)));
       expect_seen[east.event_number] = 1;
+    end
+    for (int index = 0; index < 4; index++) begin
+      int          key = 4 * east.event_number + index;
+      logic [63:0] record = item.trg_record[64 * index +: 64];
+      if (!record_mask.exists(key)) continue;
+      if (!item.trg_record_valid[index] || (record & record_mask[key]) != record_value[key])
+        fail($sformatf("event %0d record %0d valid=%0b %s, the case needs %016h under mask %016h",
+                       east.event_number, index, item.trg_record_valid[index], describe_record(record),
+                       record_value[key], record_mask[key]));
+      record_mask.delete(key);
+      record_value.delete(key);
     end
   endfunction
 
@@ -1176,8 +1195,12 @@ module tmu_tb;
     wait_edge(next_aclk_edge(edge_number) - 1);
   endtask
 
+  // The last counter read reaches the model one edge after its response,
+  // so the scheduled accesses are drained before the verdict.
   task automatic pass_run(bit events_sent);
     check_counters();
+    while (scheduled.size() > 0) @(negedge clk);
+    wait_model();
     foreach (expect_seen[number])
       if (!expect_seen[number]) fail($sformatf("event %0d of a directed case sent no trigger word", number));
     $display("run %s: %0d trigger words, %0d walked, %0d overrun, %0d dropped, %0d records",
@@ -1185,6 +1208,7 @@ module tmu_tb;
              model.dropped_events, model.records_sent);
     if (dut_words != model.words_sent) fail("trigger word count differs from the model");
     if (pin_mask.size() > 0) fail("a trigger word fixed at an edge was never checked");
+    if (record_mask.size() > 0) fail("a record of a directed case was never checked");
     if (events_sent) begin
       if (model.words_sent == 0) fail("no event was accepted");
       $display("FIGURE latency_cycles %0d", largest_latency);
@@ -1702,6 +1726,94 @@ module tmu_tb;
     stimulus.send_frame(length);
   endfunction
 
+  // Hit pattern and layer count of a record
+  localparam logic [63:0] SHAPE_MASK = 64'h1C00_1F00_0000_0000;
+
+  function automatic logic [63:0] track_shape(int pattern, int layers);
+    return {3'd0, 3'(layers), 13'd0, 5'(pattern), 40'd0};
+  endfunction
+
+  // An event of `tracks` tracks, every one sent as a record of one shape
+  function automatic void send_tracks(int tracks, int pattern, int layers);
+    expect_word(stimulus.events_placed, 16'h7FF8, {1'b0, 6'(tracks), 3'(tracks), 6'd0});
+    for (int index = 0; index < tracks; index++)
+      expect_record(stimulus.events_placed, index, SHAPE_MASK, track_shape(pattern, layers));
+    stimulus.send_frame(SLOT_ENTRIES);
+  endfunction
+
+  task automatic set_windows(int position_half);
+    for (int layer = 0; layer < LAYERS; layer++)
+      if (layer != REFERENCE_LAYER) set_window(layer, position_half, 127);
+  endtask
+
+  // References whose hits arrive after the walk slot has begun. Each
+  // waits until the streams have passed its window, so every hit is
+  // gathered. They run first, from the state that the core and AXI
+  // resets leave, and hold at prefetch depths 4 and 6.
+  task automatic run_wait_cases();
+    int pid = stimulus.level_pid(5);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      stimulus.factor[layer] = 128;
+      write_register(PROJECTION_ADDRESS + 16'(4 * layer), 32'd128);
+    end
+    write_register(ELECTRON_ADDRESS, 32'd0);
+    write_register(JET_ADDRESS, 32'd0);
+
+    // Every layer's hit behind three tracklets below the window, so that
+    // the hits are at the channel inputs in cycle 0
+    set_windows(5);
+    write_register(TRACK_ADDRESS, 32'd6);
+    start_events();
+    stimulus.clear_frame();
+    stimulus.add_hit(REFERENCE_LAYER, pid, 2, 0, 1000);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer == REFERENCE_LAYER) continue;
+      for (int hit = 0; hit < 3; hit++) stimulus.add_hit(layer, pid, 2, 0, 870 + 10 * hit);
+      stimulus.add_hit(layer, pid, 2, 0, 1000);
+    end
+    send_tracks(1, 5'h1F, 6);
+    stop_run();
+
+    // One reference in each channel. Link 5 sends eight tracklets of
+    // channel 0 below the windows ahead of the three hits, so each channel
+    // waits until link 5 has passed its window.
+    set_windows(15);
+    start_events();
+    stimulus.clear_frame();
+    for (int hit = 0; hit < 8; hit++) stimulus.add_hit(5, pid, 2, 0, 10 * hit);
+    for (int track = 0; track < CHANNELS; track++) begin
+      int zrows [3] = '{2, 8, 13};
+      for (int layer = 0; layer < LAYERS; layer++)
+        stimulus.add_hit(layer, pid, zrows[track], 0, 100 + 10 * track);
+    end
+    send_tracks(3, 5'h1F, 6);
+    stop_run();
+
+    // Layer 1 alone, its hit behind three tracklets below the window
+    set_windows(5);
+    write_register(TRACK_ADDRESS, 32'd1);
+    start_events();
+    stimulus.clear_frame();
+    stimulus.add_hit(REFERENCE_LAYER, pid, 2, 0, 1000);
+    for (int hit = 0; hit < 3; hit++) stimulus.add_hit(1, pid, 2, 0, 960 + 10 * hit);
+    stimulus.add_hit(1, pid, 2, 0, 1000);
+    send_tracks(1, 5'h02, 2);
+    stop_run();
+
+    // Full reference queue. Ten references of channel 1 wait while layer
+    // 0's stream, steered to channel 2 alone, passes below their windows
+    // for 40 cycles, so the ninth and tenth meet a full queue. The head
+    // walks in those cycles, every reference makes a one-layer track and
+    // none is lost.
+    start_events();
+    stimulus.clear_frame();
+    for (int index = 0; index < 10; index++) stimulus.add_hit(REFERENCE_LAYER, pid, 8, 0, 1000 + 10 * index);
+    for (int hit = 0; hit < 40; hit++) stimulus.add_hit(0, pid, 15, 0, 10 * hit);
+    expect_word(stimulus.events_placed, 16'h7FE0, {1'b0, 6'd10, 3'd4, 1'b0, 5'd0});
+    stimulus.send_frame(SLOT_ENTRIES);
+    stop_run();
+  endtask
+
   localparam int ADJACENT_ROUNDS = 16;
 
   task automatic run_walk_cases();
@@ -1710,8 +1822,9 @@ module tmu_tb;
     logic [31:0] references_lost;
     int          close_edge;
     prepare_run();
+    run_wait_cases();
 
-    // Every reference of a full event is walked by its due cycle. The 64
+    // Every reference of a full event is walked within its slot. The 64
     // tracks lie in one row of one channel, the first four within 3 of each
     // other and the rest 60 apart. Pid 1 is not one of the bench's pid
     // levels, so its weights are loaded here.
@@ -1747,8 +1860,8 @@ module tmu_tb;
     start_events();
 
     // R6: four straight tracks behind five low lone references, and five
-    // low noise hits in layer 0. Each track's reference is due only after
-    // its layer 0 hit has arrived, so every hit is gathered.
+    // low noise hits in layer 0. Each track's reference waits until its
+    // layer 0 hit has arrived, so every hit is gathered.
     stimulus.clear_frame();
     stimulus.add_track(-2000, 3, 4, 3, 6'h3F);
     stimulus.add_track(-500, 3, -2, 4, 6'h3F);
@@ -1762,7 +1875,7 @@ module tmu_tb;
     send_expected(16'h7FE0, {6'd4, 3'd4, 1'b0, 5'd0}, SLOT_ENTRIES);
 
     // R6: full occupancy with layer 1 skewed low. Every reference is still
-    // walked by its due cycle, so none is lost.
+    // walked within its slot, so none is lost.
     stimulus.random_event(SLOT_ENTRIES, 4, 1);
     stimulus.frame[1].delete();
     stimulus.add_noise(1, SLOT_ENTRIES, -4096, -2600);
@@ -1850,9 +1963,9 @@ module tmu_tb;
 
     // Out of order: each layer shows an entry above the window among its
     // first entries, behind up to three in the window, while its stream
-    // still carries low tracklets for other channels. Nothing holds, and
-    // none of the 16 references of the channel is lost. From here on row 15
-    // holds no reference.
+    // still carries low tracklets for other channels. Nothing holds once
+    // that entry is queued, and none of the 16 references of the channel is
+    // lost. From here on row 15 holds no reference.
     write_register(ZMASK_ADDRESS + 8, 32'hFC00_7800);
     start_events();
     for (int round = 0; round < 18; round++) begin
@@ -1895,15 +2008,14 @@ module tmu_tb;
       send_expected(16'h0020, 16'h0000, SLOT_ENTRIES);
     end
 
-    // Hold and force ahead of the due cycle. Reference 2 of the channel
-    // follows two references of row 15, which are not walked, so it is at
-    // the head from cycle 0 and due in cycle 2. Every other layer sends its
-    // hit as entry 4, behind four tracklets of a row that the channel does
-    // not gather. These hold the channel until the hits arrive for cycle 2,
-    // which makes a track. In the forced rounds one layer sends tracklets on
-    // the window's edge instead and forces the channel in cycle 1, once four
-    // of them are queued, so the walk makes no track. The rounds that would
-    // force with layer 2 are the held ones.
+    // Hold and force. Reference 2 of the channel follows two references of
+    // row 15, which are not walked, so it is at the head from cycle 0. Every
+    // other layer sends its hit as entry 4, behind four tracklets of a row
+    // that the channel does not gather. These hold the channel until the
+    // hits are queued for cycle 2, which makes a track. In the forced rounds
+    // one layer sends tracklets on the window's edge instead and forces the
+    // channel in cycle 1, once four of them are queued, so the walk makes no
+    // track. The rounds that would force with layer 2 are the held ones.
     for (int round = 0; round < CHANNELS * LAYERS; round++) begin
       int reference_rows [3] = '{2, 8, 13};
       int other_rows [3]     = '{12, 14, 2};
@@ -2032,7 +2144,7 @@ module tmu_tb;
 
     // Interface 5.3: a short event closing 10 cycles after a full one is
     // walked. Its noise lies above the tracks, so that each track's hits
-    // arrive before its reference is due.
+    // are queued well before the slot ends.
     stimulus.random_event(SLOT_ENTRIES, 4, 1);
     stimulus.send_frame(SLOT_ENTRIES);
     stimulus.clear_frame();
