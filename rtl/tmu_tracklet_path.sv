@@ -271,10 +271,8 @@ module tmu_tracklet_path
   assign chain_hits[0]      = '0;
 
   // References that no channel takes
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      reference_taken[c] = steer[c][REFERENCE_LAYER];
-    end
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_taken
+    assign reference_taken[c] = steer[c][REFERENCE_LAYER];
   end
 
   assign reference_untaken = stream[REFERENCE_LAYER].live && !(|reference_taken);
