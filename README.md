@@ -16,18 +16,27 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 ![Revision A's final GDS of run 026, not signed off (ten SRAMs, the top metals over the core)](runs/026-tmu_a-layout.png)
 
 **Status: not signed off.** No level has a `SIGNOFF PASS`. The RTL is that
-of commit ed4da71 (78,960 cells after synthesis): a current reference of the
-walk is due in the cycle of its walk slot that equals its index, so every
-reference of a walked event is walked within its slot, and the AXI slave's
-`bvalid` and `rvalid` are cleared while `aresetn` is low. The run history is
-in `runs/runs.rst`, with one record per run in `runs/`.
+of commit 97b8e1f (77,808 cells after synthesis): the walk keeps a spare
+count of its slot, so a reference waits for the hits inside its windows
+unless waiting would leave a reference unwalked at the slot's end or
+discarded at a full reference queue, and every reference of a walked event
+is walked within its slot. The AXI slave's `bvalid` and `rvalid` are cleared
+while `aresetn` is low. The function checks of sign-off pass on this RTL.
+It is not laid out yet: run 027 builds both levels from it (record 027).
+The run history is in `runs/runs.rst`, with one record per run in `runs/`.
 
-Run 026 (record 026) builds both levels from this RTL in an empty build
-folder with the flow of run 025. The figures below come from the run's
+The layout figures below come from run 026 (record 026), which built both
+levels from the RTL of commit ed4da71. That RTL walked a reference in the
+cycle of its slot equal to its index whatever its layers showed, and
+differs from the current RTL only in the walk's ready and grant terms and
+the event control's walk line. The figures are those of the run's
 databases as they stood when the commit that last changed this paragraph
 landed:
 
-- Function: `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
+- Function, on the current RTL (commit 97b8e1f): `signoff run
+  signoff/tmu_a.toml --only lock,design,bench,coverage,mutants` passes
+  (bench 16 of 16 items, lines 99.8%, branches 99.2%, mutants 30 of 30 and
+  19 of 20). On run 026's RTL: `signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
   passes on commit 458542a and again with the bench of commit 4c7f69b
   (mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
   branches). `make ci` passed 15 of 15 steps in 21 min 37 s on commit
@@ -67,11 +76,12 @@ estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 4c7f69b | met |
-| event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 4c7f69b | met |
-| every reference of a walked event walked | none lost | 0 lost; the full event of design review row W1 gives 64 tracks | bench `test=walk`, 4c7f69b | met |
-| tracks fully gathered at full occupancy | stated | 40% (81% before the due rule) | bench `test=workload`, 4c7f69b; specification, section 4.1 | stated |
-| cells | about 38,000 (estimate) | 78,960 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | synthesis of run 026, ed4da71 | estimate replaced, listed |
+| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 97b8e1f | met |
+| event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 97b8e1f | met |
+| every reference of a walked event walked | none lost | 0 lost; the full event of design review row W1 gives 64 tracks, and a full reference queue walks its head | bench `test=walk`, 97b8e1f | met |
+| a reference waits for its hits where no reference would be lost | the three sparse events of design review row W2 give their full tracks | full tracks (six-layer, three six-layer, layer-1 hit) | bench `test=walk`, 97b8e1f | met |
+| tracks fully gathered at full occupancy | not below 81% at depth 4 (73% and 88% at 3 and 6) | 40% at depth 4 (38% and 43% at 3 and 6) | bench `test=workload`, 97b8e1f, with RTL and model set to each depth; specification, section 3.3 | not met, listed |
+| cells | about 38,000 (estimate) | 77,808 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | `make synth`, 97b8e1f | estimate replaced, listed |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,131.22 x 1,357.28, 4,249,942 um2 / 3,131.22 x 1,305.60, 4,088,121 um2 | run 026, `make check-floorplan` | met |
 | starting utilization A / B | 42% / 47% | 42.2% / 47.0% (scan flops counted) | run 026 | met |
 | density at first placement | no bin over 60% | 58.9% (A), 59.7% (B) | run 026, `make check-floorplan STAGE=3_3_place_gp`, commit 00544d7 | met |
@@ -81,7 +91,7 @@ estimate.
 | static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate from the SRAMs' typical Liberty power | signoff `ir`, run 021 | met (estimate) |
 | line and branch coverage | 90% | 99.8% of lines, 99.2% of branches | signoff `coverage`, 458542a | met |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is the sorter's group-ready term, proved invisible by `make prove-sorter`) | signoff `mutants`, 4c7f69b | met |
-| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, ed4da71 | met |
+| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 97b8e1f | met |
 | scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops; `make check-scan` shifts through every chain of both final databases | run 026, `make check-floorplan`, `make check-scan` | met |
 
 The design is one flat block, so no hierarchical timing applies: every
@@ -93,7 +103,8 @@ Closed:
 
 - Specification, interface and integration notes (`doc/`), with the
   Suva-TMU design review answering the plan review, the later reviews and
-  the full-event walk finding (row W1), and reading each mutant survivor.
+  the walk findings on full and sparse events (rows W1 and W2), and reading
+  each mutant survivor.
 - RTL of every unit at full size, reference model and self-checking
   testbench; the function checks of sign-off pass on the current RTL.
 - Floorplan from the data flow (floorplan chapter): buffers in the three
@@ -138,11 +149,22 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   outputs (-1.6 and -2.9 ns). `make check-pins` passes and `doc/pins.rst`
   is generated from run 026's final databases. Release 1.0 is not made,
   because no level is signed off.
-- The share of tracks fully gathered fell from 81% to 40% with the due
-  rule: at full occupancy reference i is walked by cycle i of its slot
-  and sees the layer entries up to i + 2 at most (specification, section
-  3.3). Recovering it would need the other layers' streams to run ahead
-  of the reference stream.
+- The share of tracks gathered whole at the workload's full occupancy is
+  40% at depth 4 (38% and 43% at depths 3 and 6), against the 81% (73%
+  and 88%) that the RTL before commit ed4da71 gathered while it lost 437
+  of the run's 4,096 references. At full occupancy the walk slot has no
+  spare cycle, so one reference is walked in every cycle and at most three
+  wait, whatever the choice among them (specification, section 3.3). Three
+  other walks were measured on copies of the reference model, none kept:
+  the spare count with walks of references that cannot make a track
+  beside the one walk per cycle (42% at depth 4, because references still
+  arrive one per cycle), the walk lag raised by the three cycles of track
+  alignment (71%, and three more entries in every layer queue), and by
+  five cycles (82.5% at depth 4 but 83.5% at depth 6, two stages beyond
+  the latency budget). Gathering as before without losing references
+  needs more than one candidate per cycle into the track assembly, whose
+  coefficient and weight macros serve one (`signoff/pending`,
+  `gathered_share`).
 - Sign-off's drc check runs without the kit's density rules, so metal
   density after fill is not checked.
 - Plan deviations, each with its reason in the floorplan chapter: macros
