@@ -461,6 +461,16 @@ names the flow changes that it made.
      - 0 after 36 passes
      - not read
      - ed4da71
+   * - 027
+     - both
+     - synthesis to GDS on the spare-count walk (running)
+     - not read yet
+     -
+     -
+     -
+     -
+     -
+     - 97b8e1f
 
 Each run has a record of its own in this folder:
 
@@ -568,3 +578,8 @@ Each run has a record of its own in this folder:
   walk loop, no outright failure), hand-off views of both levels (their
   timing read-back fails on the clock insertion), the pin comparison and
   the pin table.
+* Run 027, both levels from synthesis on the walk with a spare count
+  (97b8e1f): the three sparse events of design review row W2 and a full
+  reference queue in the bench, the function checks passing, the
+  workload's share of tracks gathered whole against the earlier rules and
+  three measured alternatives.
