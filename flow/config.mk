@@ -82,11 +82,12 @@ export DETAIL_PLACEMENT_ARGS  = -max_displacement {600 600}
 # ============================================================================
 
 export SKIP_CTS_REPAIR_TIMING = 1
-# Levels are balanced across the clock gates. Run 005 also buffered tree
-# wires every 100 um (-distance_between_buffers 100), which put 20 buffers
-# on a register's clock path instead of 6 and raised the insertion delay to
-# 9.7 ns; that option is gone.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels
+# The clock gates' branches are balanced against the ungated registers in
+# flow/cts.tcl, from measured arrivals. Run 005 also buffered tree wires
+# every 100 um (-distance_between_buffers 100), which put 20 buffers on a
+# register's clock path instead of 6 and raised the insertion delay to
+# 9.7 ns.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export TMU_SDC                = constraints/suva_tmu.sdc

@@ -62,6 +62,44 @@ proc ::tmu::clock_source {net} {
     error "clock path deeper than 64 cells"
 }
 
+# ----------------------------------------------------------------------------
+# Root buffers at the clock pins
+# ----------------------------------------------------------------------------
+
+# The SDC drives every input with a buf_2, and the tree builder puts its
+# roots in the middle of the sinks, so in run 026 the clk port reached them
+# over 0.56 pF and 4.2 ns of slew (revision B, sign-off). After the tree,
+# each clock port gets a buffer in the nearest row, which drives the tree
+# roots instead. It is added after the tree because the tree builder moves
+# each clock gate to the middle of its registers only when the gate hangs
+# on the clock net without a buffer between.
+proc ::tmu::place_clock_root {port master} {
+    set block [::tmu::block]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    set root_net [odb::dbNet_create $block ${port}_root]
+    $root_net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_root]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $root_net
+
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set y [expr {max([$core yMin], min([$core yMax] - $height, [$pin yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc ::tmu::center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -69,17 +107,18 @@ proc ::tmu::center {box} {
 # ----------------------------------------------------------------------------
 # Latency balance across the clock gates
 # ----------------------------------------------------------------------------
-# The tree builder balances the gated branches against the free one
-# coarsely. On the netlist of run 020 (revision A, after the tree, placement
-# parasitics, slow corner) the mean clock arrival of the registers behind
-# each gate ran from 5.74 ns (a z-channel's queue gate, 716 registers) to
-# 7.23 ns (slot gates of layer 4), the trigger's east gate at 5.79 ns and the
-# ungated registers at about 6.8 ns. The walk loop launches on the ungated
-# tree and is captured behind the queue gates, so it lost about 1.15 ns to
-# skew (run record 019, worst path), and the trigger's port registers were
-# the earliest of the port skew. Each gate whose registers arrive earlier
-# than the ungated registers' mean gets a chain of clock buffers at its
-# clock input, sized from the measured arrivals, in up to four rounds.
+# The tree builder gives the clock gates a tree of their own and brings
+# every branch up to the latest one with delay buffers, sized from its own
+# estimates. On run 026's placement of revision B these put the queue gates'
+# trees about 1 ns later than timing after the tree shows, so seven
+# clkbuf_16 (1.7 ns) went ahead of the ungated registers, which then arrived
+# 0.8 to 1.0 ns after the queue gates' registers. Without the delay buffers
+# the queue gates' registers still arrived 1.7 ns after the ungated ones,
+# over the four levels of the gate tree. The delay buffers are therefore
+# taken out, every gate takes its clock from the ungated tree at a node of
+# matching arrival, and the gates that stay early get a chain of clock
+# buffers at their clock input, sized from the measured arrivals, in up to
+# four rounds.
 
 # Register and macro clock pins behind a net, through buffers and
 # inverters; a clock gate met on the way is returned apart.
@@ -120,6 +159,202 @@ proc ::tmu::mean_arrival {pins} {
     }
     if {$count == 0} { return "" }
     return [expr {$sum / $count}]
+}
+
+# Takes out the tree builder's delay buffers, each one's loads back onto
+# its input net.
+proc ::tmu::remove_delay_buffers {prefix} {
+    set block [::tmu::block]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}* [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    foreach inst $buffers {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "tmu: [llength $buffers] delay buffers of the tree builder taken out"
+}
+
+# Clock buffers below a net that lead to ungated register or macro clock
+# pins, with the number of such pins behind each net
+proc ::tmu::ungated_buffers {net} {
+    set found {}
+    set pins 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} $master] && ![string match clkfeed_* [$inst getName]]} {
+            set out [$inst getFirstOutput]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            lassign [::tmu::ungated_buffers [$out getNet]] below count
+            if {$count} {
+                lappend found $inst {*}$below
+                incr pins $count
+            }
+        } elseif {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1} && ![string match *dlclkp* $master]} {
+            incr pins
+        }
+    }
+    return [list $found $pins]
+}
+
+# Takes out the buffers and dummy loads that drive nothing any more, back
+# along the path that fed them.
+proc ::tmu::remove_dead_clock_path {net} {
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            set out [$inst getFirstOutput]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} return
+            if {![regexp {^sky130_fd_sc_hd__(clkbuf|buf|bufinv|clkinv|clkinvlp|inv)_[0-9]+$} [[$inst getMaster] getName]]} return
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sky130_fd_sc_hd__clkbuf_[0-9]+$} [[[$driver getInst] getMaster] getName]]} return
+        foreach iterm $loads {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Every clock gate leaves the gate tree and takes its clock, through a
+# buffer of its own, from a node of the ungated tree. The node must arrive
+# early enough for the gate's registers to come tolerance ahead of the
+# ungated registers' mean, allowing feed_ns and feed_ns_per_mm for the new
+# buffer and its wire. Of those nodes the one with the least time to spare
+# in ns plus distance in mm is taken. Nodes that already feed per_net gates
+# are taken only where no other node will do, because crowded nodes slow
+# the ungated registers below them. The feed buffer is the first of
+# masters, light on the node. A gate more than reach_um from its node gets
+# the second of masters beside the feed buffer to drive the wire, since a
+# clkbuf_4 over 1.4 mm gave a gate a clock slew of 1.47 ns. A gate still
+# late after a round moves on to an earlier node. Early gates are left to
+# the balance.
+proc ::tmu::hang_gates {port tolerance masters feed_ns feed_ns_per_mm per_net reach_um} {
+    set root [[[::tmu::block] findBTerm $port] getNet]
+    set moved 0
+    for {set round 1} {$round <= 5} {incr round} {
+        estimate_parasitics -placement
+        lassign [::tmu::clock_loads $root] free gates
+        set free_mean [::tmu::mean_arrival $free]
+        set taps {}
+        foreach inst [lindex [::tmu::ungated_buffers $root] 0] {
+            set out [$inst getFirstOutput]
+            set arrival [get_property [get_pins "[$inst getName]/[[$out getMTerm] getName]"] arrival_max_rise]
+            lappend taps [list [$out getNet] [::tmu::center [$inst getBBox]] $arrival]
+        }
+        set feeds {}
+        foreach inst [[::tmu::block] getInsts] {
+            if {[string match clkfeed_* [$inst getName]]} {
+                dict incr feeds [[[$inst findITerm A] getNet] getName]
+            }
+        }
+        set late 0
+        foreach gate $gates {
+            set name [$gate getName]
+            lassign [::tmu::clock_loads [[$gate findITerm GCLK] getNet]] pins
+            set offset [expr {[::tmu::mean_arrival $pins] - $free_mean}]
+            set clk [$gate findITerm CLK]
+            set feed [[[$clk getNet] getFirstOutput] getInst]
+            set drive NULL
+            if {[string match clkdrive_* [$feed getName]]} {
+                set drive $feed
+                set feed [[[[$drive findITerm A] getNet] getFirstOutput] getInst]
+            }
+            if {[string match clkfeed_* [$feed getName]]} {
+                if {$offset <= $tolerance} continue
+                incr late
+            } else {
+                set feed NULL
+            }
+            set budget [expr {[get_property [get_pins "$name/CLK"] arrival_max_rise] - $offset - $tolerance}]
+            lassign [::tmu::center [$gate getBBox]] gate_x gate_y
+            set best {}
+            foreach limit [list $per_net Inf] {
+                set best_cost Inf
+                foreach tap $taps {
+                    lassign $tap net location arrival
+                    if {[dict exists $feeds [$net getName]] && [dict get $feeds [$net getName]] >= $limit} continue
+                    lassign $location x y
+                    set distance [expr {[::tmu::microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] / 1000.0}]
+                    set early [expr {$budget - $feed_ns - $feed_ns_per_mm * $distance - $arrival}]
+                    if {$early < 0} continue
+                    set cost [expr {$early + $distance}]
+                    if {$cost < $best_cost} {
+                        set best $tap
+                        set best_cost $cost
+                    }
+                }
+                if {[llength $best]} break
+            }
+            if {![llength $best]} {
+                set best [lindex [lsort -real -index 2 $taps] 0]
+            }
+            lassign $best net location
+            lassign $location x y
+            if {$feed eq "NULL"} {
+                set old [$clk getNet]
+                set feed [odb::dbInst_create [::tmu::block] [[ord::get_db] findMaster [lindex $masters 0]] clkfeed_$moved]
+                set feed_net [odb::dbNet_create [::tmu::block] clkfeed_net_$moved]
+                $feed_net setSigType CLOCK
+                [$feed findITerm X] connect $feed_net
+                $clk disconnect
+                set distance [::tmu::microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+                if {$distance > $reach_um} {
+                    set drive [odb::dbInst_create [::tmu::block] [[ord::get_db] findMaster [lindex $masters 1]] clkdrive_$moved]
+                    set drive_net [odb::dbNet_create [::tmu::block] clkdrive_net_$moved]
+                    $drive_net setSigType CLOCK
+                    [$drive findITerm A] connect $feed_net
+                    [$drive findITerm X] connect $drive_net
+                    $clk connect $drive_net
+                } else {
+                    $clk connect $feed_net
+                }
+                ::tmu::remove_dead_clock_path $old
+                incr moved
+            } else {
+                dict incr feeds [[[$feed findITerm A] getNet] getName] -1
+                [$feed findITerm A] disconnect
+            }
+            [$feed findITerm A] connect $net
+            dict incr feeds [$net getName]
+            foreach inst [list $feed $drive] {
+                if {$inst ne "NULL"} {
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                }
+            }
+        }
+        puts [format "tmu: gates on the ungated tree, round %d: %d feed buffers, %d gates later than the ungated mean %.3f ns + %.3f ns" \
+                  $round $moved $late $free_mean $tolerance]
+        if {$round > 1 && !$late} break
+    }
 }
 
 proc ::tmu::balance_gates {port tolerance buffer} {
@@ -231,6 +466,28 @@ if {![info exists ::tmu::sram_clocks]} {
     # After the tree
     # ------------------------------------------------------------------------
 
+    ::tmu::remove_delay_buffers delaybuf_
+
+    # Root buffers, legalized alone
+    set roots [dict create]
+    foreach port {clk aclk} {
+        dict set roots [[::tmu::place_clock_root $port sky130_fd_sc_hd__clkbuf_16] getName] 1
+    }
+    set locked {}
+    foreach inst [[::tmu::block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $roots [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {600 600}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name [dict keys $roots] {
+        [[::tmu::block] findInst $name] setPlacementStatus FIRM
+    }
+
     set leaves {}
     foreach leaf [::tmu::leaf_nets] {
         lassign $leaf net buffer
@@ -262,6 +519,8 @@ if {![info exists ::tmu::sram_clocks]} {
     set ::clock_tree_built 1
     source $::env(TMU_SDC)
 
+    # Gates onto the ungated tree, then the balance
+    ::tmu::hang_gates clk 0.10 {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16} 0.25 0.45 10 400
     estimate_parasitics -placement
     ::tmu::balance_gates clk 0.10 sky130_fd_sc_hd__clkbuf_2
     repair_timing_helper
