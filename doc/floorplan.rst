@@ -583,30 +583,50 @@ moved ``walk_last`` 1,976 um in revision A (its worst path from -2.336 to
 6 Clock tree
 ============
 
-The flow's tree builder builds the tree of ``clk`` through the 150 clock
-gates (specification, section 6.4) and the tree of ``aclk``, with sink
-clustering and balanced levels. The SRAM clock pins leave the clock nets
-before the tree is built and join the nearest leaf of the register tree
-of the same source afterwards, since the builder would give the macros a
-tree of their own and clock them far earlier than the registers.
+The flow's tree builder builds the trees of ``clk`` and ``aclk`` with sink
+clustering. The SRAM clock pins leave the clock nets before the tree is
+built and join the nearest leaf of the register tree of the same source
+afterwards, since the builder would give the macros a tree of their own and
+clock them far earlier than the registers.
 
-The builder balances the gated branches against the ungated one coarsely.
-After run 020's tree (revision A, placement parasitics, slow corner) the
-mean clock arrival behind each gate ran from 5.74 ns (a z-channel's queue
-gate, 716 registers) to 7.23 ns (slot gates of layer 4), with the
-trigger's east gate at 5.79 ns and the ungated registers at about 6.7 ns.
-The walk loop launches on the ungated tree and is captured behind the
-queue gates, and run 019's worst setup path lost 1.15 ns to that skew;
-the trigger's port registers were the earliest of the port skew (run
-record 019). After the tree, the flow therefore puts a chain of
-``clkbuf_2`` at the clock input of each gate whose registers arrive more
-than 0.1 ns before the ungated registers' mean, sized from the measured
-arrivals in up to four rounds (``::tmu::balance_gates`` in
-``flow/cts.tcl``), ahead of the timing repair. A gate whose registers
-arrive late keeps its delay; the chains only add. In run 021 this put 112
-buffers in revision A and 120 in revision B; no gate is left more than
-0.1 ns early, and the latest gate's registers stand 0.90 ns (A) and
-0.81 ns (B) after the ungated mean.
+After the tree, ``flow/cts.tcl`` changes the tree in four steps, in this
+order:
+
+1. The builder's delay buffers, with which it brings every branch up to
+   the latest one from its own estimates, are taken out. On run 026's
+   placement of revision B they were 67, seven ``clkbuf_16`` of them ahead
+   of all ungated registers, because the builder estimated the queue gates'
+   branches about 1 ns later than timing shows.
+2. A ``clkbuf_16`` is placed and fixed in the row next to each of the
+   ``clk`` and ``aclk`` pins and drives the tree's roots, so the port net
+   is a few microns long. The constraints' driving cell of every input (a
+   ``buf_2``) then loads 0.01 pF instead of the 0.21 pF (placement) and
+   557 fF (sign-off) that reached the roots in the middle of the sinks in
+   run 026. The root buffers go in after the tree because the builder
+   moves a clock gate to the middle of its registers only while the gate
+   hangs on the clock net without a buffer between.
+3. Each of the 150 clock gates (specification, section 6.4) leaves the
+   builder's gate tree, whose four levels made the queue gates' registers
+   arrive 1.7 ns after the ungated ones, and takes its clock through a
+   ``clkbuf_4`` of its own from a node of the ungated tree. The node must
+   arrive early enough for the gate's registers to land at most 0.1 ns
+   after the ungated registers' mean, allowing 0.25 ns for the feed buffer
+   and 0.45 ns per mm of wire. Among such nodes the one with the least time
+   to spare plus distance wins, nodes with ten feeds are taken last, and a
+   gate more than 400 um from its node gets a ``clkbuf_16`` beside the
+   feed buffer to drive the wire. A gate still late after a round moves to
+   an earlier node, for up to five rounds.
+4. A chain of ``clkbuf_2`` goes in at the clock input of each gate whose
+   registers still arrive more than 0.1 ns before the ungated mean, sized
+   from the measured arrivals in up to four rounds (``::tmu::balance_gates``),
+   ahead of the timing repair.
+
+On run 026's placement of revision B these steps took the mean insertion
+at the slow corner from 6.93 ns to 4.52 ns (the latest register from 7.32
+to 5.00 ns), with the gated branches' means from 0.14 ns before to 0.44 ns
+after the ungated mean, as before, and ``aclk``'s insertion from 2.43 to
+1.70 ns (placement parasitics, functional constraints). The feed constants
+come from that placement alone.
 
 The specification's clock-slew bound (150 ps at every register clock pin,
 typical corner) lies far below the cells' own transition limit (1.5 ns),

@@ -14,7 +14,7 @@ walk's due rule gives way to a spare count of the walk slot (interface,
 section 5.4; specification, section 4). A reference now waits for the hits
 inside its windows unless waiting would leave a reference of its event
 unwalked at the slot's end or discarded at a full reference queue. Nothing
-else in the RTL changes. Seven threads a level, side by side, from 07:20
+else in the RTL changes. Seven threads a level, side by side, from 07:22
 UTC:
 
 .. code-block:: text
@@ -137,4 +137,49 @@ them wait (specification, section 3.3). The share stays open in
 3 Flow
 ======
 
-The flow is that of run 026.
+The flow is that of run 026 except for the clock tree stage (commit
+2b6bac9; floorplan chapter, section 6). In run 026 the clock insertion
+reached 10 to 12 ns of the 12.5 ns period at sign-off (record 026, section
+8), and the 5% derates cost 0.7 to 1.0 ns on every path between branches.
+The hold repair at global route, which took about 100 minutes of the
+stage's 3 h 25 min in revision A, worked through 2,292 endpoints, mostly
+scan inputs between branches (-1.217 ns at the start). After the tree the
+flow now takes out the builder's delay buffers, puts a root buffer next to
+each clock pin, feeds every clock gate from a node of the ungated tree of
+matching arrival and then balances the early gates. The change was measured
+on run 026's placement of revision B only, by running the tree stage
+(``do-cts``) on a copy of its placed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - tree stage on run 026's placement of B
+     - insertion mean / max (ns)
+     - gated minus ungated mean (ns)
+     - setup / hold (ns)
+   * - run 026's flow
+     - 6.93 / 7.32
+     - -0.10 to +0.44
+     - -0.141 / -0.013
+   * - root buffer only
+     - 6.76 / 7.45
+     - -0.10 to +0.76
+     - -0.410 / +0.034
+   * - delay buffers out
+     - 5.98 / 6.80
+     - -0.15 to +0.83
+     - -0.194 / -0.501
+   * - gates on the ungated tree, ``clkbuf_4`` feeds only
+     - 4.48 / 4.77
+     - -0.12 to +0.23
+     - -0.196 / -0.027
+   * - run 027's flow (far gates with a ``clkbuf_16`` driver)
+     - 4.52 / 5.00
+     - -0.14 to +0.44
+     - -0.200 / -0.095
+
+The variant with ``clkbuf_4`` feeds only gave gate clock pins slews up to
+1.47 ns (19 gates over 0.5 ns), which run 027's flow keeps at 0.42 ns or
+less. The timing figures are at the slow corner (setup) and fast corner
+(hold) with placement parasitics, before the repair of the tree stage.
