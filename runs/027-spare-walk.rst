@@ -141,9 +141,10 @@ The flow is that of run 026 except for the clock tree stage (commit
 2b6bac9; floorplan chapter, section 6). In run 026 the clock insertion
 reached 10 to 12 ns of the 12.5 ns period at sign-off (record 026, section
 8), and the 5% derates cost 0.7 to 1.0 ns on every path between branches.
-The hold repair at global route, which took about 100 minutes of the
-stage's 3 h 25 min in revision A, worked through 2,292 endpoints, mostly
-scan inputs between branches (-1.217 ns at the start). After the tree the
+In revision A the first timing repair at global route (setup and hold)
+took 5,973 s of the stage's 3 h 25 min, and its hold part worked through
+2,292 endpoints, mostly scan inputs between branches (-1.217 ns at the
+start). After the tree the
 flow now takes out the builder's delay buffers, puts a root buffer next to
 each clock pin, feeds every clock gate from a node of the ungated tree of
 matching arrival and then balances the early gates. The change was measured
