@@ -36,10 +36,6 @@ export ECO_STEPS             = hold
 # flow's repair to 0.05 ns on global-route parasitics; the typical corner,
 # which neither the flow nor the ECO times, read 0.017 ns below the fast one.
 export ECO_HOLD_MARGIN       = 0.05
-# Endpoints that the repair leaves under this slack at either corner get a
-# delay cell at the pin: 0.03 ns at the fast corner leaves the worst hop of
-# run 023 at about 0.013 ns at the typical one.
-export ECO_HOLD_MEND         = 0.03
 # The flow's barred cells, for the ECO's repairs (the finish stage's
 # environment does not carry DONT_USE_CELLS; expanded when the stage runs,
 # after the platform's configuration has added its list)

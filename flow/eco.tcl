@@ -76,7 +76,7 @@ if {"hold" in $::tmu::eco_steps && "timing" in $::tmu::eco_steps} {
     error "ECO: the steps hold and timing exclude each other (timing repairs hold too)"
 }
 if {"hold" in $::tmu::eco_steps} {
-    foreach name {ECO_HOLD_MARGIN ECO_HOLD_MEND} {
+    foreach name {ECO_HOLD_MARGIN} {
         if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
             error "ECO: $name is not set to a number (eco.mk)"
         }
@@ -467,24 +467,31 @@ for {set round $::tmu::eco_resume_round} {$round <= $::tmu::eco_rounds} {incr ro
         repair_timing_helper -max_iterations 3000
         incr changed
     }
-    # Hold alone: delay buffers on the missing hops, whose few nets the
-    # reroute can take without detours; the repair leaves setup as it is
-    # and does not make a setup miss worse. Every placed cell is locked
-    # while it runs: its own legalization otherwise took every cell of the
-    # design, and a first trial on run 023's routed database of revision B
-    # rerouted 831 nets for 6 hold buffers. The endpoints that it leaves
-    # under ECO_HOLD_MEND (RSZ-0064: the same trial left
-    # last_position[144]/SCD at -0.009 ns, with 10.76 ns of setup slack) get
-    # a delay cell at the pin ('signoff help closing', ECOs).
+    # Hold alone: a delay cell at each missing endpoint's pin, so that the
+    # cell loads that pin only and the reroute takes one short net each
+    # ('signoff help closing', ECOs). The resizer's hold repair, used here
+    # until run 026, may buffer a driver's whole net instead: in revision
+    # A of run 026 it put a dlygate4sd3_1 at the crossbar's stream[43],
+    # which drove 321 fF after the reroute and set setup from -1.447 to
+    # -3.288 ns. Every placed cell is locked meanwhile, since legalization
+    # otherwise took every cell of the design (run 023's first trial
+    # rerouted 831 nets for 6 hold buffers). A second and third pass take
+    # the endpoints that one cell did not lift over the margin.
     if {"hold" in $::tmu::eco_steps && $hold_wns < $::env(ECO_HOLD_MARGIN)} {
         set locked [::tmu::eco_lock]
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-        set mended [::tmu::eco_mend_hold $::env(ECO_HOLD_MEND) sky130_fd_sc_hd__dlygate4sd3_1 2.0]
-        utl::report "ECO round $round: $mended hold endpoints mended with a delay cell"
+        set mended 0
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set count [::tmu::eco_mend_hold $::env(ECO_HOLD_MARGIN) sky130_fd_sc_hd__dlygate4sd3_1 2.0]
+            utl::report "ECO round $round, hold pass $pass: $count endpoints mended with a delay cell"
+            if {!$count} break
+            incr mended $count
+        }
         foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-        incr changed
+        if {$mended} {
+            incr changed
+        }
     }
     if {!$changed} {
         utl::report "ECO round $round: nothing to repair"
