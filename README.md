@@ -136,9 +136,14 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   seven level-balancing delay cells on the ungated tree), so the 5%
   derates cost a path between two branches 0.7 to 1.0 ns. Three attempts
   at the setup cause (runs 016, 019, 021) and two more (runs 022, 023)
-  have missed it; the measures that record 026 names (one root buffer at
-  the clock pin, a shorter tree, the table read-back registered beside
-  the tables) are not tried.
+  have missed it. Run 027 (record 027, section 3) builds the clock tree
+  anew: the builder's delay buffers out, a root buffer at each clock pin,
+  every clock gate fed from the ungated tree (on run 026's placement of B,
+  mean insertion 6.93 to 4.52 ns at placement parasitics), and its ECO
+  puts hold delay cells at the missing pins only, in place of the
+  resizer's hold repair that loaded A's stream[43]. Neither has reached
+  global route or sign-off yet. The table read-back registered beside
+  the tables is not tried.
 - Hand-off views: both levels' views of run 026 exist in the build
   folder (`make handoff`) and pass `view_sdc` on the final databases (both
   clocks propagated, every port delay with a reference pin), `synthesis`
