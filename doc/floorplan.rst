@@ -109,9 +109,10 @@ follow from these rules:
    room for the pins along that edge. Of the margins from 16 to 22 rows, the
    flow takes the one that puts the read-port edges of the 32x256 macros
    (top edge in the south row, bottom edge in the north row) nearest beyond
-   a routing cell edge. For the current netlist this is 22 rows (59.84 um),
-   which puts the north edges 1.12 um into their routing cells (the 8x1024
-   tables, 49 um taller, 1.78 um). Flush with the core edge, the south
+   a routing cell edge, among the margins that keep both dies within their
+   area limits (item 6). For the netlist of run 026 this was 22 rows
+   (59.84 um), which puts the north edges 1.12 um into their routing cells
+   (the 8x1024 tables, 49 um taller, 1.78 um). Flush with the core edge, the south
    edges stood 1.94 um into theirs, and those routing cells kept 0 to 2 of
    their vertical tracks: they held all of the global-route overflow that
    run 014 left in revision B (51). The south row is therefore lifted off
@@ -127,8 +128,13 @@ follow from these rules:
    27 rows and put revision A's die at 3,128.46 x 1,381.76 um, or
    4,322,781 um2. With 22 rows the dies of run 013 are 4,238,310 um2 (A)
    and 4,085,118 um2 (B), 15,690 um2 and 5,882 um2 below their limits, so
-   one more row would put both over. ``make check-floorplan`` compares the
-   die with the limit (item ``die_area``).
+   one more row would put both over. The flow passes over every margin
+   that would put either die over its limit. The netlist of run 027 has
+   654,420 um2 of starting cells, its core comes out 7 sites wider than
+   run 026's,
+   and 22 rows would give revision A 4,254,313 um2, so the flow takes the
+   best of the margins from 16 to 21 rows. ``make check-floorplan``
+   compares the die with the limit (item ``die_area``).
 7. The north row stands against revision B's north core edge (section 2.2)
    and is not moved for the routing cells. Lowered by two rows, so that its
    read-port edges would align on their own, it left a channel of 7.4 um

@@ -4,6 +4,8 @@
 
 namespace eval ::tmu {
 
+    variable flow_dir [file dirname [file normalize [info script]]]
+
     # ------------------------------------------------------------------------
     # Floorplan parameters
     # ------------------------------------------------------------------------
@@ -231,6 +233,23 @@ proc ::tmu::macro_size {slot} {
     return [dict get $macro_sizes $slot]
 }
 
+# Die area limits of both revisions, from the sign-off limits
+proc ::tmu::die_limits {} {
+    variable flow_dir
+    set limits {}
+    foreach revision {A B} level {tmu_a tmu_b} {
+        set path [file join $flow_dir .. signoff $level.limits.toml]
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $text -> maximum]} {
+            error "no die_area_um2 goal in $path"
+        }
+        dict set limits $revision $maximum
+    }
+    return $limits
+}
+
 # Outline, macro sites and pin ranges of both revisions, in microns from the
 # die origin. Both levels compute the same revision A outline first, so that
 # every shared coordinate is equal.
@@ -294,9 +313,19 @@ proc ::tmu::plan {} {
     # revision B's north edge: lowered by two rows, it left a channel of
     # 7.4 um above its halos that the power grid could not strap
     # (PDN-0179 in run 013).
+    # Margins that would put either die over its area limit are passed
+    # over: on the netlist of run 027 the best margin, 22 rows, gave
+    # 4,254,313 um2 in revision A against 4,254,000.
+    set limits [die_limits]
+    set die_width [expr {$core_width + 2 * $margin_sites * $site_width}]
     set best_rows 0
     set best_offset 0.0
     for {set rows $margin_rows_min} {$rows <= $margin_rows_min + 6} {incr rows} {
+        set margin_height [expr {2 * $rows * $row_height}]
+        if {$die_width * ($core_height + $margin_height) > [dict get $limits A]
+            || $die_width * ($height_b + $margin_height) > [dict get $limits B]} {
+            continue
+        }
         set offset 0.0
         foreach slot [concat $south_row $north_row] {
             lassign [macro_size $slot] width height
@@ -314,6 +343,10 @@ proc ::tmu::plan {} {
             set best_rows $rows
             set best_offset $offset
         }
+    }
+    if {$best_rows == 0} {
+        error [format "no die margin of %d to %d rows keeps the dies within %.0f and %.0f um2" \
+                   $margin_rows_min [expr {$margin_rows_min + 6}] [dict get $limits A] [dict get $limits B]]
     }
     set margin_rows $best_rows
 
@@ -471,3 +504,4 @@ proc ::tmu::pad_tie_cells {} {
     # GDS, so it keeps one site clear on each side at every legalization.
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
+
