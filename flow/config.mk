@@ -65,7 +65,15 @@ export PLACE_DENSITY          = 0.50
 # (floorplan chapter, section 1.3) the placer's bins move, and at 7% the
 # densest bin of revision B read 60.0% at (1922, 60), at the south edge of
 # the middle, against 59.2% without them; it stops at 6%.
-export GLOBAL_PLACEMENT_ARGS  = -overflow 0.06
+# The placer's pin-density adjustment inflates cells with many pins for
+# routability. On the netlist of run 027 it added 57,160 um2 (8.7%) to
+# revision B's movable area, the placer raised its target from 0.50 to the
+# uniform density of 0.55 (GPL-0302), and the densest bin read 60.4% at
+# (2622, 446) in the band above u_pid_weights[0] (61.6% at 5% overflow,
+# 60.8% at 4%, 62.1% without timing-driven weights, 63.0% with net weights
+# capped at 1.3). Without the adjustment the target is 0.51 and the densest
+# bins read 55.6% (B) and 53.6% (A).
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.06 -disable_pin_density_adjust
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
