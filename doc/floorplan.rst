@@ -523,8 +523,10 @@ No region may exceed 60% cell density at the first placement, measured as
 the cell area over the free area of 100 um bins of the logic core that are
 at least a quarter free. Cells outside the logic core (the tap cells of the
 pin channels) are not counted. The global placer runs at a target density
-of 0.50 with timing-driven net weights and stops at 7% overflow in revision
-A and 6% in revision B instead of its default 10%. Its timing repair is virtual, so that no buffer is kept from an
+of 0.50 with timing-driven net weights and stops at 6% overflow instead of
+its default 10%. Since run 027 it places without its pin-density
+adjustment, which on that netlist added 8.7% to the movable area and made
+the placer raise its target to 0.55 in revision B (run record 027). Its timing repair is virtual, so that no buffer is kept from an
 early placement, and its routability mode is off, because that mode raises
 the target density in the west and east ends of the earlier arrangement
 above 0.7. On the first netlist the placement peaked at 55.9% in revision A
@@ -558,7 +560,11 @@ fitted wire values, the default stop at 10% overflow left revision B at
 peak at 58.8% in revision A, at (222, 460), and at 59.2% in revision B, at
 (3,022, 560). On the netlist of run 026 (commit ed4da71) they peak at 58.9%
 in revision A, at (2,522, 560), and at 59.7% in revision B, at
-(1,822, 1,060).
+(1,822, 1,060). On the netlist of run 027 (commit 97b8e1f), with the die
+margin of 17 rows, they peaked at 59.8% in revision A and 60.4% in
+revision B, at (2,622, 446), with the pin-density adjustment, and peak at
+53.6% in revision A, at (1,922, 346), and 55.6% in revision B, at
+(1,922, 246), without it.
 
 The flops are swapped for scan flops after the floorplan and stitched after
 the first placement. The chains are filled in vertical slices from west to

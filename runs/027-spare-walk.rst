@@ -14,8 +14,8 @@ walk's due rule gives way to a spare count of the walk slot (interface,
 section 5.4; specification, section 4). A reference now waits for the hits
 inside its windows unless waiting would leave a reference of its event
 unwalked at the slot's end or discarded at a full reference queue. Nothing
-else in the RTL changes. Seven threads a level, side by side, from 07:22
-UTC:
+else in the RTL changes. Seven threads a level, side by side, from 09:02
+UTC (section 3.1 gives the two earlier starts):
 
 .. code-block:: text
 
@@ -137,8 +137,87 @@ them wait (specification, section 3.3). The share stays open in
 3 Flow
 ======
 
-The flow is that of run 026 except for the clock tree stage (commit
-2b6bac9; floorplan chapter, section 6). In run 026 the clock insertion
+The flow is that of run 026 except for the outline's margin, the global
+placer's overflow and the clock tree stage.
+
+3.1 Outline and first placement
+-------------------------------
+
+The first start of run 027 (07:22 UTC, stopped at 07:35 during the resize
+step) took the floorplan of run 026's flow. On the new netlist, with
+654,420 um2 of starting cells, its core came out 7 sites wider than run
+026's, and ``make check-floorplan STAGE=3_3_place_gp`` failed on two items
+in both revisions:
+
+.. code-block:: text
+
+   FAIL  die_area   die 3134.44 x 1357.28 um = 4254313 um2, limit 4254000 um2   (A)
+   FAIL  density    highest 62.4% in the 100 um bin at (2622, 460), limit 60%     (A)
+   FAIL  die_area   die 3134.44 x 1305.60 um = 4092325 um2, limit 4091000 um2   (B)
+   FAIL  density    highest 60.6% in the 100 um bin at (2622, 560), limit 60%     (B)
+
+The die margin of 22 rows, the best of the 16 to 22 rows that the flow
+searches for the SRAM edges' places in the routing cells, made the dies
+too large. The flow now passes over every margin that would put either die
+over its limit (floorplan chapter, section 1.2), and takes 17 rows
+(46.24 um). Neither the core nor the starting utilization changes (42.3%
+and 47.1% against targets of 42.0% and 46.7%), and the dies shrink to
+3,134.44 x 1,330.08 um (A) and 3,134.44 x 1,278.40 um (B).
+
+With that margin revision A's densest bin read 59.8% and revision B's
+60.4%, in the 100 um bin at (2622, 446), the band's south edge above
+``u_pid_weights[0]``'s halo. The placer had raised its target density from
+0.50 to 0.55 in B (0.54 in A), the uniform density of its own accounting
+(``GPL-0302``), because its pin-density adjustment added 57,160 um2 (8.7%)
+to the movable area. Each change below was a global placement of revision
+B in a build folder of its own, read by ``make check-floorplan
+STAGE=3_3_place_gp``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - global placement of revision B
+     - target (placer)
+     - densest bin
+   * - run 026's settings (6% overflow)
+     - 0.55
+     - 60.4% at (2622, 446)
+   * - ``PLACE_DENSITY`` 0.49
+     - 0.55
+     - 60.4% at (2622, 446)
+   * - 5% overflow
+     - 0.55
+     - 61.6% at (2622, 546)
+   * - 4% overflow
+     - 0.55
+     - 60.8% at (2622, 546)
+   * - one site of padding on every cell
+     - 0.73
+     - 69.5% at (322, 746)
+   * - no timing-driven net weights
+     - 0.55
+     - 62.1% at (1922, 1046)
+   * - timing-driven net weights capped at 1.3
+     - 0.55
+     - 63.0% at (322, 746)
+   * - without the pin-density adjustment
+     - 0.51
+     - 55.6% at (1922, 246)
+
+A padding of one site on the delay-line registers of the track alignment
+and the trigger (``set_placement_padding``) left the placement unchanged,
+because the global placer does not read it. Without the pin-density
+adjustment revision A's densest bin reads 53.6% at (1922, 346). The flow
+now places without it (commit 18a8be2). Its cost, if any, shows in the
+global route, where revision A of run 026 overflowed in the z-channel
+band. Run 027 started again from the floorplan at 09:02 UTC.
+
+3.2 Clock tree
+--------------
+
+The clock tree stage is new (commit 2b6bac9; floorplan chapter, section
+6). In run 026 the clock insertion
 reached 10 to 12 ns of the 12.5 ns period at sign-off (record 026, section
 8), and the 5% derates cost 0.7 to 1.0 ns on every path between branches.
 In revision A the first timing repair at global route (setup and hold)
