@@ -208,8 +208,11 @@ STAGE=3_3_place_gp``:
 A padding of one site on the delay-line registers of the track alignment
 and the trigger (``set_placement_padding``) left the placement unchanged,
 because the global placer does not read it. Without the pin-density
-adjustment revision A's densest bin reads 53.6% at (1922, 346). The flow
-now places without it (commit 18a8be2). Its cost, if any, shows in the
+adjustment revision A's densest bin reads 53.6% at (1922, 346), at the
+shared 6% overflow. The flow now places both revisions without it (commits
+18a8be2 and 8e6a134; revision A's own stop at 7% overflow, set for the
+adjusted placement, is gone, and with it A's first start of this run read
+59.8% at (2622, 546)). Revision A started again at 09:17 UTC. Its cost, if any, shows in the
 global route, where revision A of run 026 overflowed in the z-channel
 band. Run 027 started again from the floorplan at 09:02 UTC.
 
