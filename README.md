@@ -22,7 +22,9 @@ unless waiting would leave a reference unwalked at the slot's end or
 discarded at a full reference queue, and every reference of a walked event
 is walked within its slot. The AXI slave's `bvalid` and `rvalid` are cleared
 while `aresetn` is low. The function checks of sign-off pass on this RTL.
-It is not laid out yet: run 027 builds both levels from it (record 027).
+Run 027 (record 027) builds both levels from it: both first placements
+pass the floorplan, scan, pin and early sign-off checks, and the later
+stages had not ended when this paragraph last changed.
 The run history is in `runs/runs.rst`, with one record per run in `runs/`.
 
 The layout figures below come from run 026 (record 026), which built both
@@ -82,9 +84,9 @@ estimate.
 | a reference waits for its hits where no reference would be lost | the three sparse events of design review row W2 give their full tracks | full tracks (six-layer, three six-layer, layer-1 hit) | bench `test=walk`, 97b8e1f | met |
 | tracks fully gathered at full occupancy | not below 81% at depth 4 (73% and 88% at 3 and 6) | 40% at depth 4 (38% and 43% at 3 and 6) | bench `test=workload`, 97b8e1f, with RTL and model set to each depth; specification, section 3.3 | not met, listed |
 | cells | about 38,000 (estimate) | 77,808 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | `make synth`, 97b8e1f | estimate replaced, listed |
-| outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,131.22 x 1,357.28, 4,249,942 um2 / 3,131.22 x 1,305.60, 4,088,121 um2 | run 026, `make check-floorplan` | met |
-| starting utilization A / B | 42% / 47% | 42.2% / 47.0% (scan flops counted) | run 026 | met |
-| density at first placement | no bin over 60% | 58.9% (A), 59.7% (B) | run 026, `make check-floorplan STAGE=3_3_place_gp`, commit 00544d7 | met |
+| outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,134.44 x 1,330.08, 4,169,056 um2 / 3,134.44 x 1,278.40, 4,007,068 um2 | run 027, `make check-floorplan` | met |
+| starting utilization A / B | 42% / 47% | 42.3% / 47.1% (scan flops counted) | run 027 | met |
+| density at first placement | no bin over 60% | 53.6% (A), 55.6% (B) | run 027, `make check-floorplan STAGE=3_3_place_gp`, RTL 97b8e1f | met |
 | global-route overflow | none | B: 0; A: 126 after 30 iterations | run 026 | met in B, not in A |
 | setup and hold, routed, every mode and corner | slack 0 | A: setup -3.288 ns (50 endpoints), hold -0.097 ns (ss); B (no ECO): setup -3.471 ns (869 endpoints), hold -0.616 ns (ss) | run 026, ed4da71 | not met |
 | DRC, LVS, antennas | none | both: `drc`, `lvs`, `routing`, `grid` and `ir` pass; `antenna` 315 nets (A), 351 (B) | run 026, ed4da71 | not met (antennas) |
@@ -110,7 +112,7 @@ Closed:
 - Floorplan from the data flow (floorplan chapter): buffers in the three
   west columns, tables at the east core edge, the z-channels, grant and
   match unit in the middle, pin channels in the die margins; outline,
-  utilization and density targets met on run 026's placements.
+  utilization and density targets met on run 027's first placements.
 - Hand-off views are written from the constraints as signed off: the view
   SDC and the timing models take the clock tree as built, and `make
   check-views` fails a view SDC without propagated clocks or reference
