@@ -266,3 +266,26 @@ The variant with ``clkbuf_4`` feeds only gave gate clock pins slews up to
 1.47 ns (19 gates over 0.5 ns), which run 027's flow keeps at 0.42 ns or
 less. The timing figures are at the slow corner (setup) and fast corner
 (hold) with placement parasitics, before the repair of the tree stage.
+
+4 Stages
+========
+
+4.1 Clock tree
+--------------
+
+Revision B's tree stage took 8 min 48 s. The log of its tree steps:
+
+.. code-block:: text
+
+   tmu: 62 delay buffers of the tree builder taken out
+   tmu: gates on the ungated tree, round 1: 150 feed buffers, 0 gates later than the ungated mean 4.126 ns + 0.100 ns
+   tmu: balance clk: 4837 ungated clock pins, mean arrival 4.368 ns, 150 gates
+   tmu: balance clk: 384 buffers; gated means from 0.100 ns before to 0.175 ns after the ungated mean 4.368 ns
+
+``scripts/clock_arrivals.tcl`` with ``TMU_STAGE=4_cts`` (the tree stage's
+database on placement parasitics, functional constraints, slow corner, late
+derate) reads the ``core_clk`` register clock pins of revision B at a mean
+of 4.505 ns, from 4.072 to 4.928 ns (12,449 pins), and the ``axi_clk``
+registers at 1.70 ns. On run 026's global route the same script had read
+10 to 12 ns (record 026, section 8), and the tree stage of run 026's flow
+on that run's placement about 6.9 ns (section 3.2).
