@@ -120,6 +120,11 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
+- The current RTL (97b8e1f) is not laid out to GDS: run 027 had reached
+  global route in both revisions when this paragraph last changed, and
+  revision B's first global route needed more than 60 extra iterations
+  against overflow (record 027, section 4). The hand-off views, pin table
+  and sign-off figures are still run 026's, on the RTL of ed4da71.
 - No level is signed off. Revision A of run 026 fails on setup, hold,
   clocks, electrical and antennas, revision B stays open on the same
   subjects (above). The global-route stage takes
