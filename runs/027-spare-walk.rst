@@ -288,4 +288,40 @@ derate) reads the ``core_clk`` register clock pins of revision B at a mean
 of 4.505 ns, from 4.072 to 4.928 ns (12,449 pins), and the ``axi_clk``
 registers at 1.70 ns. On run 026's global route the same script had read
 10 to 12 ns (record 026, section 8), and the tree stage of run 026's flow
-on that run's placement about 6.9 ns (section 3.2).
+on that run's placement about 6.9 ns (section 3.2). Revision A's tree
+stage (8 min 49 s) took out 51 delay buffers, put in 357 balance buffers and
+left the gated means from 0.096 ns before to 0.098 ns after the ungated mean
+of 4.399 ns.
+
+4.2 Global route
+----------------
+
+Neither revision's first global route had ended when this record last
+changed. Both ran the router's 30 extra iterations against overflow and
+then rounds of 30 more, disabling the non-default rule of one z-channel
+clock net before each round (``GRT-0273``): six nets in revision B by
+10:03 UTC, two in A. The router's congestion report of the 25th iteration
+of the latest round (``scripts/congestion_map.py``, 200 um regions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - revision
+     - overflow (horizontal, vertical)
+     - regions with the most
+   * - B
+     - 99 (70, 29)
+     - x 1,600 to 1,800, y 400 to 600 um: 41; x 1,200 to 1,400: 33
+   * - A
+     - 295 (220, 75)
+     - x 1,400 to 1,600, y 400 to 800 um: 109; x 1,200 to 1,400 and 1,600 to 1,800, y 400 to 600: 61
+
+Both lie in the band's middle, where the z-channels stand. Run 026's first
+global route had no overflow in revision B and 126 in A (record 026). Two
+of this run's changes act there and are not yet told apart: the placement
+without the pin-density adjustment, which spreads cells with many pins less,
+and the clock tree's 150 feed buffers that hang the clock gates, the
+z-channels' queue gates among them, from the ungated tree. The next step is
+a global route of the tree stage's database with each change taken back in
+turn, read on the same congestion report.
