@@ -30,8 +30,11 @@ The run history is in `runs/runs.rst`, with one record per run in `runs/`.
 The layout figures below come from run 026 (record 026), which built both
 levels from the RTL of commit ed4da71. That RTL walked a reference in the
 cycle of its slot equal to its index whatever its layers showed, and
-differs from the current RTL only in the walk's ready and grant terms and
-the event control's walk line. The figures are those of the run's
+differs from the current RTL only in the walk's ready and grant terms, the
+event control's walk line and the tracklet path's untaken-reference term.
+Run 026 also had the earlier flow: its die margin, placement settings,
+clock tree and ECO hold step have changed since (record 027, section 3).
+The figures are those of the run's
 databases as they stood when the commit that last changed this paragraph
 landed:
 
@@ -42,7 +45,12 @@ landed:
   passes on commit 458542a and again with the bench of commit 4c7f69b
   (mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
   branches). `make ci` passed 15 of 15 steps in 21 min 37 s on commit
-  afd60f8, from an empty CI folder.
+  afd60f8, from an empty CI folder. It was not run as a whole on the
+  current commit; its steps other than the sorter's proof (function,
+  lock, the floorplan, early sign-off, scan, pin and case checks, the
+  four-state run and its case) were run one by one on the current RTL
+  and run 027's first placements, which CI's placements repeat at the
+  same thread count, and passed.
 - Revision A, to GDS with the ECO's hold step: `SIGNOFF FAIL tmu_a`.
   Routing, drc and lvs pass (the met5 shorts of earlier runs are gone,
   and their pending rows removed), as do the function, equivalence,
