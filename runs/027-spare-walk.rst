@@ -325,3 +325,32 @@ and the clock tree's 150 feed buffers that hang the clock gates, the
 z-channels' queue gates among them, from the ungated tree. The next step is
 a global route of the tree stage's database with each change taken back in
 turn, read on the same congestion report.
+
+The first such trial took revision B's placed database of this run through
+the tree stage of run 026's flow (``flow/cts.tcl`` of commit 2b6bac9's
+parent) and the global-route stage, in a folder of its own. That tree
+balanced the gates to an ungated mean of 6.516 ns, against 4.368 ns for
+this run's tree on the same placement. Its first round of extra iterations
+read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - report
+     - overflow (horizontal, vertical)
+     - of it in routing cells of zero capacity
+   * - iteration 5
+     - 20,024 (12,006, 8,018)
+     - 17,640
+   * - iteration 15
+     - 5,850 (3,483, 2,367)
+     - 4,577
+   * - iteration 25
+     - 3,007 (1,930, 1,077)
+     - 2,221
+
+most of it at x 1,600 to 1,800 um, y 400 to 600 and 800 to 1,000 um. The
+run's own revision B wrote its reports of the first round over with those
+of later rounds, so the two trees are not yet compared at the same
+iteration, and the trial had not ended when this record last changed.
