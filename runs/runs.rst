@@ -463,13 +463,13 @@ names the flow changes that it made.
      - ed4da71
    * - 027
      - both
-     - synthesis to GDS on the spare-count walk (running)
-     - not read yet
+     - synthesis to the tree stage on the spare-count walk, with the die margin within the outline limits, the placer without its pin-density adjustment and the new clock tree; the first global route still against overflow when the session ended (running, not saved)
+     - not read
      -
      -
+     - B 99, A 295 (latest report, not final)
      -
-     -
-     -
+     - 654,420 after synthesis, scan flops counted
      - 97b8e1f
 
 Each run has a record of its own in this folder:
@@ -582,4 +582,7 @@ Each run has a record of its own in this folder:
   (97b8e1f): the three sparse events of design review row W2 and a full
   reference queue in the bench, the function checks passing, the
   workload's share of tracks gathered whole against the earlier rules and
-  three measured alternatives.
+  three measured alternatives; the die margin kept within the outline
+  limits, the first placement's density without the placer's pin-density
+  adjustment, the new clock tree (4.1 to 4.9 ns of insertion at the tree
+  stage), and both first global routes congested in the band's middle.
