@@ -293,6 +293,14 @@ stage (8 min 49 s) took out 51 delay buffers, put in 357 balance buffers and
 left the gated means from 0.096 ns before to 0.098 ns after the ungated mean
 of 4.399 ns.
 
+The picture below shows revision B after the tree stage (cells in blue;
+``scripts/layout_picture.py`` on a DEF written from ``4_cts.odb``, in which
+the 8x1024 tables appear as outlines only): the band between the macro
+rows, the middle between the buffer and the table columns, and the
+z-channels' cells spilling north and south into the middle.
+
+.. image:: 027-tmu_b-cts.png
+
 4.2 Global route
 ----------------
 
