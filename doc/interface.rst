@@ -616,9 +616,9 @@ next, it falls by 1, and it rises by 1 when a reference is walked in cycle c
 and by 1 when entry c + 3 of the event passes in cycle c and no channel takes
 it. The spare count is therefore the cycles left, counting the current one,
 minus the current references in the reference queues and the
-reference-layer entries of the event that have not yet passed. An entry that
-has not yet passed counts as a reference whether or not a channel will take
-it, because its zrow is not known before it passes.
+reference-layer entries of the event that have not passed in an earlier
+cycle. Such an entry counts as a reference whether or not a channel will
+take it, because its zrow is not known before it passes.
 
 Exactly one channel, or none, walks in each cycle, chosen in this order:
 
@@ -651,9 +651,8 @@ walk slot without being walked. A lost reference sets the references-lost bit
 of its event's trigger word and adds to ``REFERENCE_LOST_COUNT``. By the
 rules above neither happens, so the references-lost bit and
 ``REFERENCE_LOST_COUNT`` are 0 for every event. The loss logic is kept as a
-check of the walk. A
-reference that no channel's reference rows hold is not walked, is not lost
-and is not counted.
+check of the walk. A reference that no channel's reference rows hold is not
+walked, is not lost and is not counted.
 
 When a channel walks a reference, the first PREFETCH_DEPTH entries of each
 layer queue and their classes in that cycle are the reference's candidate
