@@ -46,11 +46,11 @@ landed:
   (mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
   branches). `make ci` passed 15 of 15 steps in 21 min 37 s on commit
   afd60f8, from an empty CI folder. It was not run as a whole on the
-  current commit; its steps other than the sorter's proof and its case (function,
-  lock, the floorplan, early sign-off, scan, pin and case checks, the
-  four-state run and its case) were run one by one on the current RTL
-  and run 027's first placements, which CI's placements repeat at the
-  same thread count, and passed.
+  current commit; its steps (function, lock, the floorplan, early
+  sign-off, scan, pin and case checks, the four-state run and its case,
+  the sorter's proof and its case) were run one by one on the current RTL
+  and flow and on run 027's first placements, which CI's placements
+  repeat at the same thread count, and passed.
 - Revision A, to GDS with the ECO's hold step: `SIGNOFF FAIL tmu_a`.
   Routing, drc and lvs pass (the met5 shorts of earlier runs are gone,
   and their pending rows removed), as do the function, equivalence,
