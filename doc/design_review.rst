@@ -589,11 +589,20 @@ had been laid out. The findings changed the walk rule and are listed below.
        layer-1 tracklets (TRACK 1) lost its hit at 1000.
      - serious
      - The spare count of W1 replaced the due rule, so a reference is
-       walked before its layers are finished only where waiting would
-       leave a reference unwalked or discarded. The three events give
-       their full tracks. In full events the slot has no spare cycle, so
+       walked before every tracklet that can still be its candidate hit
+       has arrived only where waiting would leave a reference unwalked or
+       discarded. A layer whose compared entries are all in window
+       releases its own hold and never another layer's, so a reference
+       waits for a later layer's hit even when an earlier layer's queue is
+       full of in-window entries. The three events give their full
+       tracks. In full events the slot has no spare cycle, so
        the workload's share of tracks gathered whole stays at 40% (81%
        before W1, when 10.7% of the workload's references were lost;
        specification 3.3). This share is open.
      - bench ``test=walk`` (the three events, each seen failing on the
-       RTL of the due rule) and ``test=workload``
+       RTL of the due rule; a reference at 1000 with PREFETCH_DEPTH to
+       PREFETCH_DEPTH + 2 in-window tracklets on layer 0 and its layer-5
+       hit behind eight low tracklets, and three references in rows 5, 7
+       and 11 behind eight low layer-5 tracklets, both seen failing on the
+       RTL where an all-in-window layer made the channel ready, the first
+       at depths 3, 4 and 6, the second at depth 3) and ``test=workload``

@@ -600,11 +600,14 @@ an entry of the current event in that cycle (entry i with i below the layer's
 tracklet count), steered to this channel or not, and that entry's projected
 position is not above the current reference's window.
 
-A channel with a current reference is ready unless it holds. It holds when
-some unfinished layer has no above entry among its first PREFETCH_DEPTH
-entries, except that a layer queue whose first PREFETCH_DEPTH entries are all
-in window forces the channel ready (a queue with fewer than PREFETCH_DEPTH
-entries never forces).
+A channel with a current reference is ready unless some layer holds it. An
+unfinished layer holds the channel when none of its first PREFETCH_DEPTH
+entries is above and not all of them are in window. Only those entries are
+candidate hits, so a layer whose first PREFETCH_DEPTH entries are all in
+window has nothing more to give: it releases its own hold and no other
+layer's, and the channel still holds while another unfinished layer holds
+it. A layer queue with fewer than PREFETCH_DEPTH entries is never all in
+window.
 
 Each walk slot keeps a spare count, the number of its remaining cycles that
 can still pass without a walk. A reference-layer entry passes in the cycle in
@@ -630,9 +633,10 @@ Exactly one channel, or none, walks in each cycle, chosen in this order:
 3. Otherwise, when the spare count is 0, the channel whose current reference
    has the lowest reference index walks.
 
-A reference is thus walked before its layers are finished only when its
-queue would otherwise discard an arriving reference, or when a cycle without
-a walk would leave a current reference unwalked at the slot's end. The spare
+A reference is thus walked before every tracklet that can still be its
+candidate hit has arrived only when its queue would otherwise discard an
+arriving reference, or when a cycle without a walk would leave a current
+reference unwalked at the slot's end. The spare
 count never falls below 0, and every reference of a walked event is walked
 within its slot (specification, section 4).
 

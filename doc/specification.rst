@@ -410,7 +410,9 @@ and is not provided.
 
 A reference waits for hits that are still arriving while a layer holds it
 (interface, section 5.4), as long as its walk slot has spare cycles and its
-reference queue is not full while another reference arrives. In a sparse
+reference queue is not full while another reference arrives. A layer whose
+compared entries are all in window has no further candidate and holds no
+reference, but it does not end another layer's hold. In a sparse
 event a reference can therefore wait until every layer stream has passed its
 window. An event of N references in a slot of L cycles has L - N spare
 cycles. At full occupancy (64 references in a slot of 64 cycles) it has none,
@@ -434,9 +436,12 @@ depth 4).
 =================
 
 The walk rules are given in the interface document, section 5.4. A reference
-is walked before its layers are finished only when its reference queue is
-full while another reference arrives for it, or when the walk slot has no
-spare cycle left and no channel is ready. The spare count bounds the walk of
+is walked before every tracklet that can still be its candidate hit has
+arrived only when its reference queue is full while another reference
+arrives for it, or when the walk slot has no spare cycle left and no channel
+is ready. An unfinished layer holds the reference until it shows an above
+entry or until its first PREFETCH_DEPTH entries, the only candidates, are all
+in window. Such a layer releases its own hold and never another layer's. The spare count bounds the walk of
 every reference. In cycle c of a slot of L cycles it equals L - c minus the
 references still to walk, where every reference-layer entry that has not yet
 passed the channel inputs counts as one. A cycle without a walk lowers it by
@@ -459,9 +464,8 @@ for each channel and layer the loop holds:
   groups,
 - the leading count of below entries and the advance of the queue's head
   pointer,
-- the hold and force terms of the channel and the grant among three
-  channels by reference index, whose pairwise order is computed from
-  registers.
+- the hold terms of the channel and the grant among three channels by
+  reference index, whose pairwise order is computed from registers.
 
 The spare count is a 7-bit register beside the grant (``tmu_walk_grant``).
 The event control carries L - N of each read slot down the walk line and
@@ -477,16 +481,14 @@ register holds the count at the start of the previous cycle, and the OR of
 the previous cycle's grant and whether an untaken entry of the running slot
 passed are registered beside it, so that the count of the current cycle,
 and its zero test, are formed from registers alone. The grant's only path
-into the count is the register of its OR. On run 027's tree-stage database
-of revision B the count's next value ended the worst paths of the walk loop
-(-0.853 ns at the slow corner on placement parasitics, 0.7 ns of logic
-after the grant), when it was a multiplexer behind the grant.
+into the count is the register of its OR, so the count's next value is
+formed outside the walk loop.
 
 The bounds of both heads that the next cycle can see (the head kept and the
 head after a walk) are computed and registered in every cycle in which the
 channel's queue clock runs, and the compares run against both at once. The
 registered grant (whether the channel advanced) then selects among the
-compare results, the hold and force terms and the ready of the two heads,
+compare results, the hold terms and the ready of the two heads,
 so that it loads only the last gate of each, and the adders and the bound
 multiplexers stay outside the loop.
 The losses that depend on the grant (references lost at the flush or

@@ -286,7 +286,6 @@ module tmu_zchannel
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          advance_above;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0]          advance_in_window;
   logic [1:0][OTHER_LAYERS-1:0]                holding;
-  logic [1:0][OTHER_LAYERS-1:0]                forcing;
   logic [OTHER_LAYERS-1:0]                     hit_discarded;
   logic [OTHER_LAYERS-1:0][$clog2(DEPTH)-1:0]  last_first;
   logic [OTHER_LAYERS-1:0][DEPTH-1:0][10:0]    last_position;
@@ -349,23 +348,25 @@ module tmu_zchannel
       end
     end
 
+    // An unfinished layer holds the head unless an above entry shows that
+    // no later entry can fall in the window, or its compared entries are all
+    // in the window: only they are candidates, so the layer has nothing
+    // more to give. Such a layer releases its own hold only.
     assign holding[0][k] = layer_current[k] && !less_than(stay_high[k], position_level(hit[k].position))
-                           && !(|stay_above[k]);
+                           && !(|stay_above[k]) && !(&stay_in_window[k]);
     assign holding[1][k] = layer_current[k] && !less_than(advance_high[k], position_level(hit[k].position))
-                           && !(|advance_above[k]);
-    assign forcing[0][k] = &stay_in_window[k];
-    assign forcing[1][k] = &advance_in_window[k];
+                           && !(|advance_above[k]) && !(&advance_in_window[k]);
 
   end
 
   // ==========================================================================
-  // Hold, force and ready
+  // Hold and ready
   // ==========================================================================
 
   logic [1:0] head_ready;
 
-  assign head_ready[0] = stay_current && ((|forcing[0]) || !(|holding[0]));
-  assign head_ready[1] = advance_current && ((|forcing[1]) || !(|holding[1]));
+  assign head_ready[0] = stay_current && !(|holding[0]);
+  assign head_ready[1] = advance_current && !(|holding[1]);
   assign ready         = advanced ? head_ready[1] : head_ready[0];
 
   // The grant walks a held head when its full queue meets an arriving

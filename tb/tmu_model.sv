@@ -864,18 +864,18 @@ package tmu_model_pkg;
                          spare, slot_cycle, current.number));
       end
 
-      // Classify, hold and force
+      // Classify and hold
       for (int channel = 0; channel < CHANNELS; channel++) begin
         int reference_position = 0;
-        bit hold   = 0;
-        bit forced = 0;
+        bit hold = 0;
         has_reference[channel] = (current != null) && (reference_queue[channel].size() > 0) &&
                                  (reference_queue[channel][0].tag == current.tag);
         if (has_reference[channel]) reference_position = reference_queue[channel][0].position;
 
         for (int layer = 0; layer < LAYERS; layer++) begin
           int compared;
-          bit any_above = 0;
+          bit any_above  = 0;
+          bit all_inside = 1;
           bit unfinished;
           if (layer == REFERENCE_LAYER) continue;
           compared = (layer_queue[channel][layer].size() < PREFETCH_DEPTH) ?
@@ -895,20 +895,19 @@ package tmu_model_pkg;
                                       - window_position(layer)) class_value = BELOW;
             classes[channel][layer][position] = class_value;
             if (class_value == ABOVE) any_above = 1;
+            if (class_value != INSIDE) all_inside = 0;
           end
-          if (compared == PREFETCH_DEPTH) begin
-            bit all_inside = 1;
-            for (int position = 0; position < PREFETCH_DEPTH; position++)
-              if (classes[channel][layer][position] != INSIDE) all_inside = 0;
-            if (all_inside) forced = 1;
-          end
+          if (compared < PREFETCH_DEPTH) all_inside = 0;
           unfinished = 0;
           if (has_reference[channel] && arriving < current.count(layer))
             unfinished = project(layer, tracklet_position(current.tracklets[layer][arriving])) <=
                          reference_position + window_position(layer);
-          if (unfinished && !any_above) hold = 1;
+
+          // Compared entries all in window leave the layer nothing more to
+          // offer, so it lifts its own hold and no other layer's.
+          if (unfinished && !any_above && !all_inside) hold = 1;
         end
-        ready[channel] = has_reference[channel] && (!hold || forced);
+        ready[channel] = has_reference[channel] && !hold;
       end
 
       if (current != null && current.number == trace_event)

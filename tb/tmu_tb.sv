@@ -1749,7 +1749,7 @@ module tmu_tb;
   // References whose hits arrive after the walk slot has begun. Each
   // waits until the streams have passed its window, so every hit is
   // gathered. They run first, from the state that the core and AXI
-  // resets leave, and hold at prefetch depths 4 and 6.
+  // resets leave, and hold at every prefetch depth from 3 to 6.
   task automatic run_wait_cases();
     int pid = stimulus.level_pid(5);
     for (int layer = 0; layer < LAYERS; layer++) begin
@@ -1787,6 +1787,39 @@ module tmu_tb;
         stimulus.add_hit(layer, pid, zrows[track], 0, 100 + 10 * track);
     end
     send_tracks(3, 5'h1F, 6);
+    stop_run();
+
+    // The same in rows 5, 7 and 11. Rows 5 and 11 are hit rows of two
+    // channels, so channel 1 queues all three hits of layers 0, 1, 3 and 4,
+    // and all lie in its reference's window. At prefetch depth 3 those
+    // layers have nothing more to give from cycle 0 on, but layer 5 still
+    // holds the channel until its hit is queued.
+    start_events();
+    stimulus.clear_frame();
+    for (int hit = 0; hit < 8; hit++) stimulus.add_hit(5, pid, 2, 0, 10 * hit);
+    for (int track = 0; track < CHANNELS; track++) begin
+      int zrows [3] = '{5, 7, 11};
+      for (int layer = 0; layer < LAYERS; layer++)
+        stimulus.add_hit(layer, pid, zrows[track], 0, 100 + 10 * track);
+    end
+    send_tracks(3, 5'h1F, 6);
+    stop_run();
+
+    // Layer 0 sends PREFETCH_DEPTH to PREFETCH_DEPTH + 2 tracklets, all in
+    // the window, so its compared entries are all in the window from cycle
+    // PREFETCH_DEPTH - 3 on. Layer 5 sends its hit behind eight tracklets
+    // below the window and holds the channel until cycle 6.
+    start_events();
+    for (int count = PREFETCH_DEPTH; count <= PREFETCH_DEPTH + 2; count++) begin
+      stimulus.clear_frame();
+      stimulus.add_hit(REFERENCE_LAYER, pid, 8, 0, 1000);
+      for (int hit = 0; hit < count; hit++) stimulus.add_hit(0, pid, 8, 0, 990 + 3 * hit);
+      for (int layer = 1; layer < 5; layer++)
+        if (layer != REFERENCE_LAYER) stimulus.add_hit(layer, pid, 8, 0, 1000);
+      for (int hit = 0; hit < 8; hit++) stimulus.add_hit(5, pid, 8, 0, 800 + 10 * hit);
+      stimulus.add_hit(5, pid, 8, 0, 1000);
+      send_tracks(1, 5'h1F, 6);
+    end
     stop_run();
 
     // Layer 1 alone, its hit behind three tracklets below the window
@@ -1987,10 +2020,11 @@ module tmu_tb;
     end
 
     // One layer sends every tracklet exactly on an edge of the window. Its
-    // queue fills with entries in the window while its stream still holds
-    // the channel, so the force rule walks all 16 references. Each channel
-    // and layer is tried at both edges, with every value of the edge's two
-    // lowest bits.
+    // queue fills with entries in the window while its stream is still
+    // delivering, and a layer whose compared entries are all in the window
+    // does not hold, so all 16 references are walked. Each channel and layer
+    // is tried at both edges, with every value of the edge's two lowest
+    // bits.
     for (int round = 0; round < 8 * CHANNELS * (LAYERS - 1); round++) begin
       int reference_rows [3] = '{2, 8, 13};
       int channel            = round % CHANNELS;
@@ -2008,28 +2042,29 @@ module tmu_tb;
       send_expected(16'h0020, 16'h0000, SLOT_ENTRIES);
     end
 
-    // Hold and force. Reference 2 of the channel follows two references of
-    // row 15, which are not walked, so it is at the head from cycle 0. Every
-    // other layer sends its hit as entry 4, behind four tracklets of a row
-    // that the channel does not gather. These hold the channel until the
-    // hits are queued for cycle 2, which makes a track. In the forced rounds
-    // one layer sends tracklets on the window's edge instead and forces the
-    // channel in cycle 1, once four of them are queued, so the walk makes no
-    // track. The rounds that would force with layer 2 are the held ones.
+    // A layer with its compared entries all in the window releases no other
+    // layer. Reference 2 of the channel follows two references of row 15,
+    // which are not walked, so it is at the head from cycle 0. Every other
+    // layer sends its hit as entry 4, behind four tracklets of a row that
+    // the channel does not gather. These hold the channel until the hits are
+    // queued for cycle 2. One layer sends eight tracklets on the window's
+    // edge instead, and its compared entries are all in the window from
+    // cycle PREFETCH_DEPTH - 3 on. That lifts its own hold only, so the walk
+    // still waits for the other layers' hits and every round makes a
+    // six-layer track. Rounds that pick layer 2 have no edge layer.
     for (int round = 0; round < CHANNELS * LAYERS; round++) begin
       int reference_rows [3] = '{2, 8, 13};
       int other_rows [3]     = '{12, 14, 2};
       int channel            = round % CHANNELS;
-      int forcing            = round / CHANNELS;
+      int edge_layer         = round / CHANNELS;
       int reference          = stimulus.random_range(-3000, 3000);
-      bit forced             = (forcing != REFERENCE_LAYER);
       stimulus.clear_frame();
       for (int index = 0; index < 2; index++)
         stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(5), 15, 0, reference - 200 + index);
       stimulus.add_hit(REFERENCE_LAYER, stimulus.level_pid(5), reference_rows[channel], 0, reference);
       for (int layer = 0; layer < LAYERS; layer++) begin
         if (layer == REFERENCE_LAYER) continue;
-        if (layer == forcing) begin
+        if (layer == edge_layer) begin
           repeat (8) stimulus.add_hit(layer, stimulus.level_pid(5), reference_rows[channel], 0, reference + 16);
           continue;
         end
@@ -2037,7 +2072,7 @@ module tmu_tb;
           stimulus.add_hit(layer, stimulus.level_pid(5), other_rows[channel], 0, -4000 + filler);
         stimulus.add_hit(layer, stimulus.level_pid(5), reference_rows[channel], 0, reference);
       end
-      send_expected(16'h7FE0, forced ? 16'h0000 : {1'b0, 6'd1, 3'd1, 6'd0}, SLOT_ENTRIES);
+      send_tracks(1, 5'h1F, 6);
     end
     stop_run();
 

@@ -92,7 +92,7 @@ estimate.
 | latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 31b2dd0 | met |
 | event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 31b2dd0 | met |
 | every reference of a walked event walked | none lost | 0 lost; the full event of design review row W1 gives 64 tracks, and a full reference queue walks its head | bench `test=walk`, 31b2dd0 | met |
-| a reference waits for its hits where no reference would be lost | the three sparse events of design review row W2 give their full tracks | full tracks (six-layer, three six-layer, layer-1 hit) | bench `test=walk`, 31b2dd0 | met |
+| a reference waits for its hits where no reference would be lost | the sparse events of design review row W2 give their full tracks at depths 3 to 6 | full tracks (six-layer, three six-layer, layer-1 hit, and the two layer-5 cases at every depth from 3 to 6) | bench `test=walk`, RTL of this change at depth 4, copies at depths 3, 5 and 6 | met |
 | tracks fully gathered at full occupancy | not below 81% at depth 4 (73% and 88% at 3 and 6) | 40% at depth 4 (38% and 43% at 3 and 6) | bench `test=workload`, 31b2dd0 at depth 4; 97b8e1f with RTL and model set to depths 3 and 6; specification, section 3.3 | not met, listed |
 | cells | about 38,000 (estimate) | 77,795 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | `make synth`, 31b2dd0 | estimate replaced, listed |
 | outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,133.52 x 1,330.08, 4,167,832 um2 / 3,133.52 x 1,278.40, 4,005,892 um2 | run 028, `make check-floorplan` | met |
