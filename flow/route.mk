@@ -27,6 +27,13 @@
 # after ten rounds. The gated subtrees now lose the rule before the route
 # (route.tcl), so those rounds no longer come.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose -critical_nets_percentage 10
+# The router weighs wire resistance for the nets with the least slack and
+# gives them the upper layers. On run 029's tree stage of revision B, a
+# global route without repair read -1.879 ns (TNS -603.0 ns, hold -0.313
+# ns) with it and -2.762 ns (TNS -1,063.7 ns, hold -1.075 ns) without,
+# both without overflow (run record 029, section 3). The flow passes it to
+# its incremental routes as well, and route.tcl to its own.
+export ENABLE_RESISTANCE_AWARE = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 # The repairs of this stage (and the ECO's) aim at 80% of the slew and
 # capacitance limits: sign-off's extraction of run 021's routes read 264

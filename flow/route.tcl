@@ -33,12 +33,16 @@ if {![grt::have_routes]} {
     # -allow_congestion, so a route that the first pass left with overflow
     # stops there (GRT-0116 in run 006) instead of reaching detailed routing,
     # where its violations can be read. Every global_route call of the stage
-    # gets the option.
+    # gets the option, and the resistance-aware mode where route.mk sets it.
     if {[info commands ::tmu::global_route_strict] eq ""} {
         rename ::global_route ::tmu::global_route_strict
         proc ::global_route {args} {
             if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
                 lappend args -allow_congestion
+            }
+            if {[info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1
+                && "-resistance_aware" ni $args && "-start_incremental" ni $args} {
+                lappend args -resistance_aware
             }
             ::tmu::global_route_strict {*}$args
         }
