@@ -60,12 +60,15 @@ proc ::tmu::relocate_launch_registers {slack_ns input_slack_ns min_move_um} {
             if {$worst eq "" || $slack < $worst} { set worst $slack }
         }
         if {$worst ne "" && $worst < $slack_ns} {
+            # The cell itself is kept: findInst misses names with bus
+            # indices (walk_tag[0]), whose database names are escaped.
             dict set starts [get_full_name $cell] $worst
+            dict set cells [get_full_name $cell] $cell
         }
     }
     set moves {}
     dict for {name slack} $starts {
-        set inst [$block findInst $name]
+        set inst [sta::sta_to_db_inst [dict get $cells $name]]
         if {$inst eq "NULL"} continue
         set master [[$inst getMaster] getName]
         # Registers only: flip-flops of the cell library
