@@ -188,6 +188,19 @@ if {![grt::have_routes]} {
     # The routes as the flow left them, for reading the antenna rounds'
     # effect on the worst paths
     write_db [file join $::env(RESULTS_DIR) 5_1_grt_before_last_repair.odb]
+
+    # Every net is routed again from scratch, with the stage's own settings.
+    # The flow's incremental routes after its repairs and antenna rounds
+    # detour the nets they route: on run 029's revision B they took the
+    # stage from -1.741 ns after its setup repair to -4.773 ns (TNS
+    # -1,558.6 ns), and a fresh route of the same database read -1.480 ns
+    # (TNS -403.3 ns) without overflow (run record 029, section 4).
+    proc ::tmu::fresh_route {label} {
+        global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+            -congestion_report_file [file join $::env(REPORTS_DIR) congestion_fresh_$label.rpt]
+        ::tmu::report_route_timing "after a fresh route ($label)"
+    }
+    ::tmu::fresh_route before_last_repair
     # The same sequence as the flow's own repair on global routes: each
     # repair with no incremental route open (the estimator reroutes the
     # nets it changes), then the legalization inside an incremental route.
@@ -242,6 +255,7 @@ if {![grt::have_routes]} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file [file join $::env(REPORTS_DIR) congestion_post_closing_design.rpt]
     ::tmu::report_route_timing "after the closing repair_design"
+    ::tmu::fresh_route closing
     check_antennas -report_file [file join $::env(REPORTS_DIR) grt_antennas.log]
 }
 
