@@ -159,3 +159,62 @@ ends in the event control (``next_event`` to ``read_address``). The hook
 (``flow/route.tcl``) now routes every net again from scratch before its
 last repair round and once more at its end, and reports the slack after
 each; run 029's databases were built before that change.
+
+5 Walk loop geometry
+====================
+
+``029-tmu_b-walk-path.png`` shows revision B's registers by unit on the
+first global route of section 3 (resistance-aware, no repair), with the
+cells of its worst path in red, clock buffers included
+(``scripts/unit_map.tcl`` and ``scripts/unit_map.py``, the path's cells
+given to it as report items). The path starts at the event control's
+``walk_tag`` at x = 688 um, crosses east to x = 2,002 um through five
+buffers and comes back west to channel 0's logic at x = 1,350 to 1,700
+um. Revision B's registers after detailed placement (x at the 10th, 50th
+and 90th percentile, um):
+
+.. code-block:: text
+
+   unit           registers   x 10%   x 50%   x 90%
+   zchannel0      2,301       490     1,702   2,013
+   zchannel1      2,301       489     1,775   2,034
+   zchannel2      2,301       464     1,824   2,040
+   walk_grant     18          119     134     157
+   event_control  280         40      117     2,172
+
+The three z-channels are spread together along the band and the middle
+column, and the walk grant's registers stand at the west end beside the
+event control. The grant's registers have 4.6 to 8.3 ns of slack at their
+outputs on the tree stage, so they are not on the loop's worst paths.
+
+Two launch-register changes were tried on copies of revision B's
+placement, each timed as in section 3 (resistance-aware route, no
+repair):
+
+.. code-block:: text
+
+   change                                             setup (ns)   TNS (ns)   hold (ns)   overflow
+   none (section 3)                                   -1.879       -603.0     -0.313      0
+   relocation below 1.0 ns of slack (not 0.0), name   -1.875       -554.7     -0.396      0
+     lookup as before (walk_active moved as well)
+   relocation that finds bus-indexed registers        -1.978       -525.3     -0.310      0
+   placer's timing weights up to 5, reweighted at     -6.043       -2,280.9   -2.025      52
+     six overflow points (not 1.9 at two)
+
+The relocation step (``flow/relocate.tcl``) looked registers up by name,
+which misses escaped names such as ``walk_tag[0]``, so it had only ever
+moved ``walk_last``, although the tree stage's comment names
+``walk_tag`` among its targets. With the lookup through the timing cell
+it moves six registers (``walk_tag`` 748 and 753 um, ``stream_tag`` 1,200
+and 1,204 um, ``walk_last``, a link's ``event_number``); the worst path
+then runs inside channel 0 (``reference_count`` to ``stay_high``), with
+one excursion of 430 um west and back from x = 1,705 um, and TNS falls by
+13%. The fix is kept (commit cd1e631). The stronger placer weights took
+34 minutes of global placement (12.6 before) and left the route with
+overflow; they are not kept.
+
+Not tried: a compact region for the three z-channels' walk control
+(reference queues, bounds and head pointers) beside the walk grant. The
+loop's fan-out from the grant's walk to every bound register of a
+channel crosses the channel's whole spread, so such a region would have
+to take the layer queues' compared slots as well.

@@ -481,6 +481,16 @@ names the flow changes that it made.
      -
      - 653,662 after synthesis, scan flops counted
      - 31b2dd0
+   * - 029
+     - both
+     - synthesis to the global-route stage on the mended hold rule, with the resistance-aware global route; stopped in the hook's last repair round, when the fresh route of section 4 was taken into the flow; detailed routing not started (the walk loop's setup)
+     - B -1.741, A -1.239 (after the stage's setup repair); B -4.773, A -4.928 after the incremental routes
+     - B -648.4, A -146.8 (after setup repair)
+     - B -0.032, A -0.353 at the end of hold repair
+     - B 0, A 0
+     -
+     - 653,026 at the floorplan, scan flops counted
+     - 2b1806c
 
 Each run has a record of its own in this folder:
 
@@ -604,3 +614,10 @@ Each run has a record of its own in this folder:
   with 29 cells over, and the walk loop's nets and a gated subtree's clock
   detoured to four times their spread on the global routes (3.6 ns of
   setup slack); detailed routing not started.
+* Run 029, both levels from synthesis on the mended hold rule (2b1806c):
+  the new bench cases and the function checks passing, the
+  resistance-aware global route (revision B's first route -1.879 ns
+  against -2.762 ns), both first global routes without overflow, the
+  incremental routes after the stage's repairs found to cost 3 ns against
+  a fresh route of the same database, and the relocation step's lookup of
+  bus-indexed registers fixed; detailed routing not started.

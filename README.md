@@ -15,22 +15,30 @@ ten SRAM macros at 80 MHz, built in two outline revisions from one netlist:
 
 ![Revision A's final GDS of run 026, not signed off (ten SRAMs, the top metals over the core)](runs/026-tmu_a-layout.png)
 
-**Status: not signed off.** No level has a `SIGNOFF PASS`. The RTL is that
-of commit 31b2dd0 (77,795 cells after synthesis): the walk keeps a spare
+**Status: not signed off.** No level has a `SIGNOFF PASS`, and the
+current RTL is laid out only to the global-route stage. The RTL is that of
+commit 2b1806c (77,589 cells after synthesis): the walk keeps a spare
 count of its slot, one cycle behind, so a reference waits for the hits
 inside its windows unless waiting would leave a reference unwalked at the
-slot's end or discarded at a full reference queue, and every reference of
-a walked event is walked within its slot. The AXI slave's `bvalid` and
+slot's end or discarded at a full reference queue, and a layer whose
+compared entries are all in window releases only its own hold, never
+another layer's (interface, section 5.4). The AXI slave's `bvalid` and
 `rvalid` are cleared while `aresetn` is low. The function checks of
-sign-off pass on this RTL (record 028, section 2). Run 028 (record 028)
-builds both levels from it with the flow of commit 8ff94b3: both first
-placements pass the floorplan, scan and pin checks and sign-off's early
-run (`SIGNOFF PARTIAL`, its best verdict). Its global routes miss the bar
-for detailed routing: revision A keeps overflow in the band, and in both
-levels the walk loop's nets are detoured to about four times their pins'
-spread, which costs the loop about 3.6 ns of setup slack against the
-placement's estimate (record 028, section 4.2; open items below).
-The run history is in `runs/runs.rst`, with one record per run in `runs/`.
+sign-off pass on this RTL (record 029, section 2). Run 029 (record 029)
+builds both levels from it with the flow of commit 1c41c4d, which routes
+globally in the router's resistance-aware mode: both first placements
+pass the floorplan and pin checks, and both first global routes end
+without overflow. The stage's incremental routes after its repairs detour
+the nets they route and take both levels from -1.2 to -1.7 ns of setup
+after the stage's repair to about -4.8 ns; a fresh route of the same
+database reads -1.480 ns in revision B (record 029, section 4). Run 029
+was stopped in its last repair round and detailed routing was not
+started. The flow now routes every net again from scratch in the
+stage's hook (commit 9cd859f) and finds bus-indexed launch registers for
+its relocation step (commit cd1e631). RUN030_STATUS
+The last layout that reached GDS is run 026, on the RTL of commit ed4da71
+(below). The run history is in `runs/runs.rst`, with one record per run
+in `runs/`.
 
 Function and CI, on the current RTL: `make ci` passed 15 of 15 steps in
 21 min 24 s on commit 5704e10, from an empty CI folder (function:
