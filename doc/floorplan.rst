@@ -592,7 +592,12 @@ are taken out, it goes to that centre with every other cell locked, and
 ``repair_design`` buffers its nets again. On run 021's placement this
 moved ``walk_last`` 1,976 um in revision A (its worst path from -2.336 to
 -0.820 ns at placement, before the tree) and 1,915 um in revision B, and
-``walk_active`` 331 um in revision A (run record 023).
+``walk_active`` 331 um in revision A (run record 023). Registers with a
+bus index (``walk_tag[0]``, ``stream_tag[1]``) are found through their
+timing cell, since their database names are escaped: on run 029's
+placement of revision B the step then moved six registers, ``walk_tag``
+about 750 um and ``stream_tag`` about 1,200 um among them (run record 029,
+section 5).
 
 6 Clock tree
 ============
@@ -751,18 +756,29 @@ stage's rounds go on every net within 30% of the limit, since run 026's
 detailed routes broke the rule on 304 (A) and 351 (B) nets in the
 router's own check where the global routes' check had left 2.
 
+Every route of the stage runs in the router's resistance-aware mode,
+which weighs wire resistance for the nets with the least slack and gives
+them the upper layers. On run 029's tree stage of revision B the first
+route without repair read -1.879 ns with it and -2.762 ns without, both
+without overflow (run record 029, section 3).
+
 After the flow's own repair and antenna rounds, the stage's hook
 (``flow/route.tcl``) runs, in this order, each step followed by the slack
 in the log:
 
-1. A last repair round on the routes as they stand (slew, capacitance and
+1. Since run 030, a fresh route of every net with the stage's settings.
+   The flow's incremental routes of its repaired nets and antenna cells
+   took run 029 from -1.741 (B) and -1.239 ns (A) after the stage's setup
+   repair to about -4.8 ns in both, and a fresh route of B's database at
+   this point read -1.480 ns without overflow (run record 029, section 4).
+2. A last repair round on the routes as they stand (slew, capacitance and
    fanout, then setup and hold), each repair legalized inside an
    incremental route.
-2. Since run 025, the antenna rounds once more (jumpers, then this flow's
+3. Since run 025, the antenna rounds once more (jumpers, then this flow's
    diodes and buffers), because the nets that the last repair makes were
    never seen by the flow's rounds: run 023 left 5 antenna nets before the
    last repair and 177 (A) and 201 (B) after it.
-3. Since run 025, a closing ``repair_design`` (slew and capacitance),
+4. Since run 025, a closing ``repair_design`` (slew and capacitance),
    legalized inside an incremental route. In run 024 the last repair's
    reroute took revision A from -0.833 ns on its estimates to -6.685 ns,
    with cells such as an ``o211ai_1`` left driving 88 fF of rerouted wire;
@@ -771,6 +787,8 @@ in the log:
    setup repair by sizing alone after it, legalized in the same way, gave
    A back 0.7 ns and took B to -11.236 ns after its reroute, so it is not
    run (run record 024, sections 3 and 7).
+5. Since run 030, a fresh route of every net once more, whose guides
+   detailed routing takes.
 
 Every incremental route in the filled band detours some of the nets that
 it routes, so each of these steps gains less than its repair's estimate.

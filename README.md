@@ -97,22 +97,23 @@ estimate.
 
 | target | limit | measured | run, commit | status |
 |---|---|---|---|---|
-| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 31b2dd0 | met |
-| event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 31b2dd0 | met |
-| every reference of a walked event walked | none lost | 0 lost; the full event of design review row W1 gives 64 tracks, and a full reference queue walks its head | bench `test=walk`, 31b2dd0 | met |
+| latency, every trigger word | exactly 88 cycles | 88 (every run) | bench, all twelve runs, 2b1806c | met |
+| event period, full events back to back | 64 cycles | 64 | bench `test=workload`, 2b1806c | met |
+| every reference of a walked event walked | none lost | 0 lost; the full event of design review row W1 gives 64 tracks, and a full reference queue walks its head | bench `test=walk`, 2b1806c | met |
 | a reference waits for its hits where no reference would be lost | the sparse events of design review row W2 give their full tracks at depths 3 to 6 | full tracks (six-layer, three six-layer, layer-1 hit, and the two layer-5 cases at every depth from 3 to 6) | bench `test=walk`, RTL of this change at depth 4, copies at depths 3, 5 and 6 | met |
-| tracks fully gathered at full occupancy | not below 81% at depth 4 (73% and 88% at 3 and 6) | 40% at depth 4 (38% and 43% at 3 and 6) | bench `test=workload`, 31b2dd0 at depth 4; 97b8e1f with RTL and model set to depths 3 and 6; specification, section 3.3 | not met, listed |
-| cells | about 38,000 (estimate) | 77,795 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | `make synth`, 31b2dd0 | estimate replaced, listed |
-| outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,133.52 x 1,330.08, 4,167,832 um2 / 3,133.52 x 1,278.40, 4,005,892 um2 | run 028, `make check-floorplan` | met |
-| starting utilization A / B | 42% / 47% | 42.2% / 47.1% (scan flops counted) | run 028 | met |
-| density at first placement | no bin over 60% | 53.4% (A), 53.5% (B) | run 028, `make check-floorplan STAGE=3_3_place_gp`, RTL 31b2dd0 | met |
-| global-route overflow | none | B: 0 after 22 iterations; A: 29 routing cells over by one track after two rounds (65 after the stage's first repair) | run 028, 31b2dd0 | met in B, not in A |
+| tracks fully gathered at full occupancy | not below 81% at depth 4 (73% and 88% at 3 and 6) | 40% at depth 4 (38%, 43% and 43% at 3, 5 and 6) | bench `test=workload`, 2b1806c at depth 4, with RTL and model set to depths 3, 5 and 6 on copies; specification, section 3.3 | not met, listed |
+| cells | about 38,000 (estimate) | 77,589 at PREFETCH_DEPTH 4; the planned size is the synthesized size with its per-unit derivation (specification, section 2.1, made on the netlist of run 013, 77,102) | `make synth`, 2b1806c | estimate replaced, listed |
+| outline A / B (um) | about 2.5:1; die within 4,254,000 / 4,091,000 um2 | die 3,133.06 x 1,357.28, 4,252,440 um2 / 3,133.06 x 1,305.60, 4,090,523 um2 | run 029, `make check-floorplan` | met |
+| starting utilization A / B | 42% / 47% | 42.2% / 47.1% (scan flops counted) | run 029 | met |
+| density at first placement | no bin over 60% | 53.5% (A), 53.9% (B) | run 029, `make check-floorplan STAGE=3_3_place_gp`, RTL 2b1806c | met |
+| global-route overflow | none | 0 in both levels (A after 39 extra iterations, B after 16) | run 029, first global route, 2b1806c | met |
 | setup and hold, routed, every mode and corner | slack 0 | A: setup -3.288 ns (50 endpoints), hold -0.097 ns (ss); B (no ECO): setup -3.471 ns (869 endpoints), hold -0.616 ns (ss) | run 026, ed4da71 | not met |
+| setup and hold at the global-route stage, current RTL | slack 0 | after the stage's setup repair A -1.239 ns, B -1.741 ns; after its incremental routes about -4.8 ns in both; a fresh route of B's database -1.480 ns; hold at the end of the stage's repair A -0.353 ns, B -0.032 ns | run 029, 2b1806c | not met |
 | DRC, LVS, antennas | none | both: `drc`, `lvs`, `routing`, `grid` and `ir` pass; `antenna` 315 nets (A), 351 (B) | run 026, ed4da71 | not met (antennas) |
 | static IR drop | 3% per rail | 0.84% / 0.71% (A), estimate from the SRAMs' typical Liberty power | signoff `ir`, run 021 | met (estimate) |
-| line and branch coverage | 90% | 99.8% of lines, 99.2% of branches | signoff `coverage`, 458542a | met |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is the sorter's group-ready term, proved invisible by `make prove-sorter`) | signoff `mutants`, 4c7f69b | met |
-| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 97b8e1f | met |
+| line and branch coverage | 90% | 99.81% of lines, 99.23% of branches | signoff `coverage`, 2b1806c | met |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is the sorter's group-ready term, proved invisible by `make prove-sorter`) | signoff `mutants`, 2b1806c | met |
+| four-state run, control outputs after reset | no X | no X, edges 24 to 3000 | `scripts/xcheck.sh`, 2b1806c | met |
 | scan chains | 16 chains | 16 chains of 826 to 828 (clk) and 96 (aclk) flops; `make check-scan` shifts through every chain of both final databases | run 026, `make check-floorplan`, `make check-scan` | met |
 
 The design is one flat block, so no hierarchical timing applies: every
@@ -139,31 +140,30 @@ Closed:
 
 Open (each in `signoff/pending` where the sign-off command judges it):
 
-- The current RTL (31b2dd0) is not laid out to GDS. Run 028 (record 028,
-  section 4) reached the global-route stage of both levels: revision B's
-  first global route ended without overflow, revision A's with 29 routing
-  cells over by one track (65 after the stage's first repair), in the
-  band over `u_buffer[1]`'s column and at the band's east end. Detailed
-  routing is not started, because neither level meets the bar of no
-  overflow and timing nearly met. The hand-off views, pin table and
-  sign-off figures above are run 026's, on the RTL of ed4da71; that run's
-  databases and views were in a build folder that was lost with its
-  machine, so they are records only.
-- Setup: the walk loop. On placement parasitics it is within 0.3 ns of
-  the period (tree stage of run 028: -0.282 ns in B, -0.232 ns in A); on
-  global-route parasitics B reads -3.943 ns before any repair, -1.887 ns
-  after the stage's setup repair and -3.045 ns once the repaired nets are
-  routed again; A reads -2.041 ns (TNS -512.2 ns) after its repair. The
-  loop runs through 38 cells from a z-channel's layer queue head through
-  the walk grant into another z-channel's reference queue pointers, and
-  the three z-channels' registers are spread together along the band's
-  1,600 um: the global route detours the loop's nets to about four times
-  their pins' spread (a 469 um data net routed over 1,863 um at 0.402 pF),
-  and channel 0's gated queue subtree's clock root net likewise, so the
-  launch clock comes 1.03 ns after the capture clock (record 028, section
-  4.2). Earlier attempts at the setup cause: runs 016, 019, 021, 022, 023
-  and the clock tree of run 027 (`signoff/pending`, `slack`). Not tried: a
-  compact region for each z-channel's walk control beside the walk grant.
+- The current RTL (2b1806c) is not laid out to GDS. Run 029 (record 029,
+  section 4) reached the global-route stage of both levels: both first
+  global routes ended without overflow, and the stage was stopped in its
+  last repair round. Detailed routing is not started, because neither
+  level meets the bar of no overflow and timing nearly met. RUN030_OPEN
+  The hand-off views, pin table and sign-off figures above are run 026's,
+  on the RTL of ed4da71; that run's databases and views were in a build
+  folder that was lost with its machine, so they are records only.
+- Setup: the walk loop. On placement parasitics it is within 0.15 to 0.26
+  ns of the period (tree stage of run 029: -0.147 ns in B, -0.256 ns in
+  A). On global-route parasitics in the resistance-aware mode, revision
+  B reads -1.879 ns before any repair (-2.762 ns in the plain mode), and
+  the stage's setup repair ends at -1.741 ns (B) and -1.239 ns (A); the
+  incremental routes of the repaired nets and antenna cells then take both
+  to about -4.8 ns, which a fresh route of every net undoes (-1.480 ns in
+  B, its worst path outside the loop). The loop runs from a z-channel's
+  queue heads and reference count through the walk grant into the
+  z-channels' pointers and bound registers, and the three z-channels'
+  registers are spread together over about 1,500 um of the band and the
+  middle column, so its nets are long (record 029, section 5). Earlier
+  attempts at the setup cause: runs 016, 019, 021, 022, 023, the clock
+  tree of run 027 and the route settings of run 028 (`signoff/pending`,
+  `slack`). Not tried: a compact region for the z-channels' walk control
+  beside the walk grant.
 - No level is signed off. Run 026's sign-off (RTL ed4da71): revision A
   failed on setup, hold, clocks, electrical and antennas, revision B stayed
   open on the same subjects (above).
@@ -178,7 +178,7 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   and `doc/pins.rst` is generated from run 026's final databases. Release
   1.0 is not made, because no level is signed off.
 - The share of tracks gathered whole at the workload's full occupancy is
-  40% at depth 4 (38% and 43% at depths 3 and 6), against the 81% (73%
+  40% at depth 4 (38%, 43% and 43% at depths 3, 5 and 6, RTL 2b1806c), against the 81% (73%
   and 88%) that the RTL before commit ed4da71 gathered while it lost 437
   of the run's 4,096 references. At full occupancy the walk slot has no
   spare cycle, so one reference is walked in every cycle and at most three
