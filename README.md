@@ -40,16 +40,16 @@ The last layout that reached GDS is run 026, on the RTL of commit ed4da71
 (below). The run history is in `runs/runs.rst`, with one record per run
 in `runs/`.
 
-Function and CI, on the current RTL: `make ci` passed 15 of 15 steps in
-21 min 24 s on commit 5704e10, from an empty CI folder (function:
-bench 16 of 16 items, gathered share 40%, latency 88 cycles, coverage
-and mutants passing; the sorter's proof by k-induction in 19 min 45 s;
-early sign-off, floorplan, pin, scan and case checks on CI's own first
-placements, which repeat run 028's density figures). On run 026's RTL:
-`signoff run signoff/tmu_a.toml --only lock,design,bench,coverage,mutants`
-passes on commit 458542a and again with the bench of commit 4c7f69b
-(mutants 30 of 30 and 19 of 20, coverage 99.8% of lines and 99.2% of
-branches).
+Function and CI, on the current RTL: `make ci` (through `.ci/run`, with
+an empty `HOME`) passed 15 of 15 steps in 17 min 56 s on commit a33a971,
+from an empty CI folder (function: bench 16 of 16 items, gathered share
+40%, latency 88 cycles, coverage and mutants passing; the sorter's proof
+by k-induction in 15 min 3 s; early sign-off `SIGNOFF PARTIAL` on both
+levels, floorplan, pin, scan and case checks on CI's own first
+placements, which repeat run 029's density figures). `signoff run
+signoff/tmu_a.toml --only lock,design,bench,coverage,mutants` passes on
+commit 2b1806c (mutants 30 of 30 and 19 of 20, coverage 99.81% of lines
+and 99.23% of branches).
 
 The layout figures below come from run 026 (record 026), which built both
 levels from the RTL of commit ed4da71. That RTL walked a reference in the
