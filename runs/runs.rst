@@ -491,6 +491,16 @@ names the flow changes that it made.
      -
      - 653,026 at the floorplan, scan flops counted
      - 2b1806c
+   * - 030
+     - both
+     - tree and global-route stages on run 029's placements, with bus-indexed registers relocated and the hook's fresh routes; at landing B in the stage's hold repair, A in its setup repair
+     - B -1.541 (end of setup repair), A -2.612 (setup repair not ended)
+     - B -318.4, A -276.0
+     - not read
+     - B 0, A 38 (first route)
+     -
+     - 653,026 at the floorplan, scan flops counted
+     - 2b1806c
 
 Each run has a record of its own in this folder:
 
@@ -621,3 +631,8 @@ Each run has a record of its own in this folder:
   incremental routes after the stage's repairs found to cost 3 ns against
   a fresh route of the same database, and the relocation step's lookup of
   bus-indexed registers fixed; detailed routing not started.
+* Run 030, both levels from run 029's placements with the relocation of
+  bus-indexed registers and the hook's fresh routes: revision B's setup
+  repair at global route ended at -1.541 ns with its worst path out of the
+  walk loop; revision A's first route kept 38 routing cells of overflow;
+  both stages still running at landing.

@@ -35,7 +35,11 @@ database reads -1.480 ns in revision B (record 029, section 4). Run 029
 was stopped in its last repair round and detailed routing was not
 started. The flow now routes every net again from scratch in the
 stage's hook (commit 9cd859f) and finds bus-indexed launch registers for
-its relocation step (commit cd1e631). RUN030_STATUS
+its relocation step (commit cd1e631). Run 030 (record 030) goes on from
+run 029's placements with both changes: revision B's setup repair at
+global route ends at -1.541 ns with its worst path out of the walk loop,
+revision A's first route keeps 38 routing cells of overflow, and both
+stages were still running at landing, before the hook's fresh routes.
 The last layout that reached GDS is run 026, on the RTL of commit ed4da71
 (below). The run history is in `runs/runs.rst`, with one record per run
 in `runs/`.
@@ -144,7 +148,12 @@ Open (each in `signoff/pending` where the sign-off command judges it):
   section 4) reached the global-route stage of both levels: both first
   global routes ended without overflow, and the stage was stopped in its
   last repair round. Detailed routing is not started, because neither
-  level meets the bar of no overflow and timing nearly met. RUN030_OPEN
+  level meets the bar of no overflow and timing nearly met. Run 030
+  (record 030) repeats the tree and global-route stages with the
+  relocation fix and the hook's fresh routes; at landing revision B was
+  in the stage's hold repair after its setup repair had ended at
+  -1.541 ns, and revision A in its setup repair (-2.612 ns), its first
+  route with 38 routing cells of overflow.
   The hand-off views, pin table and sign-off figures above are run 026's,
   on the RTL of ed4da71; that run's databases and views were in a build
   folder that was lost with its machine, so they are records only.
