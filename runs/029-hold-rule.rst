@@ -218,3 +218,16 @@ Not tried: a compact region for the three z-channels' walk control
 loop's fan-out from the grant's walk to every bound register of a
 channel crosses the channel's whole spread, so such a region would have
 to take the layer queues' compared slots as well.
+
+6 Where the run stopped
+=======================
+
+Run 029 was stopped at 00:44 UTC in the hook's last repair round (B at
+-2.029 ns after 1,020 iterations, A at -1.624 ns after 420), so that run
+030 (record 030) could start from its placements in the same build folder
+with the relocation fix and the hook's fresh routes. Its global-route
+databases were not written; the figures above are from the stage's logs
+and from copies. Detailed routing, the ECO, sign-off and the hand-off
+views are not reached. The reasons that the walk loop still misses
+setup at global route, and what is not yet tried, are in section 5 and in
+record 030, section 4.
